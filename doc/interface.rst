@@ -1,0 +1,375 @@
+=========================
+Salvadora-DWB interface
+=========================
+
+Salvadora-DWB (level ``dwb``) takes 4 KB blocks from two host DMA streams, stages each block in a
+32 KB buffer and looks its CRC-64 fingerprint up in a 4,096-entry table. A block whose fingerprint
+misses is inserted into the table and drained to the flash back end. A block that hits is not drained,
+and the mapping engine receives a candidate reference instead. This document gives what is seen at
+the ports, fully enough to verify the block from it. Cycle numbers count rising edges of ``clk``.
+
+Ports
+=====
+
+All ports are synchronous to ``clk``. Every output is driven straight from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - Clock, 1.0 GHz in functional mode, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, active low, synchronous
+   * - ``ing0_tvalid``, ``ing0_tready``
+     - in, out
+     - 1
+     - Ingest port 0 handshake (AXI4-Stream)
+   * - ``ing0_tdata``
+     - in
+     - 256
+     - Beat data
+   * - ``ing0_tlast``
+     - in
+     - 1
+     - Last beat of a packet
+   * - ``ing0_tuser``
+     - in
+     - 64
+     - Logical block tag, sampled on the first beat
+   * - ``ing0_tdest``
+     - in
+     - 1
+     - 1 marks a configuration packet, sampled on the first beat
+   * - ``ing1_tvalid``, ``ing1_tready``, ``ing1_tdata``, ``ing1_tlast``, ``ing1_tuser``
+     - 
+     - 
+     - Ingest port 1, as port 0 but data only (no ``tdest``)
+   * - ``drn0_tvalid``, ``drn0_tready``
+     - out, in
+     - 1
+     - Drain port 0 handshake (AXI4-Stream)
+   * - ``drn0_tdata``
+     - out
+     - 256
+     - Beat data
+   * - ``drn0_tlast``
+     - out
+     - 1
+     - Beat 127 of a block
+   * - ``drn0_tuser``
+     - out
+     - 96
+     - ``{tag[63:0], reference[31:0]}`` on every beat
+   * - ``drn1_*``
+     - 
+     - 
+     - Drain port 1, as drain port 0
+   * - ``inv_valid``, ``inv_ready``
+     - in, out
+     - 1
+     - Invalidation handshake
+   * - ``inv_data``
+     - in
+     - 72
+     - ``{fingerprint[63:0], reference[7:0]}``
+   * - ``dsc_valid``, ``dsc_ready``
+     - out, in
+     - 1
+     - Descriptor handshake
+   * - ``dsc_kind``
+     - out
+     - 3
+     - Descriptor kind
+   * - ``dsc_data``
+     - out
+     - 96
+     - Descriptor contents
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - Scan chain inputs and outputs, one chain each
+
+A transfer takes place in a cycle in which both ``valid`` and ``ready`` are high. Once an output
+``valid`` is high it stays high, with its data unchanged, until the transfer. Ready outputs are
+registered, and a ready input is never needed in the same cycle for anything but the transfer itself.
+
+Data blocks
+===========
+
+A data block is a packet of exactly 128 beats on an ingest port, with ``tlast`` on beat 127 only.
+Beat ``b`` carries bytes ``32b`` to ``32b+31`` of the block, byte ``j`` of the beat in
+``tdata[8j+7:8j]``. The tag is ``tuser`` of beat 0. Each ingest port accepts one beat per cycle while
+a slot is free.
+
+The fingerprint is the CRC-64 of the 4,096 bytes in stream order, with the polynomial
+``0x42F0E1EBA9EA3693``, initial value all ones, no reflection of input or output and a final XOR with
+all ones. Each byte enters most significant bit first. The check value of the ASCII string
+``123456789`` under these parameters is ``0x62EC59E3F1A4F00A``.
+
+Each block takes one of eight slots at its first beat and keeps it until its outcome is complete. A
+port whose next block finds no free slot holds ``tready`` low.
+
+Table
+=====
+
+The table has ``FP_BANKS`` banks (8) of 256 sets, with two ways in each set. With eight banks the
+bank is ``fp[2:0]``, the set ``fp[10:3]`` and the stored tag ``fp[63:11]``. With ``B`` bank bits in
+general the set is ``fp[B+7:B]`` and the tag ``fp[63:B+8]``. Each way holds a valid bit, the tag and a
+32-bit reference. Each set holds one age bit that names its least recently used way.
+
+A lookup hits when a way is valid and holds the fingerprint's tag. On a hit the age bit is set to the
+other way. On a miss the fingerprint is inserted into an invalid way (way 0 when both are), else into
+the way that the age bit names, with the reference that the lookup was given. The age bit is then set
+to the other way. A tag never appears twice in one set.
+
+References
+----------
+
+Every lookup is given a distinct reference when it is issued, four cycles after the block's last
+beat. When both ports issue in one cycle, port 0 takes ``NEXT_REF`` and port 1 takes ``NEXT_REF + 1``.
+``NEXT_REF`` then advances by the number of lookups issued and wraps at 2\ :sup:`32`. A lookup that
+hits leaves its reference unused, so the references of inserted blocks have gaps. A write to
+``NEXT_REF`` by a configuration packet accepted in cycle ``C`` applies to every block whose last beat
+is accepted after cycle ``C``.
+
+The mapping engine must invalidate a reference before the counter comes back to it.
+
+Invalidations
+-------------
+
+An invalidation ``{fp, r}`` clears the valid bit of the way of set ``fp`` that is valid, holds the tag
+of ``fp`` and holds a reference whose low eight bits equal ``r``. The age bit does not change. When no
+way matches, nothing changes. An invalidation leaves no descriptor.
+
+``inv_ready`` is high only while every bank has room for every invalidation in flight to it, so an
+accepted invalidation never waits behind another bank. With eight banks, invalidations spread evenly
+over the banks are accepted at one per cycle. A stream aimed at one bank is accepted at one per two
+cycles. With four banks both rates halve. ``inv_ready`` never depends on ``dsc_ready``.
+
+Order at the table
+------------------
+
+Operations on one bank take effect in a fixed order.
+
+* An invalidation accepted in cycle ``t`` takes effect before the lookup of a block whose last beat
+  was accepted in cycle ``L`` when ``t <= L + 3``, and after it otherwise. An invalidation is therefore
+  seen by every lookup of a block that ends in the cycle of the invalidation or later.
+* Lookups take effect in the order of their last beats. Two blocks that end in the same cycle take
+  effect port 0 first.
+* Invalidations take effect in the order in which they were accepted.
+
+Two identical blocks that end in the same cycle, one cycle apart or further apart give exactly one
+insert and one hit. The second block's descriptor names the reference that the first was given.
+
+Lookups against invalidations meet on one set in these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Invalidation in cycle ``t``, block ends in ``L >= t``
+     - The lookup sees the invalidation (misses if the entry was the only match)
+   * - Invalidation in ``t``, block ends in ``L = t - 1 .. t - 3``
+     - The invalidation takes effect first, as ``t <= L + 3``
+   * - Invalidation in ``t``, block ends in ``L <= t - 4``
+     - The lookup takes effect first
+   * - Invalidation of an entry inserted by a lookup not yet taken effect
+     - Nothing is cleared when the invalidation takes effect first
+
+A hit descriptor that is already pending when an invalidation of its reference is accepted still names
+that reference. There are at most eight such descriptors, one for each slot.
+
+Descriptors
+===========
+
+Each data block and each configuration packet leaves descriptors at ``dsc_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Kind
+     - Meaning
+     - ``dsc_data[95:0]``
+   * - 0
+     - Miss, first beat
+     - ``{tag[63:0], reference[31:0]}``
+   * - 1
+     - Miss, second beat
+     - ``{fingerprint[63:0], reference[31:0]}``
+   * - 2
+     - Hit
+     - ``{tag[63:0], candidate reference[31:0]}``
+   * - 3
+     - Configuration answer
+     - ``{tag[63:0], value[31:0]}``
+   * - 4
+     - Error
+     - ``{tag[63:0], 24'b0, code[7:0]}``
+   * - 5 to 7
+     - Never sent
+     - 
+
+Error codes are 1 for a data block that is not exactly 128 beats, 2 for a data block discarded while
+``ENABLE`` is 0, and 3 for a bad configuration packet.
+
+The second beat of a miss always follows its first beat directly. Descriptors leave in the order in
+which their results are complete. A lookup result is complete eight cycles after the block's last beat
+when the bank is idle, and later when the bank is busy. When several results are complete in one cycle
+they leave in this order: port 0's lookup, port 1's lookup, port 0's error, port 1's error, then the
+configuration answer queue.
+
+A hit is a candidate reference update, which the mapping engine confirms by compare. The hit block's
+slot is released when its descriptor is accepted, so the block is not kept. When the mapping engine
+rejects a hit (the reference was overwritten or the blocks differ), it must first invalidate the entry
+that the hit named, and the host must send the block again. The block then misses and is drained.
+
+Drain
+=====
+
+Every missed block is drained once, as 128 beats with ``tlast`` on beat 127 and ``{tag, reference}``
+on ``tuser`` of every beat. Blocks drain in the order of their lookup results, each on the
+lowest-numbered drain port that is free. A drain port carries one block at a time, and with ``tready``
+high it sends one beat per cycle. A block's slot is released when it has drained and both beats of its
+descriptor were accepted.
+
+Errors
+======
+
+A data block shorter than 128 beats, or without ``tlast`` on beat 127, is discarded. A long block is
+taken and discarded through its ``tlast``. Its slot is released once its error descriptor (code 1) is
+accepted and its staged beats are written. An error descriptor has no fixed place relative to the
+descriptors of other blocks beyond the completion order above.
+
+The three-cycle bound on a beat's wait for its buffer bank holds within a block. The block after a
+short block can wait up to seven cycles, and the port holds ``tready`` low while its staging is full.
+
+Configuration
+=============
+
+A configuration packet is one beat on ingest port 0 with ``tdest`` = 1 and ``tlast`` = 1. Port 1
+carries data only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``tdata[7:0]``
+     - Opcode, ``0x01`` read, ``0x02`` write
+   * - ``tdata[15:8]``
+     - Register address
+   * - ``tdata[63:32]``
+     - Write value
+   * - ``tuser``
+     - Tag, returned in the answer
+
+Every packet is answered by one descriptor. A good one returns kind 3 with the register's value after
+the operation. An unknown opcode or address, a write to a read-only register and a packet of more than
+one beat return kind 4 with code 3, and the packet has no effect. Port 0 holds a packet while the
+answer queue (two entries) is full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 10 50
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``CONTROL``
+     - rw
+     - 0
+     - Bit 0 ``ENABLE``, other bits read 0
+   * - 0x01
+     - ``NEXT_REF``
+     - rw
+     - 0
+     - Reference of the next lookup
+   * - 0x02
+     - ``HIT_COUNT``
+     - ro
+     - 0
+     - Hits, counted when the result is complete
+   * - 0x03
+     - ``MISS_COUNT``
+     - ro
+     - 0
+     - Misses, counted when the result is complete
+   * - 0x04
+     - ``ERROR_COUNT``
+     - ro
+     - 0
+     - Error descriptors of all codes, counted when the error is found
+   * - 0x05
+     - ``INVALIDATION_COUNT``
+     - ro
+     - 0
+     - Invalidations accepted at ``inv_``
+
+Counters are 32 bits wide and wrap. A read returns the count of events up to a few cycles before its
+answer, so a read that closely follows traffic may not yet include the last events.
+
+A packet takes effect in stream order with port 0's blocks. Relative to port 1's blocks the order is
+free within four cycles.
+
+While ``ENABLE`` is 0, port 0 takes each data block and discards it through ``tlast``, leaving an
+error descriptor with code 2 through the answer queue, and port 1 holds ``tready`` low. ``ENABLE`` is
+sampled at a block's first beat. This keeps configuration packets able to reach the registers behind
+a block that the host had started before a reset.
+
+Reset and initialization
+========================
+
+``rst_n`` is synchronous and must stay low for at least 8 cycles. The block has one clock and one
+reset, which resets all of it. The reset reaches the registers through a registered tree of three
+stages. From the fourth edge at which ``rst_n`` is sampled low until the table is initialized, every
+``ready`` and every ``valid`` output is low. Transfers in the first three cycles of the reset may still
+be taken and are then lost with the reset.
+
+After ``rst_n`` rises, each bank writes all 256 rows of its SRAMs to zero, which takes 256 cycles.
+``ing0_tready`` rises within 300 cycles after ``rst_n`` rises, and ``inv_ready`` with it.
+``ing1_tready`` stays low until ``ENABLE`` is written 1. Because the reset value of ``NEXT_REF`` may
+still name a live block, no data block is accepted until a configuration write has set ``NEXT_REF``
+and ``ENABLE``. The SRAM contents are unknown at power-up and after scan shift, so a reset is needed
+before functional traffic.
+
+Timing
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Last beat to descriptor accepted, idle bank, ``dsc_ready`` high
+     - 10 cycles (12 allowed)
+   * - Ingest rate, each port
+     - 1 beat per cycle while a slot is free
+   * - Drain rate, each port
+     - 1 beat per cycle while ``tready`` is high
+   * - All-miss traffic on both ports, drains and ``dsc_ready`` high
+     - 2,000 beats per 1,000 cycles
+   * - Invalidations spread over eight banks
+     - 1 per cycle
+   * - Invalidations to one bank
+     - 1 per 2 cycles

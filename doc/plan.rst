@@ -1,0 +1,370 @@
+====================
+Salvadora-DWB plan
+====================
+
+Salvadora-DWB is the inline deduplicating write buffer of an all-flash array controller. It is one
+flat level, ``dwb``, in ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with about 52,000
+standard cells and 24 SRAM macros. Two ingest ports take 4 KB blocks from the host DMA at one 256-bit
+beat per cycle each. Every block is staged in a 32 KB buffer while its CRC-64 fingerprint is folded
+in. The fingerprint is looked up in a 4,096-entry table spread over eight banks. A miss inserts the
+fingerprint and the block drains to the flash back end. A hit frees the block's slot and sends the
+mapping engine a candidate reference. Port behaviour is in the Salvadora-DWB interface document.
+This document is the specification of the implementation.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Unit
+     - Count
+     - Function
+   * - ``dwb_ingest``
+     - 2
+     - AXI4-Stream slave, skid buffer, beat count, length check, slot take, staging writes. Port 0
+       also splits off configuration packets and discards data while ``ENABLE`` is 0.
+   * - ``dwb_fp_engine``
+     - 2
+     - CRC-64 fold of 256 bits per cycle in two registered stages (data term, then state update)
+   * - ``dwb_slot_table``
+     - 1
+     - Eight 4 KB slots, allocation at the first beat, tag and reference per slot, release rules
+   * - ``dwb_buf_xbar``
+     - 1
+     - 4x4 time-division crossbar between two writers, two readers and four buffer banks, with
+       write staging
+   * - ``dwb_buf_bank``
+     - 4
+     - 256-bit bank of two 256x128 SRAMs
+   * - ``dwb_drain``
+     - 2
+     - Drain share, read pipeline, output buffer, AXI4-Stream master
+   * - ``dwb_fp_xbar``
+     - 1
+     - Request station with reference assignment, invalidation input, per-bank request routing,
+       return station
+   * - ``dwb_fp_bank``
+     - 8
+     - Tag SRAM 256x128 and reference SRAM 256x64, request queue, read-compare-write pipeline with
+       the same-set forward, replacement, table initialization
+   * - ``dwb_descriptor``
+     - 1
+     - One descriptor entry per slot, answer queue, completion-order assembly, output buffer
+   * - ``dwb_config``
+     - 1
+     - Configuration registers and counters, ``NEXT_REF``, answers
+   * - ``dwb_sram_256x128``, ``dwb_sram_256x64``, ``dwb_clock_gate``
+     - 
+     - Wrappers of ``fakeram_256x128``, ``fakeram_256x64`` and ``ICGx1_ASAP7_75t_R``
+
+Pipeline
+========
+
+Cycle ``L`` is the edge at which a block's last beat is accepted. Without contention every bank has
+the same latency, so the descriptor leaves ten cycles after the last beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Stage
+     - Place
+   * - L+1
+     - Ingest register
+     - West strip
+   * - L+2
+     - CRC data term
+     - West strip
+   * - L+3
+     - CRC state, fingerprint final
+     - West strip
+   * - L+4
+     - Request station, reference assigned
+     - Spine
+   * - L+5
+     - Hub register, bank queue
+     - Notch inner corner
+   * - L+6
+     - SRAM read (the macro's address register)
+     - Bank channel
+   * - L+7
+     - Compare, way and reference registered
+     - Bank channel
+   * - L+8
+     - Return station
+     - Notch inner corner
+   * - L+9
+     - Descriptor output register, ``dsc_valid`` high
+     - Notch west edge
+
+The descriptor is accepted at ``L+10`` when ``dsc_ready`` is high, two cycles inside the bound of 12.
+Contention adds cycles. Contention means another operation ahead in the same bank, two results
+complete in one cycle, a descriptor already waiting, or ``dsc_ready`` low.
+
+Invalidations enter at the notch's south edge. An invalidation accepted at edge ``t`` is in the input
+register after ``t``, in the hub register after ``t+1`` and in its bank queue after ``t+2``. A lookup
+reaches its bank queue after ``L+5``, and arrivals in one cycle are queued invalidation first. That
+gives the order rule ``t <= L + 3`` of the interface document. The invalidation path never stalls,
+because ``inv_ready`` is high only while every bank queue has room for every invalidation in flight.
+
+Fingerprint bank
+================
+
+A bank serves its queue in order. The head's set is read from both SRAMs at edge ``c``. In the next
+cycle both ways are compared (valid and tag), the way and its reference are selected and the result
+and the new rows are registered at ``c+1``. The new rows are written at ``c+2``, as a read-modify-write
+of whole rows, since neither SRAM has a write mask.
+
+A read at edge ``c`` is allowed only when no read took place at ``c-2``, whose write owns that edge.
+Reads therefore come singly or in pairs, and a bank starts at most one operation every two cycles on
+average. When the operation that read at ``c-1`` has the same set, its new rows (registered at ``c``)
+replace the SRAM data in the compare at ``c``. This is the only forward. Any earlier operation on the
+set has written its rows before ``c``.
+
+Each queue keeps room for two lookups, because a port ends at most one 128-beat block every 128 cycles
+and so has at most one lookup in flight. The rest of the queue holds invalidations, and ``inv_ready``
+counts every invalidation in flight to each bank against that room.
+
+Tag row layout (128 bits, ``TAG_BITS`` = 56 minus the bank bits, 53 with eight banks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits
+     - Field
+   * - ``[TAG_BITS-1:0]``
+     - Way 0 tag
+   * - ``[TAG_BITS]``
+     - Way 0 valid
+   * - ``[2*TAG_BITS:TAG_BITS+1]``
+     - Way 1 tag
+   * - ``[2*TAG_BITS+1]``
+     - Way 1 valid
+   * - ``[2*TAG_BITS+2]``
+     - Age, the least recently used way
+   * - Others
+     - 0
+
+The reference row holds way 0's reference in ``[31:0]`` and way 1's in ``[63:32]``.
+
+After reset every bank writes all 256 rows of both SRAMs to zero and then raises its part of
+``init_done``.
+
+Buffer
+======
+
+The buffer holds eight slots of 4 KB in four banks of two 256x128 SRAMs each. Beat ``b`` of slot ``s``
+lies in bank ``b mod 4`` at row ``s*32 + b/4``. At cycle ``t`` the crossbar gives bank
+``(t + k) mod 4`` to requester ``k`` (ingest 0, ingest 1, drain 0, drain 1), so all four run at one
+beat per cycle without conflict. Within a block a beat waits at most three cycles for its bank. Write
+staging is kept per bank and port. When a short block is followed at once by a full block, the full
+block can wait up to seven cycles, and the port stalls while its staging for the beat's bank is full.
+The fingerprint engine takes a beat only when the staging does.
+
+A slot is released when its outcome is complete, and never before its last staged write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Outcome
+     - Release
+   * - Miss
+     - Drained and both descriptor beats accepted
+   * - Hit
+     - Descriptor accepted
+   * - Error
+     - Error descriptor accepted
+
+Since every slot reserves one descriptor entry from its first beat to its release, at most eight
+slot descriptors are ever pending and the descriptor queue cannot overflow. Banks never wait for
+``dsc_ready``, so invalidations keep flowing while descriptors are held.
+
+Internal interfaces
+===================
+
+The units are grouped into the fingerprint path (``dwb_fp_xbar``, ``dwb_fp_bank``), the front
+(``dwb_ingest``, ``dwb_slot_table``, ``dwb_buf_xbar``, ``dwb_buf_bank``, ``dwb_drain``) and the
+control (``dwb_fp_engine``, ``dwb_descriptor``, ``dwb_config``). Between the groups these registered
+signals pass. Arrays are indexed by port or result lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``fe_valid``, ``fe_data``, ``fe_last``, ``fe_slot``, ``block_abort``
+     - Ingest, engine
+     - Beats taken into a slot at ``L+1``. ``fe_last`` marks beat 127 of a good block.
+   * - ``end_valid``, ``end_slot``, ``end_error``
+     - Ingest, descriptor
+     - A block ended, and whether it had a length error
+   * - ``slot_tag``
+     - Slot table, descriptor
+     - Tag of each slot
+   * - ``cfg_valid``, ``cfg_bad``, ``cfg_word``, ``cfg_tag``
+     - Ingest 0, config
+     - A configuration packet at ``L+1``
+   * - ``disabled_valid``, ``disabled_tag``
+     - Ingest 0, descriptor
+     - A data block discarded while ``ENABLE`` is 0
+   * - ``enable``, ``answer_room``
+     - Control, front
+     - ``ENABLE``, and room in the answer queue counting entries in flight
+   * - ``dsc_done_valid``, ``dsc_done_slot``
+     - Descriptor, slot table
+     - The last descriptor beat of a slot was accepted
+   * - ``lk_valid``, ``lk_fp``, ``lk_slot``
+     - Engine, request station
+     - A lookup at ``L+3``
+   * - ``next_reference``
+     - Config, request station
+     - ``NEXT_REF``, advanced by the lookups issued
+   * - ``res_valid``, ``res_hit``, ``res_slot``, ``res_reference``, ``res_fp``
+     - Return station, descriptor and front
+     - A lookup result at ``L+8``, one lane for each port
+   * - ``inv_accepted``
+     - Fingerprint path, config
+     - One invalidation accepted
+   * - ``init_done``
+     - Fingerprint path, all
+     - Every bank has finished its table walk
+
+Clocking, reset and scan
+========================
+
+The block has one clock, ``clk``, and no asynchronous domain, so it has no synchronizer. Functional
+mode runs at 1.0 GHz with ``scan_en`` = 0, and scan shift at 100 MHz with ``scan_en`` = 1. One tree
+from ``clk`` reaches every register and the SRAM clock pins, which are balanced with the registers
+that feed them.
+
+``rst_n`` is synchronous, because ASAP7's scan flops have no asynchronous reset. It is registered at
+the west edge next to the clock pin and fanned out through two more register stages, one leaf for
+each unit, so the reset net never crosses the die in one cycle. The minimum reset of 8 cycles covers
+the three tree stages and leaves every reset register asserted for at least five edges, which clears
+every pipeline stage and handshake. Data registers that only carry payload have no reset.
+
+Register groups with a common enable (256-bit beat registers, staging entries, queue entries, output
+buffers) are clocked through ``dwb_clock_gate``. Every gate is open while its unit's reset is high, so
+a group whose enable is held low (an output buffer whose ``ready`` is low) is still reset. The test
+enable of every gate is ``scan_en``.
+
+Every flop is replaced by a scan flop after the floorplan, and 16 chains are stitched by placement,
+from ``scan_in[i]`` to ``scan_out[i]``. ASAP7's scan flop has only an inverted output, so chains
+invert at each flop.
+
+Floorplan
+=========
+
+The outline is an L with a notch of a third of the width and half the height at the northeast corner,
+which the mapping engine fills. Nothing is placed or routed in the notch. Ingest pins sit on the west
+edge, drain pins on the south edge under the buffer, descriptor pins on the notch's west edge where
+the spine meets it, and invalidation pins on the notch's south edge over the channel that opens at its
+inner corner.
+
+Macros stand upright, 84 um tall, with their pin edges facing vertical logic channels and their other
+edges abutted. Two macro rows fill the L. The bottom row spans the full width and the top row the
+western two thirds. A horizontal spine of about 16 um runs between them. A west strip holds the
+ingest registers and CRC engines, and a south strip holds the drain registers.
+
+* Buffer. Three banks at the west of the bottom row and one above them in the top row, around
+  ``dwb_buf_xbar`` in the spine near the ingest edge. Each bank is two macros facing one channel.
+* Fingerprint banks. Four units of two banks each (tag SRAM, channel, the two reference SRAMs
+  stacked, channel, tag SRAM). Two units lie in the bottom row, packed from the east edge so that the
+  western one straddles the notch's inner corner. Two lie in the top row against the notch. All four
+  face ``dwb_fp_xbar`` at the inner corner. Channels that open only under the notch reach the hub
+  over the macros on M5 to M7.
+
+Outline
+-------
+
+The outline follows from the measured cell area, the halos and the utilization target of 53% of the
+area left by macros, halos and the notch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Area (um2)
+     - Source
+   * - 16 ``fakeram_256x128`` (16.72 um x 84 um)
+     - 22,471
+     - LEF
+   * - 8 ``fakeram_256x64`` (16.72 um x 42 um)
+     - 5,618
+     - LEF
+   * - Halos, 2 um on pin edges and 1 um on other exposed edges
+     - about 4,700
+     - Estimate
+   * - Standard cells at 53%, about 9,300 um2 of cells
+     - about 17,600
+     - Estimate, replaced by the first synthesis
+   * - L-shaped outline
+     - about 50,300
+     - Sum
+
+The L covers five sixths of its bounding box, so the box is about 60,400 um2, near 300 um by 204 um.
+The outline is recomputed from the measured cell area before RTL freeze and is then fixed.
+
+Power grid
+==========
+
+Standard-cell rails on M1 and M2 are strapped to an M8 and M9 mesh, with the block's supply pins on
+M9. Each SRAM's M4 supply pins are strapped upward through M5 to M7. Static IR drop is at most 3% per
+rail, with each SRAM taken at 3 mW. Signals route on M1 to M7.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget
+     - Figure
+     - Source
+   * - Period at SS
+     - 1,000 ps, 30 ps setup and 10 ps hold uncertainty, 5% OCV
+     - Limits
+   * - Fingerprint read-compare
+     - about 550 ps of 970 ps
+     - Estimate below
+   * - Ingest port, outside the block
+     - 500 ps
+     - Limits
+   * - Drain port, outside the block
+     - 400 ps
+     - Limits
+   * - Mapping-engine ports, outside the block
+     - 350 ps
+     - Limits
+   * - SLVT cells
+     - at most 32%
+     - Limits
+   * - Utilization
+     - 53% of the L less macros and halos
+     - Limits
+   * - Latency
+     - 10 cycles planned, 12 allowed
+     - Limits
+
+The read-compare cycle starts at the SRAM clock pin. The macro's clock-to-output is 218 ps in its
+typical-only Liberty view, 240 ps with the 10% derate that sign-off applies to it. The forward mux
+adds about 25 ps, the 53-bit equality and the AND tree of both ways about 130 ps, the way select of
+the reference about 40 ps, the wire from the macro's pins to the registers in its channel about
+30 ps and the register's setup about 30 ps. That is about 500 ps, 550 ps with OCV on the cells,
+against 970 ps after uncertainty. Each port budget leaves between 470 ps and 620 ps inside the block,
+so every port path ends at a register next to its pin.
+
+Size
+====
+
+The bank count moves size most. Eight banks are planned, and four to eight are accepted after trial
+synthesis. The count from the first synthesis and the choice are recorded here once measured.
