@@ -1,0 +1,134 @@
+==============================
+Salvadora-DWB design review
+==============================
+
+The plan was reviewed before design work by working concrete cases through it. Each fault below was
+shown with a failing case. The plan was then fixed as stated, and the last column names the bench run
+or flow step that shows the fix. A second reading of the plan and the requirements gave cases R1 to
+R5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - No port gives a block's fingerprint out, so the mapping engine cannot form the invalidation of
+       an overwritten block and the stale entry keeps hitting a freed reference.
+     - Serious
+     - A miss leaves a second descriptor beat with the fingerprint and reference (``dsc_kind`` is
+       3 bits).
+     - Bench ``ordering``: every second beat is checked, and an invalidation built from it removes
+       the entry
+   * - 2
+     - A hit frees its slot at once while its descriptor waits, so an all-hit stream with
+       ``dsc_ready`` low grows the pending descriptors without bound.
+     - Serious
+     - A hit's or an error's slot is released only when its descriptor is accepted. The descriptor
+       queue has one entry per slot plus the answer queue.
+     - Bench ``backpressure``: all-hit stream with ``dsc_ready`` low for 1,000 cycles
+   * - 3
+     - The mapping engine holds ``dsc_ready`` low until its invalidations are taken. A bank waiting
+       for a descriptor entry blocks the invalidations, and both sides wait.
+     - Serious
+     - Descriptor entries are reserved at slot allocation, and banks never wait for ``dsc_ready``.
+     - Bench ``backpressure``: ``dsc_ready`` low with a full invalidation stream
+   * - 4
+     - Invalidations share one in-order path that stalls on a full bank queue, so a younger lookup to
+       another bank overtakes an older invalidation of the same fingerprint and hits.
+     - Serious
+     - An invalidation is accepted only when its bank queue has room for all invalidations in flight,
+       so no invalidation waits behind another bank.
+     - Bench ``invalidate``: one bank's queue full while a same-fingerprint block ends
+   * - 5
+     - Registers behind a closed clock gate see no edge during a synchronous reset, so
+       ``drn0_tvalid`` stays high through reset when ``drn0_tready`` is low.
+     - Serious
+     - Every clock gate is open while its part of the reset tree is asserted.
+     - Bench ``reset``: each reset in mid-traffic with every ready input low
+   * - 6
+     - The kit's SRAM views OR each write into the row, so the table walk leaves unknown rows unknown,
+       a cleared valid bit stays set and a reused slot drains the OR of two blocks.
+     - Serious
+     - The project's own plain-write models of both macros are used in every simulation and named to
+       sign-off.
+     - Bench ``ordering`` (invalidation then lookup misses), ``workload`` (slot reuse), four-state run
+       after reset
+   * - 7
+     - With the kit's 2 um halos on every edge the L at 53% does not hold the macros.
+     - Serious
+     - Halos are 2 um on pin edges and 1 um elsewhere, and the L is sized from them and the measured
+       cell area.
+     - Floorplan stage's utilization report, held in CI
+   * - 8
+     - A ready input held in a plain register lets the output show a taken beat for one more cycle,
+       which is then taken twice.
+     - Moderate
+     - Ready inputs drive only the enables of a two-entry output buffer at the pin.
+     - Bench ``backpressure``: ``dsc_ready`` and ``drn*_tready`` toggled every cycle
+   * - 9
+     - A bound on late hit descriptors given in cycles fails while ``dsc_ready`` is low.
+     - Moderate
+     - The bound is a count, the pending descriptors (at most eight).
+     - Bench ``invalidate``: invalidation while a hit naming its reference waits
+   * - 10
+     - Reset returns the reference counter to its reset value, and the first miss after reset reuses a
+       live reference.
+     - Moderate
+     - No data block is accepted until configuration has set ``NEXT_REF`` and ``ENABLE``.
+     - Bench ``reset``: access in the first cycle after reset is held until the enable write
+   * - 11
+     - A short block's slot is freed at ``tlast`` while a beat still waits in staging, and the next
+       owner's first beat is overwritten.
+     - Moderate
+     - A slot is released only after its last staged write.
+     - Bench ``errors``: one-beat block followed at once by a full block
+   * - 12
+     - Two fingerprint units need 100.3 um of macros under a notch 96 um wide, and three channels open
+       only into the notch.
+     - Moderate
+     - Units are packed from the east edge, the western one straddling the inner corner. Buried
+       channels reach the hub over the macros, and the ``inv_`` pins sit over the corner channel.
+     - Floorplan picture and global route without overflow
+   * - 13
+     - Thousands of taps and end caps in the short channel rows are missing from the cell estimate.
+     - Moderate
+     - Logic cells are compared with the planned 52,000, and taps and end caps are counted apart.
+     - Cell count by class at placement
+   * - R1
+     - With ``dsc_ready`` low and only misses, a miss frees its slot once drained while its descriptor
+       waits. A ninth block then reserves a ninth descriptor entry, which is lost.
+     - Serious
+     - A miss's slot is released only when the block has drained and both descriptor beats were
+       accepted.
+     - Bench ``backpressure``: all-miss stream with ``dsc_ready`` low, ingest stalls at eight slots
+   * - R2
+     - One reference counter cannot serve two banks that insert in the same cycle, since the hit or
+       miss is known only at the bank.
+     - Serious
+     - Every lookup gets a distinct reference at the request station, port 0 first. Hits leave gaps.
+     - Bench ``ordering``: two blocks ending together in different banks, one hit and one miss
+   * - R3
+     - A hit that the mapping engine rejects has already lost its only staged copy.
+     - Serious
+     - The interface document makes the mapping engine invalidate the named entry and the host send
+       the block again, which then misses and drains.
+     - Specification only, no port change
+   * - R4
+     - A reset in the middle of a port 0 block leaves the host presenting data ahead of the
+       configuration packets that would enable the block, and port 0 hangs.
+     - Serious
+     - While ``ENABLE`` is 0, port 0 takes and discards data blocks with an error descriptor, so
+       configuration always gets through.
+     - Bench ``reset``: reset mid-block, host finishes the block before configuring
+   * - R5
+     - A short block shifts the next block's bank phase, so its beats wait six cycles and a staging
+       sized for three overflows.
+     - Moderate
+     - Staging is kept per bank and port, and a full staging stalls the port. The three-cycle bound
+       is stated for beats within a block.
+     - Bench ``errors``: one-beat block then a full block, drain data exact
