@@ -1,0 +1,65 @@
+# slow corner libraries, LVT first, macros last
+ASAP7_LIB_DIR := $(realpath $(FLOW_HOME))/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/dwb.synth.v
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call refresh_stamp,$(RTL_FILES) $(FUNC_SDC) $(SHARED_SDC) tools/synth.tcl,$(SYNTH_VERSION) include $(RTL_INCLUDE))
+
+# The flow's form of the functional SDC leaves scan_en free, so SIGNOFF_MODE must not leak in.
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
+	env -u SIGNOFF_MODE SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SYNTH_INCLUDE="$(RTL_INCLUDE)" \
+	  gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|FLOW-042' $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/cells.rpt
+
+# equivalence of the placed netlist
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder
+# with its inputs in in/.
+EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_RUN = $(realpath $(BUILD))/eqcheck
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+.PHONY: eqcheck eqcheck-case
+eqcheck: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/inputs.sha256: FORCE $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(call refresh_stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/netlist_copy.py,$(EQUIV_VERSION) $(SYNTH_VERSION) include $(RTL_INCLUDE))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
+	rm -rf $(EQUIV_RUN)/in $@
+	mkdir -p $(EQUIV_RUN)/in
+	gatesyn ref --top dwb $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix -I ,$(RTL_INCLUDE)) \
+	  --remove-port scan_out --findings $(EQUIV_RUN)/in/ref.findings -o $(EQUIV_RUN)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIV_RUN)/ref.log 2>&1 || { tail -n 20 $(EQUIV_RUN)/ref.log; exit 1; }
+	python3 tools/netlist_copy.py $(PLACED_NETLIST) $(EQUIV_RUN)/in/net.v --top dwb --remove-port scan_out \
+	  --drop-cell 'TAPCELL_*' --drop-cell 'FILLER*' --drop-cell 'DECAP*'
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_RUN)/in/stages
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)|; s|,]|]|" tools/eqcheck.yaml > $(EQUIV_RUN)/job.yaml
+	cd $(EQUIV_RUN) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 5 eqcheck.out; exit 1; }
+	tail -n 1 $(EQUIV_RUN)/eqcheck.out
+	cp $< $@
+
+# The same job on a copy with one inverter turned into a buffer must fail.
+eqcheck-case: $(EQUIV_DIR)/pass
+	sed -f tests/cases/equivalence_inverter_as_buffer.sed $(EQUIV_RUN)/in/net.v > $(EQUIV_RUN)/in/broken.v
+	cmp -s $(EQUIV_RUN)/in/net.v $(EQUIV_RUN)/in/broken.v && { echo "eqcheck-case: the case changed nothing"; exit 1; } || true
+	sed -e "s|in/net.v|in/broken.v|; s|'eqcheck.log'|'broken.log'|; s|'report.json'|'broken.json'|" $(EQUIV_RUN)/job.yaml > $(EQUIV_RUN)/broken.yaml
+	cd $(EQUIV_RUN) && { eqcheck --config broken.yaml > broken.out 2>&1 && status=0 || status=$$?; }; \
+	  tail -n 1 broken.out; \
+	  if [ $$status -eq 1 ]; then echo "eqcheck-case: the broken netlist was found unequal"; else echo "eqcheck-case: exit $$status, expected 1"; exit 1; fi
+
+SIGNOFF_STAGES += $(if $(wildcard flow/flow.mk),eqcheck)
+
+clean::
+	rm -rf $(EQUIV_DIR)
