@@ -1,0 +1,17 @@
+# clk
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# scan_en
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # Functional mode holds scan shift off. Sign-off sets SIGNOFF_MODE for each mode it judges. The flow leaves scan_en free, so that placement and repair also see the shift paths, above all their hold.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# port budgets
+set ingest_budget 500
+set drain_budget 400
+set mapping_budget 350
+set other_budget 500
+source [file join [file dirname [info script]] dwb_interfaces.sdc]
