@@ -1,0 +1,94 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+BUILD := build
+SIGNOFF_CONFIG := signoff/dwb.toml
+
+# rtl sources
+# design.json lists the files in compile order; before it exists every file in rtl/ is read.
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+else
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+RTL_INCLUDE :=
+endif
+
+# constraints
+FUNC_SDC := constraints/dwb_func.sdc
+SHIFT_SDC := constraints/dwb_shift.sdc
+SHARED_SDC := constraints/dwb_interfaces.sdc
+
+# placed design, unless the flow names its own
+PLACED_NETLIST ?= $(BUILD)/flow/3_place.v
+PLACED_DEF ?= $(BUILD)/flow/3_place.def
+
+# content stamps
+# A stage depends on a stamp that holds the sha256 of its inputs and of its settings. The stamp is
+# replaced only when that text changes, so a stage reruns when its inputs change in content, never
+# for a new date alone. Usage: $(call refresh_stamp,FILES,SETTINGS)
+define refresh_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(strip $(2))'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+-include flow/flow.mk
+include tools/ci.mk
+
+# placed design checks
+# The flow's form of the functional constraints and sign-off's form of both modes are read on the
+# placed design. Shift mode is held to its names alone, because the timer passes no clock through a
+# clock gate whose test enable is held high.
+CONSTRAINT_CHECK = mkdir -p $(BUILD)/constraints; CHECK_DESIGN=$(1) CHECK_SDC=$(2) CHECK_TIMING=$(3) \
+  openroad -no_init -exit constraints/check_placed.tcl > $(BUILD)/constraints/$(4).log 2>&1 \
+  || { grep -v '^\[INFO' $(BUILD)/constraints/$(4).log | tail -n 30; exit 1; }; \
+  tail -n 1 $(BUILD)/constraints/$(4).log
+
+.PHONY: check-placed check-placed-cases check-constraint-cases
+check-placed: $(PLACED_DEF)
+	unset SIGNOFF_MODE; $(call CONSTRAINT_CHECK,$<,$(FUNC_SDC),1,func_flow)
+	export SIGNOFF_MODE=func; $(call CONSTRAINT_CHECK,$<,$(FUNC_SDC),1,func)
+	export SIGNOFF_MODE=shift; $(call CONSTRAINT_CHECK,$<,$(SHIFT_SDC),0,shift)
+
+# Each case must fail the check.
+check-placed-cases: $(PLACED_DEF)
+	export CHECK_CASE=tests/cases/placement_loose_macro.tcl; \
+	if ( unset SIGNOFF_MODE; $(call CONSTRAINT_CHECK,$<,$(FUNC_SDC),0,placement_loose_macro) ) > /dev/null; then \
+	  echo "$$CHECK_CASE: passed the check, but must fail"; exit 1; \
+	fi; \
+	grep -q '^FAIL illegal macros' $(BUILD)/constraints/placement_loose_macro.log; \
+	grep -q '^FAIL unconnected supplies' $(BUILD)/constraints/placement_loose_macro.log; \
+	echo "$$CHECK_CASE: fails on the loose macro and its open supply, as it must"
+
+check-constraint-cases: $(SYNTH_NETLIST)
+	for case in tests/cases/constraints_*.sdc; do \
+	  name=$$(basename $$case .sdc); \
+	  if ( unset SIGNOFF_MODE; $(call CONSTRAINT_CHECK,$<,$$case,1,$$name) ) > /dev/null; then \
+	    echo "$$case: passed the check, but must fail"; exit 1; \
+	  fi; \
+	  echo "$$case: fails as it must ($$(grep '^FAIL' $(BUILD)/constraints/$$name.log | head -n 1))"; \
+	done
+
+.PHONY: model bench signoff clean
+
+model:
+	@if [ -f model/Makefile ]; then $(MAKE) -C model; \
+	elif [ -f model/murphi/Makefile ]; then $(MAKE) -C model/murphi; \
+	else echo "model: no Makefile in model/ or model/murphi/"; exit 1; fi
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# Runs every stage that exists so far, then the whole sign-off.
+signoff: synth $(SIGNOFF_STAGES)
+	signoff run $(SIGNOFF_CONFIG)
+
+clean::
+	rm -rf $(BUILD)/synth $(BUILD)/signoff $(BUILD)/signoff-bench $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/constraints
