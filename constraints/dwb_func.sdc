@@ -5,7 +5,8 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # scan_en
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Functional mode holds scan shift off. Sign-off sets SIGNOFF_MODE for each mode it judges. The flow leaves scan_en free, so that placement and repair also see the shift paths, above all their hold.
+  # Functional mode holds scan shift off. Sign-off sets SIGNOFF_MODE for each mode that it judges.
+  # The flow leaves scan_en free, so that placement and repair also see the shift paths and their hold.
   set_case_analysis 0 [get_ports scan_en]
 }
 
