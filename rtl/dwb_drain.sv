@@ -1,0 +1,257 @@
+module dwb_drain #(
+  parameter int PORT = 0
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic [1:0]   phase,
+  output logic         drain_want,
+  output logic         drain_idle,
+  input  logic         drain_grant,
+  input  logic [2:0]   grant_slot,
+  input  logic [63:0]  grant_tag,
+  input  logic [31:0]  grant_reference,
+  output logic         drain_done,
+  output logic [2:0]   drain_done_slot,
+  output logic         fetch_valid,
+  output logic [1:0]   fetch_bank,
+  output logic [7:0]   fetch_address,
+  input  logic         return_valid,
+  input  logic [255:0] return_data,
+  output logic         tvalid,
+  input  logic         tready,
+  output logic [255:0] tdata,
+  output logic         tlast,
+  output logic [95:0]  tuser
+);
+
+  // Six beats cover the read pipeline: fetch register, bank command, macro, bank register,
+  // return register, then the buffer entry.
+  localparam int DEPTH = 6;
+
+  logic [1:0]              local_phase;
+  logic                    active;
+  logic [2:0]              slot;
+  logic [6:0]              beat;
+  logic [95:0]             info;
+  logic                    next_valid;
+  logic [2:0]              next_slot;
+  logic [95:0]             next_info;
+  logic                    aligned;
+  logic                    credit_ready;
+  logic                    issue;
+  logic                    block_end;
+  logic                    start;
+  logic                    active_next;
+  logic                    next_valid_next;
+  logic [6:0]              beat_next;
+  logic [2:0]              credits;
+  logic [2:0]              fill;
+  logic [2:0]              write_pointer;
+  logic [2:0]              read_pointer;
+  logic [DEPTH-1:0][255:0] entry_data;
+  logic                    pop;
+  logic [6:0]              pop_beat;
+  logic [95:0]             pop_info;
+  logic [95:0]             in_user;
+  logic                    in_last;
+  logic                    spare_valid;
+  logic [255:0]            spare_data;
+  logic                    spare_last;
+  logic [95:0]             spare_user;
+  logic                    head_load;
+  logic                    spare_load;
+  logic                    info_clock;
+  logic                    next_clock;
+  logic                    pop_info_clock;
+  logic                    head_clock;
+  logic                    spare_clock;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      local_phase <= 2'd0;
+    end else begin
+      local_phase <= phase + 2'd1;
+    end
+  end
+
+  // Reads go out in beat order, each in the cycle before this port's turn at the beat's bank.
+  // With credits for every beat in flight the buffer never overflows.
+  assign aligned = beat[1:0] == (local_phase + 2'(PORT + 3));
+  assign credit_ready = (credits != 3'(DEPTH)) | pop;
+  assign issue = active & aligned & credit_ready;
+  assign block_end = issue & (beat == 7'd127);
+  assign start = next_valid & (~active | block_end);
+  assign active_next = start | (active & ~block_end);
+  assign next_valid_next = drain_grant | (next_valid & ~start);
+  assign beat_next = start ? 7'd0 : beat + 7'(issue);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active <= 1'b0;
+      slot <= 3'd0;
+      beat <= 7'd0;
+      next_valid <= 1'b0;
+      next_slot <= 3'd0;
+      drain_want <= 1'b0;
+      drain_idle <= 1'b0;
+    end else begin
+      active <= active_next;
+      beat <= beat_next;
+      if (start) begin
+        slot <= next_slot;
+      end
+      next_valid <= next_valid_next;
+      if (drain_grant) begin
+        next_slot <= grant_slot;
+      end
+      drain_want <= ~next_valid_next & (~active_next | (beat_next >= 7'd120));
+      drain_idle <= ~next_valid_next & ~active_next;
+    end
+  end
+
+  dwb_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (drain_grant | reset),
+    .test_enable (scan_en),
+    .gated_clk   (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    next_info <= {grant_tag, grant_reference};
+  end
+
+  dwb_clock_gate u_info_gate (
+    .clk         (clk),
+    .enable      (start | reset),
+    .test_enable (scan_en),
+    .gated_clk   (info_clock)
+  );
+
+  always_ff @(posedge info_clock) begin
+    info <= next_info;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_valid <= 1'b0;
+      fetch_bank <= 2'd0;
+      fetch_address <= 8'd0;
+      drain_done <= 1'b0;
+      drain_done_slot <= 3'd0;
+      credits <= 3'd0;
+    end else begin
+      fetch_valid <= issue;
+      fetch_bank <= beat[1:0];
+      fetch_address <= {slot, beat[6:2]};
+      drain_done <= block_end;
+      drain_done_slot <= slot;
+      credits <= credits + 3'(issue) - 3'(pop);
+    end
+  end
+
+  // read data buffer
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic         entry_clock;
+    logic [255:0] data;
+
+    dwb_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((return_valid & (write_pointer == 3'(entry))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data <= return_data;
+    end
+
+    assign entry_data[entry] = data;
+  end
+
+  assign pop = (fill != 3'd0) & ~spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill <= 3'd0;
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      pop_beat <= 7'd0;
+    end else begin
+      fill <= fill + 3'(return_valid) - 3'(pop);
+      if (return_valid) begin
+        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+        pop_beat <= pop_beat + 7'd1;
+      end
+    end
+  end
+
+  // Beats leave the buffer at most six behind the reads, so beat 0 of a block leaves
+  // while that block is still the one being read.
+  assign in_user = (pop_beat == 7'd0) ? info : pop_info;
+  assign in_last = pop_beat == 7'd127;
+
+  dwb_clock_gate u_pop_info_gate (
+    .clk         (clk),
+    .enable      ((pop & (pop_beat == 7'd0)) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (pop_info_clock)
+  );
+
+  always_ff @(posedge pop_info_clock) begin
+    pop_info <= info;
+  end
+
+  // output buffer at the pins, tready reaches only its enables
+  assign head_load = (~tvalid | tready) & (spare_valid | pop);
+  assign spare_load = pop & tvalid & ~tready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tvalid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      tvalid <= spare_valid | pop | (tvalid & ~tready);
+      spare_valid <= (spare_valid & ~tready) | spare_load;
+    end
+  end
+
+  dwb_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load | reset),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (reset) begin
+      tlast <= 1'b0;
+    end else begin
+      tlast <= spare_valid ? spare_last : in_last;
+    end
+    tdata <= spare_valid ? spare_data : entry_data[read_pointer];
+    tuser <= spare_valid ? spare_user : in_user;
+  end
+
+  dwb_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load | reset),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= entry_data[read_pointer];
+    spare_last <= in_last;
+    spare_user <= in_user;
+  end
+
+  no_buffer_overflow: assert property (@(posedge clk) disable iff (reset) return_valid |-> (fill != 3'(DEPTH) || pop));
+  no_credit_overflow: assert property (@(posedge clk) disable iff (reset) credits <= 3'(DEPTH));
+  no_grant_while_waiting: assert property (@(posedge clk) disable iff (reset) drain_grant |-> !next_valid);
+  no_change_before_taken: assert property (@(posedge clk) disable iff (reset) (tvalid && !tready) |=> (tvalid && tdata == $past(tdata) && tuser == $past(tuser) && tlast == $past(tlast)));
+
+endmodule
