@@ -1,0 +1,53 @@
+# layout stages
+# The router's command comes from the tools' make include. Until that names one, the stages run in
+# OpenROAD, whose commands the scripts keep to.
+PNR_RUN ?= openroad -exit
+PICTURE_RUN ?= openroad -no_init -exit
+
+PLATFORM_DIR := $(realpath $(FLOW_HOME))/platforms/asap7
+FLOW_RESULTS ?= $(BUILD)/flow
+FLOW_REPORTS := $(FLOW_RESULTS)/reports
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC ?= $(FUNC_SDC)
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/dwb_interfaces.sdc
+FLOW_COMMON := flow/load.tcl flow/settings.tcl
+
+FLOW_ENV = env -u SIGNOFF_MODE PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) \
+  RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORTS)
+FLOW_STAGE = mkdir -p $(FLOW_REPORTS); $(FLOW_ENV) $(PNR_RUN) flow/$(1).tcl > $(FLOW_RESULTS)/$(2).log 2>&1 \
+  || { grep -v '^\[INFO' $(FLOW_RESULTS)/$(2).log | tail -n 30; exit 1; }
+
+.PHONY: floorplan power place flow-picture
+floorplan: $(FLOW_RESULTS)/1_floorplan.def
+power: $(FLOW_RESULTS)/2_power.def
+place: $(FLOW_RESULTS)/3_place.def
+
+$(FLOW_RESULTS)/1_floorplan.sha256: FORCE $(FLOW_NETLIST)
+	$(call refresh_stamp,$(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/pin_order.txt flow/scan_replace.tcl,$(PNR_RUN) $(PNR_VERSION))
+
+$(FLOW_RESULTS)/1_floorplan.odb $(FLOW_RESULTS)/1_floorplan.def &: $(FLOW_RESULTS)/1_floorplan.sha256
+	$(call FLOW_STAGE,floorplan,1_floorplan)
+	grep -h '^outline\|^west strip\|^core \|^taps placed\|^pins placed\|^scan replacement' $(FLOW_RESULTS)/1_floorplan.log
+
+$(FLOW_RESULTS)/2_power.sha256: FORCE $(FLOW_RESULTS)/1_floorplan.odb
+	$(call refresh_stamp,$(FLOW_RESULTS)/1_floorplan.odb $(FLOW_COMMON) flow/power.tcl,$(PNR_RUN) $(PNR_VERSION))
+
+$(FLOW_RESULTS)/2_power.odb $(FLOW_RESULTS)/2_power.def &: $(FLOW_RESULTS)/2_power.sha256
+	$(call FLOW_STAGE,power,2_power)
+	grep -h 'PSM-0040\|PSM-00' $(FLOW_RESULTS)/2_power.log
+
+$(FLOW_RESULTS)/3_place.sha256: FORCE $(FLOW_RESULTS)/2_power.odb
+	$(call refresh_stamp,$(FLOW_RESULTS)/2_power.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(PNR_RUN) $(PNR_VERSION))
+
+$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v &: $(FLOW_RESULTS)/3_place.sha256
+	$(call FLOW_STAGE,place,3_place)
+	grep -h '^scan enable\|^worst slack\|^tns' $(FLOW_RESULTS)/3_place.log $(FLOW_REPORTS)/3_place_slack.rpt
+
+# layout picture
+flow-picture: $(FLOW_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(realpath $<) PICTURE=$(realpath $(FLOW_RESULTS))/layout.png \
+	  $(PICTURE_RUN) scripts/picture.tcl > $(FLOW_RESULTS)/picture.log 2>&1 || { tail -n 20 $(FLOW_RESULTS)/picture.log; exit 1; }
+	@echo "picture: $(FLOW_RESULTS)/layout.png"
+
+clean::
+	rm -rf $(FLOW_RESULTS)

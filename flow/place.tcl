@@ -1,0 +1,44 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/load.tcl
+source $flow_dir/settings.tcl
+read_db $::env(RESULTS)/2_power.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set reports $::env(REPORTS)
+
+# the scan enable gets its own tree by location after placement
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -density $placement_density
+unset_dont_touch [get_nets scan_en]
+
+source $flow_dir/scan_stitch.tcl
+set_dont_touch [get_nets {scan_en scan_enable_*}]
+set_dont_touch [get_cells scan_enable_buffer_*]
+detailed_placement
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+write_db $::env(RESULTS)/3_place.odb
+write_def $::env(RESULTS)/3_place.def
+write_verilog $::env(RESULTS)/3_place.v
+
+# timing at the slow corner
+# Setup from scan_en at the functional clock is shift timing, reported apart.
+estimate_parasitics -placement
+group_path -name scan_enable -from [get_ports scan_en]
+report_worst_slack -max > $reports/3_place_slack.rpt
+report_tns >> $reports/3_place_slack.rpt
+report_checks -path_delay max -path_group clk -format end -group_path_count 20 -endpoint_path_count 1 >> $reports/3_place_slack.rpt
+report_checks -path_delay max -path_group scan_enable -format end >> $reports/3_place_slack.rpt
+report_checks -path_delay max -path_group clk -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/3_place_paths.rpt
+report_checks -path_delay max -path_group scan_enable -fields {slew capacitance fanout} -digits 1 >> $reports/3_place_paths.rpt
+report_design_area > $reports/3_place_area.rpt
+report_cell_usage -verbose >> $reports/3_place_area.rpt
+
+# congestion map from a trial global route, not kept
+global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt -verbose
