@@ -1,0 +1,219 @@
+module dwb_config (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        cfg_valid,
+  input  logic        cfg_bad,
+  input  logic [63:0] cfg_word,
+  input  logic [63:0] cfg_tag,
+  input  logic        disabled_valid,
+  input  logic [63:0] disabled_tag,
+  input  logic [1:0]  lk_valid,
+  input  logic [1:0]  res_valid,
+  input  logic [1:0]  res_hit,
+  input  logic [1:0]  end_valid,
+  input  logic [1:0]  end_error,
+  input  logic        inv_accepted,
+  output logic        enable,
+  output logic [31:0] next_reference,
+  output logic [1:0]  answer_flight,
+  output logic        answer_valid,
+  output logic [2:0]  answer_kind,
+  output logic [95:0] answer_data
+);
+
+  localparam logic [7:0] OPCODE_READ = 8'h01;
+  localparam logic [7:0] OPCODE_WRITE = 8'h02;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h00;
+  localparam logic [7:0] ADDRESS_NEXT_REF = 8'h01;
+  localparam logic [7:0] ADDRESS_LAST = 8'h05;
+  localparam logic [2:0] KIND_ANSWER = 3'd3;
+  localparam logic [2:0] KIND_ERROR = 3'd4;
+  localparam logic [7:0] CODE_DISABLED = 8'd2;
+  localparam logic [7:0] CODE_BAD_PACKET = 8'd3;
+
+  logic [7:0]  opcode;
+  logic [7:0]  address;
+  logic        known_opcode;
+  logic        known_address;
+  logic        read_only;
+  logic        packet_bad;
+  logic        first_valid;
+  logic        first_disabled;
+  logic        first_bad;
+  logic        first_write;
+  logic [2:0]  first_address;
+  logic [31:0] first_value;
+  logic [63:0] first_tag;
+  logic        first_clock;
+  logic        second_valid;
+  logic        second_error;
+  logic        second_bad;
+  logic [7:0]  second_code;
+  logic        second_control_write;
+  logic        second_next_write;
+  logic [5:0]  second_select;
+  logic [31:0] second_value;
+  logic [63:0] second_tag;
+  logic        second_clock;
+  logic        control_next;
+  logic [31:0] next_reference_next;
+  logic [31:0] hit_count;
+  logic [31:0] hit_count_next;
+  logic [31:0] miss_count;
+  logic [31:0] miss_count_next;
+  logic [31:0] error_count;
+  logic [31:0] error_count_next;
+  logic [31:0] invalidation_count;
+  logic [31:0] invalidation_count_next;
+  logic [1:0]  lane_hit;
+  logic [1:0]  lane_miss;
+  logic [1:0]  length_error;
+  logic [1:0]  hits;
+  logic [1:0]  misses;
+  logic [2:0]  errors;
+  logic [31:0] read_value;
+  logic        answer_clock;
+
+  // decode, L+2
+  assign opcode = cfg_word[7:0];
+  assign address = cfg_word[15:8];
+  assign known_opcode = (opcode == OPCODE_READ) | (opcode == OPCODE_WRITE);
+  assign known_address = address <= ADDRESS_LAST;
+  assign read_only = (address != ADDRESS_CONTROL) & (address != ADDRESS_NEXT_REF);
+  assign packet_bad = cfg_bad | ~known_opcode | ~known_address | ((opcode == OPCODE_WRITE) & read_only);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_valid <= 1'b0;
+    end else begin
+      first_valid <= cfg_valid | disabled_valid;
+    end
+  end
+
+  dwb_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (cfg_valid | disabled_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (first_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_disabled <= disabled_valid;
+    first_bad <= packet_bad;
+    first_write <= opcode == OPCODE_WRITE;
+    first_address <= address[2:0];
+    first_value <= cfg_word[63:32];
+    first_tag <= disabled_valid ? disabled_tag : cfg_tag;
+  end
+
+  // strobes, L+3
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_valid <= 1'b0;
+    end else begin
+      second_valid <= first_valid;
+    end
+  end
+
+  dwb_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (first_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge second_clock) begin
+    second_error <= first_disabled | first_bad;
+    second_bad <= first_bad & ~first_disabled;
+    second_code <= first_disabled ? CODE_DISABLED : CODE_BAD_PACKET;
+    second_control_write <= ~first_disabled & ~first_bad & first_write & (first_address == 3'd0);
+    second_next_write <= ~first_disabled & ~first_bad & first_write & (first_address == 3'd1);
+    for (int register_index = 0; register_index < 6; register_index++) begin
+      second_select[register_index] <= first_address == 3'(register_index);
+    end
+    second_value <= first_value;
+    second_tag <= first_tag;
+  end
+
+  assign answer_flight = 2'(cfg_valid | disabled_valid) + 2'(first_valid) + 2'(second_valid);
+
+  // registers, applied at L+4 in line with the request station
+  assign lane_hit = res_valid & res_hit;
+  assign lane_miss = res_valid & ~res_hit;
+  assign length_error = end_valid & end_error;
+  assign hits = 2'(lane_hit[0]) + 2'(lane_hit[1]);
+  assign misses = 2'(lane_miss[0]) + 2'(lane_miss[1]);
+  assign errors = 3'(length_error[0]) + 3'(length_error[1]) + 3'(disabled_valid) + 3'(second_valid & second_bad);
+
+  assign control_next = (second_valid & second_control_write) ? second_value[0] : enable;
+  assign next_reference_next = (second_valid & second_next_write) ? second_value : next_reference + 32'(lk_valid[0]) + 32'(lk_valid[1]);
+  assign hit_count_next = hit_count + 32'(hits);
+  assign miss_count_next = miss_count + 32'(misses);
+  assign error_count_next = error_count + 32'(errors);
+  assign invalidation_count_next = invalidation_count + 32'(inv_accepted);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enable <= 1'b0;
+      next_reference <= 32'd0;
+      hit_count <= 32'd0;
+      miss_count <= 32'd0;
+      error_count <= 32'd0;
+      invalidation_count <= 32'd0;
+    end else begin
+      enable <= control_next;
+      next_reference <= next_reference_next;
+      hit_count <= hit_count_next;
+      miss_count <= miss_count_next;
+      error_count <= error_count_next;
+      invalidation_count <= invalidation_count_next;
+    end
+  end
+
+  // answer with the contents after the operation
+  always_comb begin
+    read_value = 32'd0;
+    if (second_select[0]) begin
+      read_value = read_value | {31'd0, control_next};
+    end
+    if (second_select[1]) begin
+      read_value = read_value | next_reference_next;
+    end
+    if (second_select[2]) begin
+      read_value = read_value | hit_count_next;
+    end
+    if (second_select[3]) begin
+      read_value = read_value | miss_count_next;
+    end
+    if (second_select[4]) begin
+      read_value = read_value | error_count_next;
+    end
+    if (second_select[5]) begin
+      read_value = read_value | invalidation_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= second_valid;
+    end
+  end
+
+  dwb_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (second_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock) begin
+    answer_kind <= second_error ? KIND_ERROR : KIND_ANSWER;
+    answer_data <= {second_tag, second_error ? {24'd0, second_code} : read_value};
+  end
+
+  one_source: assert property (@(posedge clk) disable iff (reset) !(cfg_valid && disabled_valid));
+
+endmodule
