@@ -41,13 +41,6 @@ module dwb_ingest #(
 
   localparam int SKID_BITS = 256 + 64 + 2;
 
-  typedef enum logic [1:0] {
-    MODE_DATA,
-    MODE_TAIL,
-    MODE_DISABLED,
-    MODE_CONFIG
-  } mode_t;
-
   logic [1:0][SKID_BITS-1:0] skid_entry;
   logic [1:0]                skid_count;
   logic                      skid_write_pointer;
@@ -63,17 +56,19 @@ module dwb_ingest #(
   logic [63:0]               head_user;
   logic                      head_last;
   logic                      head_dest;
-  logic                      in_packet;
-  mode_t                     mode;
+  logic                      first;
+  logic                      in_data;
+  logic                      in_disabled;
+  logic                      in_config;
+  logic                      final_beat;
   logic [6:0]                beat;
   logic [2:0]                slot;
-  logic                      first;
   logic                      head_config;
   logic                      head_disabled;
   logic                      head_block;
   logic                      head_writes;
   logic                      head_answers;
-  logic [6:0]                head_beat;
+  logic [1:0]                head_bank;
   logic [2:0]                head_slot;
   logic                      slot_ready;
   logic                      answer_ready;
@@ -87,6 +82,7 @@ module dwb_ingest #(
   logic [1:0]                local_phase;
   logic [3:0][1:0]           staged;
   logic [3:0][1:0]           staged_next;
+  logic [3:0]                staged_full_next;
   logic [3:0]                staged_push;
   logic [3:0]                staged_pop;
   logic [3:0]                turn;
@@ -170,6 +166,7 @@ module dwb_ingest #(
     assign staged_push[bank] = stage_valid & (stage_bank == 2'(bank));
     assign staged_pop[bank] = turn[bank] & (staged[bank] != 2'd0);
     assign staged_next[bank] = staged[bank] + 2'(staged_push[bank]) - 2'(staged_pop[bank]);
+    assign staged_full_next[bank] = ((staged[bank] == 2'd2) & (staged_push[bank] | ~staged_pop[bank])) | ((staged[bank] == 2'd1) & staged_push[bank] & ~staged_pop[bank]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -181,13 +178,12 @@ module dwb_ingest #(
   end
 
   // head classification
-  assign first = ~in_packet;
   assign head_config = first & head_dest;
   assign head_disabled = first & ~head_dest & (PORT == 0) & ~enable;
   assign head_block = first & ~head_dest & ~head_disabled;
-  assign head_writes = head_block | (in_packet & (mode == MODE_DATA));
-  assign head_answers = head_last & (head_config | head_disabled | (in_packet & ((mode == MODE_DISABLED) | (mode == MODE_CONFIG))));
-  assign head_beat = first ? 7'd0 : beat;
+  assign head_writes = head_block | in_data;
+  assign head_answers = head_last & (head_config | head_disabled | in_disabled | in_config);
+  assign head_bank = first ? 2'd0 : beat[1:0];
   assign head_slot = first ? slot_offer : slot;
 
   // An offer seen in the cycle after a take may name the slot just taken.
@@ -196,37 +192,41 @@ module dwb_ingest #(
   // answer_room counts an answer only from the cycle after cfg_valid or disabled_valid.
   assign answer_ready = answer_room & ~cfg_valid & ~disabled_valid;
 
-  assign staging_full = (staged_next[head_beat[1:0]] == 2'd2) & ~turn_next[head_beat[1:0]];
+  assign staging_full = staged_full_next[head_bank] & ~turn_next[head_bank];
   assign stall = (head_writes & staging_full) | (head_block & ~slot_ready) | (first & ~head_dest & (config_hold != 3'd0)) | (head_answers & ~answer_ready);
   assign take = head_valid & ~stall;
 
-  assign short_end = head_writes & head_last & (head_beat != 7'd127);
-  assign full_end = head_writes & head_last & (head_beat == 7'd127);
-  assign long_end = head_writes & ~head_last & (head_beat == 7'd127);
+  // final_beat marks beat 127 of a data block. A long block's tail has no mode flag set.
+  assign short_end = head_writes & head_last & ~final_beat;
+  assign full_end = head_last & final_beat;
+  assign long_end = ~head_last & final_beat;
 
   // packet state
   always_ff @(posedge clk) begin
     if (reset) begin
-      in_packet <= 1'b0;
-      mode <= MODE_DATA;
+      first <= 1'b1;
+      in_data <= 1'b0;
+      in_disabled <= 1'b0;
+      in_config <= 1'b0;
+      final_beat <= 1'b0;
       beat <= 7'd0;
       slot <= 3'd0;
     end else if (take) begin
       if (head_last) begin
-        in_packet <= 1'b0;
-      end else begin
-        in_packet <= 1'b1;
-      end
-      if (head_config) begin
-        mode <= MODE_CONFIG;
-      end else if (head_disabled) begin
-        mode <= MODE_DISABLED;
+        first <= 1'b1;
+        in_data <= 1'b0;
+        in_disabled <= 1'b0;
+        in_config <= 1'b0;
+      end else if (first) begin
+        first <= 1'b0;
+        in_data <= head_block;
+        in_disabled <= head_disabled;
+        in_config <= head_config;
       end else if (long_end) begin
-        mode <= MODE_TAIL;
-      end else if (head_block) begin
-        mode <= MODE_DATA;
+        in_data <= 1'b0;
       end
-      beat <= head_beat + 7'd1;
+      final_beat <= in_data & ~head_last & (beat == 7'd126);
+      beat <= first ? 7'd1 : beat + 7'd1;
       slot <= head_slot;
     end
   end
@@ -268,15 +268,15 @@ module dwb_ingest #(
       fe_valid <= take & head_writes;
       fe_last <= take & full_end;
       fe_slot <= head_slot;
-      stage_bank <= head_beat[1:0];
-      stage_address <= {head_slot, head_beat[6:2]};
+      stage_bank <= head_bank;
+      stage_address <= {head_slot, first ? 5'd0 : beat[6:2]};
       block_abort <= take & (short_end | long_end);
       end_valid <= take & (short_end | full_end | long_end);
       end_slot <= head_slot;
       end_error <= short_end | long_end;
-      cfg_valid <= take & head_last & (head_config | (in_packet & (mode == MODE_CONFIG)));
-      cfg_bad <= ~first;
-      disabled_valid <= take & head_last & (head_disabled | (in_packet & (mode == MODE_DISABLED)));
+      cfg_valid <= take & head_last & (head_config | in_config);
+      cfg_bad <= in_config;
+      disabled_valid <= take & head_last & (head_disabled | in_disabled);
     end
   end
 
