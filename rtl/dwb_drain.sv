@@ -47,11 +47,14 @@ module dwb_drain #(
   logic [6:0]              beat_next;
   logic [2:0]              credits;
   logic [2:0]              fill;
-  logic [2:0]              write_pointer;
-  logic [2:0]              read_pointer;
+  logic [DEPTH-1:0]        write_select;
+  logic [DEPTH-1:0]        read_select;
   logic [DEPTH-1:0][255:0] entry_data;
+  logic [255:0]            fifo_data;
   logic                    pop;
   logic [6:0]              pop_beat;
+  logic                    pop_first;
+  logic                    pop_final;
   logic [95:0]             pop_info;
   logic [95:0]             in_user;
   logic                    in_last;
@@ -105,7 +108,7 @@ module dwb_drain #(
       if (drain_grant) begin
         next_slot <= grant_slot;
       end
-      drain_want <= ~next_valid_next & (~active_next | (beat_next >= 7'd120));
+      drain_want <= ~next_valid_next & (~active_next | (~start & (beat[6:3] == 4'hF)));
       drain_idle <= ~next_valid_next & ~active_next;
     end
   end
@@ -157,7 +160,7 @@ module dwb_drain #(
 
     dwb_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((return_valid & (write_pointer == 3'(entry))) | reset),
+      .enable      ((return_valid & write_select[entry]) | reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -169,34 +172,46 @@ module dwb_drain #(
     assign entry_data[entry] = data;
   end
 
+  // one-hot pointers, so the 256-bit read mux is a single and-or level
+  always_comb begin
+    fifo_data = 256'd0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      fifo_data = fifo_data | ({256{read_select[entry]}} & entry_data[entry]);
+    end
+  end
+
   assign pop = (fill != 3'd0) & ~spare_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fill <= 3'd0;
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
       pop_beat <= 7'd0;
+      pop_first <= 1'b1;
+      pop_final <= 1'b0;
     end else begin
       fill <= fill + 3'(return_valid) - 3'(pop);
       if (return_valid) begin
-        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
         pop_beat <= pop_beat + 7'd1;
+        pop_first <= pop_final;
+        pop_final <= pop_beat == 7'd126;
       end
     end
   end
 
   // Beats leave the buffer at most six behind the reads, so beat 0 of a block leaves
   // while that block is still the one being read.
-  assign in_user = (pop_beat == 7'd0) ? info : pop_info;
-  assign in_last = pop_beat == 7'd127;
+  assign in_user = pop_first ? info : pop_info;
+  assign in_last = pop_final;
 
   dwb_clock_gate u_pop_info_gate (
     .clk         (clk),
-    .enable      ((pop & (pop_beat == 7'd0)) | reset),
+    .enable      ((pop & pop_first) | reset),
     .test_enable (scan_en),
     .gated_clk   (pop_info_clock)
   );
@@ -232,7 +247,7 @@ module dwb_drain #(
     end else begin
       tlast <= spare_valid ? spare_last : in_last;
     end
-    tdata <= spare_valid ? spare_data : entry_data[read_pointer];
+    tdata <= spare_valid ? spare_data : fifo_data;
     tuser <= spare_valid ? spare_user : in_user;
   end
 
@@ -244,7 +259,7 @@ module dwb_drain #(
   );
 
   always_ff @(posedge spare_clock) begin
-    spare_data <= entry_data[read_pointer];
+    spare_data <= fifo_data;
     spare_last <= in_last;
     spare_user <= in_user;
   end
