@@ -243,16 +243,19 @@ Drain
 =====
 
 Every missed block is drained once, as 128 beats with ``tlast`` on beat 127 and ``{tag, reference}``
-on ``tuser`` of every beat. Blocks drain in the order of their lookup results, each on the
-lowest-numbered drain port that is free. A drain port carries one block at a time, and with ``tready``
-high it sends one beat per cycle. A block's slot is released when it has drained and both beats of its
-descriptor were accepted.
+on ``tuser`` of every beat. Blocks are handed to the drain ports in the order of their lookup results.
+An idle port takes the next block, the lower-numbered one when both are idle, and a port within eight
+beats of the end of its block may take the next block when no port is idle, so that it carries on
+without a gap. Which port carries a block is otherwise free, and each port carries its own blocks in
+result order. A drain port carries one block at a time, and with ``tready`` high it sends one beat per
+cycle. A block's slot is released when it has drained and both beats of its descriptor were accepted.
 
 Errors
 ======
 
 A data block shorter than 128 beats, or without ``tlast`` on beat 127, is discarded. A long block is
-taken and discarded through its ``tlast``. Its slot is released once its error descriptor (code 1) is
+taken and discarded through its ``tlast``, and its error is found when beat 127 arrives without
+``tlast``. Its slot is released once its error descriptor (code 1) is
 accepted and its staged beats are written. An error descriptor has no fixed place relative to the
 descriptors of other blocks beyond the completion order above.
 
@@ -328,7 +331,9 @@ answer queue (two entries) is full.
 Counters are 32 bits wide and wrap. A read returns the count of events up to a few cycles before its
 answer, so a read that closely follows traffic may not yet include the last events.
 
-A packet takes effect in stream order with port 0's blocks. Relative to port 1's blocks the order is
+A packet takes effect in stream order with port 0's blocks. Port 0 holds the first beat of the
+next packet for four cycles after a configuration packet, so that the next block sees a new
+``ENABLE``. Relative to port 1's blocks the order is
 free within four cycles.
 
 While ``ENABLE`` is 0, port 0 takes each data block and discards it through ``tlast``, leaving an

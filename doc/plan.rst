@@ -176,11 +176,12 @@ A slot is released when its outcome is complete, and never before its last stage
    * - Miss
      - Drained and both descriptor beats accepted
    * - Hit
-     - Descriptor accepted
+     - Descriptor accepted and staged writes done
    * - Error
-     - Error descriptor accepted
+     - Error descriptor accepted and staged writes done
 
-Since every slot reserves one descriptor entry from its first beat to its release, at most eight
+A miss counts as drained once its last buffer read is issued, since a new owner's first write reaches
+the bank only after that read. Since every slot reserves one descriptor entry from its first beat to its release, at most eight
 slot descriptors are ever pending and the descriptor queue cannot overflow. Banks never wait for
 ``dsc_ready``, so invalidations keep flowing while descriptors are held.
 
