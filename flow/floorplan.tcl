@@ -8,7 +8,7 @@ read_sdc $::env(SDC)
 
 # outline
 set cell_area 9300.0
-set keepout_area 33430.0
+set keepout_area 32750.0
 set core_margin 1.08
 set spine 18.06
 set channel 10.0
@@ -32,7 +32,7 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_left $core_bottom $core_right $core_bottom $core_right $corner_y $corner_x $corner_y $corner_x $core_top $core_left $core_top]
 source $platform/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
-puts "outline: die $die_width x $die_height um, notch [expr {$die_width - $notch_x}] x [expr {$die_height - $notch_y}] um"
+puts [format "outline: die %.3f x %.3f um, notch %.3f x %.3f um" $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}]]
 
 # macro columns
 set unit_width [expr {3 * $macro_width + 2 * $channel}]
@@ -63,14 +63,19 @@ proc macro_named {master pattern} {
   return [lindex $found 0]
 }
 
+# The keep-out is kept apart from the instance halo, which odb stores as a box and so cannot be
+# wider on the left than on the right.
+set keepouts {}
 proc place_upright {name x y pins} {
   set orientation [expr {$pins eq "west" ? "R0" : "MY"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   set inst [[ord::get_db_block] findInst $name]
   $inst setPlacementStatus FIRM
-  set left [expr {$pins eq "west" ? $::pin_halo : $::edge_halo}]
-  set right [expr {$pins eq "east" ? $::pin_halo : $::edge_halo}]
-  odb::dbBox_create $inst [ord::microns_to_dbu $left] [ord::microns_to_dbu $::edge_halo] [ord::microns_to_dbu $right] [ord::microns_to_dbu $::edge_halo]
+  set box [$inst getBBox]
+  set left [ord::microns_to_dbu [expr {$pins eq "west" ? $::pin_halo : $::edge_halo}]]
+  set right [ord::microns_to_dbu [expr {$pins eq "east" ? $::pin_halo : $::edge_halo}]]
+  set edge [ord::microns_to_dbu $::edge_halo]
+  lappend ::keepouts [list [expr {[$box xMin] - $left}] [expr {[$box yMin] - $edge}] [expr {[$box xMax] + $right}] [expr {[$box yMax] + $edge}]]
 }
 
 proc place_buffer_bank {bank x y} {
@@ -99,14 +104,6 @@ place_fingerprint_unit 6 $fp_top_x $top_y
 place_fingerprint_unit 4 [expr {$fp_top_x + $unit_width}] $top_y
 
 # rows outside the keep-outs
-set keepouts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set halo [$inst getHalo]
-    lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
-  }
-}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set site [$row getSite]

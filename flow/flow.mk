@@ -43,6 +43,45 @@ $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.
 	$(call FLOW_STAGE,place,3_place)
 	grep -h '^scan enable\|^worst slack\|^tns' $(FLOW_RESULTS)/3_place.log $(FLOW_REPORTS)/3_place_slack.rpt
 
+# layout checks
+# Each check reads a DEF in a fresh session and prints a FAIL line for each fault. Each must also
+# fail on its case from tests/cases, which damages the placed design before the check reads it.
+CHECK_RUN ?= openroad -no_init -exit
+LAYOUT_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(2) UTILIZATION_STAGE=$(3) CHECK_CASE=$(4) \
+  $(CHECK_RUN) scripts/$(1).tcl > $(FLOW_REPORTS)/$(5).log 2>&1
+
+.PHONY: check-layout check-layout-cases
+check-layout: $(FLOW_RESULTS)/1_floorplan.def $(FLOW_RESULTS)/3_place.def
+	@mkdir -p $(FLOW_REPORTS); failed=""; \
+	for check in "utilization 1_floorplan start" "utilization 3_place placed" "vt_share 3_place -" "cell_classes 3_place -" "floorplan_check 3_place -"; do \
+	  set -- $$check; log=check_$$1_$$2; \
+	  if $(call LAYOUT_CHECK,$$1,$(FLOW_RESULTS)/$$2.def,$$3,,$$log); then \
+	    grep -v '^\[\|^OpenROAD\|^Features\|license' $(FLOW_REPORTS)/$$log.log; \
+	  else \
+	    grep '^FAIL\|^Error\|failed$$' $(FLOW_REPORTS)/$$log.log | head -n 20; failed="$$failed $$1($$2)"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-layout: failed:$$failed"; exit 1; fi; echo "check-layout: every check passed"
+
+check-layout-cases: $(FLOW_RESULTS)/1_floorplan.def $(FLOW_RESULTS)/3_place.def
+	@mkdir -p $(FLOW_REPORTS); failed=""; \
+	for case in "utilization 1_floorplan start layout_rows_removed utilization" \
+	    "vt_share 3_place - layout_slvt_everywhere slvt" \
+	    "cell_classes 3_place - layout_register_without_scan register" \
+	    "floorplan_check 3_place - layout_floorplan_faults notch macros pins chains"; do \
+	  set -- $$case; check=$$1; def=$$2; stage=$$3; name=$$4; shift 4; log=case_$$name; \
+	  if $(call LAYOUT_CHECK,$$check,$(FLOW_RESULTS)/$$def.def,$$stage,tests/cases/$$name.tcl,$$log); then \
+	    echo "$$name: $$check passed, but must fail"; failed="$$failed $$name"; continue; \
+	  fi; \
+	  for item in "$$@"; do \
+	    grep -q "^FAIL $$item:" $(FLOW_REPORTS)/$$log.log || { echo "$$name: no FAIL $$item"; failed="$$failed $$name"; }; \
+	  done; \
+	  echo "$$name: $$check fails as it must ($$(grep -c '^FAIL' $(FLOW_REPORTS)/$$log.log) lines, first: $$(grep -m1 '^FAIL' $(FLOW_REPORTS)/$$log.log))"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-layout-cases: failed:$$failed"; exit 1; fi
+
+FLOORPLAN_CHECK = $(MAKE) --no-print-directory check-layout check-layout-cases
+
 # layout picture
 flow-picture: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(realpath $<) PICTURE=$(realpath $(FLOW_RESULTS))/layout.png \
