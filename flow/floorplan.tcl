@@ -50,15 +50,17 @@ if {[llength $tag_macros] != 16 || [llength $reference_macros] != 8} {
   error "expected 16 fakeram_256x128 and 8 fakeram_256x64, found [llength $tag_macros] and [llength $reference_macros]"
 }
 
-proc macro_named {master pattern} {
+# Bank k is u_<kind>_bank_<k> or the generate block g_<kind>_bank[k]; the role is the SRAM's own instance.
+proc macro_named {master kind bank role} {
+  set pattern [format {^(u_%s_bank_%d|g_%s_bank\[%d\])[./](.*[./])?%s} $kind $bank $kind $bank $role]
   set found {}
   foreach cell [get_cells -hierarchical -filter "ref_name == $master" *] {
     if {[regexp $pattern [get_full_name $cell]]} {
-      lappend found [get_full_name $cell]
+      lappend found [sta::sta_to_db_inst $cell]
     }
   }
   if {[llength $found] != 1} {
-    error "$master matching $pattern: found [llength $found] ($found)"
+    error "$master of $kind bank $bank ($role): found [llength $found]"
   }
   return [lindex $found 0]
 }
@@ -66,10 +68,9 @@ proc macro_named {master pattern} {
 # The keep-out is kept apart from the instance halo, which odb stores as a box and so cannot be
 # wider on the left than on the right.
 set keepouts {}
-proc place_upright {name x y pins} {
+proc place_upright {inst x y pins} {
   set orientation [expr {$pins eq "west" ? "R0" : "MY"}]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  set inst [[ord::get_db_block] findInst $name]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   set left [ord::microns_to_dbu [expr {$pins eq "west" ? $::pin_halo : $::edge_halo}]]
@@ -79,8 +80,8 @@ proc place_upright {name x y pins} {
 }
 
 proc place_buffer_bank {bank x y} {
-  set low [macro_named fakeram_256x128 "u_buf_bank_${bank}\[./\]u_sram_lo\[./\]"]
-  set high [macro_named fakeram_256x128 "u_buf_bank_${bank}\[./\]u_sram_hi\[./\]"]
+  set low [macro_named fakeram_256x128 buf $bank {u_sram_low?[./]}]
+  set high [macro_named fakeram_256x128 buf $bank {u_sram_hi(gh)?[./]}]
   place_upright $low $x $y east
   place_upright $high [expr {$x + $::macro_width + $::channel}] $y west
 }
@@ -88,10 +89,10 @@ proc place_buffer_bank {bank x y} {
 proc place_fingerprint_unit {first x y} {
   set second [expr {$first + 1}]
   set column [expr {$x + $::macro_width + $::channel}]
-  place_upright [macro_named fakeram_256x128 "u_fp_bank_${first}\[./\]u_tag_sram\[./\]"] $x $y east
-  place_upright [macro_named fakeram_256x64 "u_fp_bank_${first}\[./\]"] $column $y west
-  place_upright [macro_named fakeram_256x64 "u_fp_bank_${second}\[./\]"] $column [expr {$y + $::macro_height / 2}] east
-  place_upright [macro_named fakeram_256x128 "u_fp_bank_${second}\[./\]u_tag_sram\[./\]"] [expr {$column + $::macro_width + $::channel}] $y west
+  place_upright [macro_named fakeram_256x128 fp $first {}] $x $y east
+  place_upright [macro_named fakeram_256x64 fp $first {}] $column $y west
+  place_upright [macro_named fakeram_256x64 fp $second {}] $column [expr {$y + $::macro_height / 2}] east
+  place_upright [macro_named fakeram_256x128 fp $second {}] [expr {$column + $::macro_width + $::channel}] $y west
 }
 
 place_buffer_bank 0 $buffer_x $bottom_y
