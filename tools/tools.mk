@@ -23,6 +23,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	grep -h 'FLOW-040\|FLOW-042' $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/cells.rpt
 
+# layout stages, run by the flow's make include
+PNR_RUN := laypnr -no_init -threads 8 -exit
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+
 # equivalence of the placed netlist
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder
 # with its inputs in in/.
