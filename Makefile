@@ -87,7 +87,8 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 # Runs every stage that exists so far, then the whole sign-off.
-signoff: synth $(SIGNOFF_STAGES)
+FLOW_LAST ?= $(if $(wildcard flow/flow.mk),place)
+signoff: synth $(FLOW_LAST) $(SIGNOFF_STAGES)
 	signoff run $(SIGNOFF_CONFIG)
 
 clean::
