@@ -41,7 +41,7 @@ $(FLOW_RESULTS)/3_place.sha256: FORCE $(FLOW_RESULTS)/2_power.odb
 
 $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v &: $(FLOW_RESULTS)/3_place.sha256
 	$(call FLOW_STAGE,place,3_place)
-	grep -h '^scan enable\|^worst slack\|^tns' $(FLOW_RESULTS)/3_place.log $(FLOW_REPORTS)/3_place_slack.rpt
+	grep -h '^scan enable\|^worst slack\|^tns\|^Net  \|^Worstcase IR\|^Percentage\|GRT-9011\|GRT-9038' $(FLOW_RESULTS)/3_place.log $(FLOW_REPORTS)/3_place_slack.rpt
 
 # layout checks
 # Each check reads a DEF in a fresh session and prints a FAIL line for each fault. Each must also

@@ -22,6 +22,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+global_connect
 
 write_db $::env(RESULTS)/3_place.odb
 write_def $::env(RESULTS)/3_place.def
@@ -39,6 +40,14 @@ report_checks -path_delay max -path_group clk -group_path_count 5 -fields {slew 
 report_checks -path_delay max -path_group scan_enable -fields {slew capacitance fanout} -digits 1 >> $reports/3_place_paths.rpt
 report_design_area > $reports/3_place_area.rpt
 report_cell_usage -verbose >> $reports/3_place_area.rpt
+
+# static drop of the grid fed over its top straps
+# The platform gives M8 and M9 no resistance, which stops the analysis, so they take the
+# extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+analyze_power_grid -net VDD -source_type STRAPS
+analyze_power_grid -net VSS -source_type STRAPS
 
 # congestion map from a trial global route, not kept
 global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt -verbose
