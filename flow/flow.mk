@@ -27,7 +27,7 @@ $(FLOW_RESULTS)/1_floorplan.sha256: FORCE $(FLOW_NETLIST)
 
 $(FLOW_RESULTS)/1_floorplan.odb $(FLOW_RESULTS)/1_floorplan.def &: $(FLOW_RESULTS)/1_floorplan.sha256
 	$(call FLOW_STAGE,floorplan,1_floorplan)
-	grep -h '^outline\|^west strip\|^core \|^taps placed\|^pins placed\|^scan replacement' $(FLOW_RESULTS)/1_floorplan.log
+	grep -h '^outline\|^west strip\|^core \|^taps placed\|^pins placed\|^scan replacement\|^logic cell area' $(FLOW_RESULTS)/1_floorplan.log
 
 $(FLOW_RESULTS)/2_power.sha256: FORCE $(FLOW_RESULTS)/1_floorplan.odb
 	$(call refresh_stamp,$(FLOW_RESULTS)/1_floorplan.odb $(FLOW_COMMON) flow/power.tcl,$(PNR_RUN) $(PNR_VERSION))

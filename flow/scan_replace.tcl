@@ -46,3 +46,12 @@ foreach inst [$block getInsts] {
   incr replaced
 }
 puts "scan replacement: $replaced flops, $inverted of them with an output inverter"
+
+set logic_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+puts [format "logic cell area after scan replacement: %.0f um2" [expr {$logic_area / 1e6}]]
