@@ -8,13 +8,31 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set reports $::env(REPORTS)
 
-# the scan enable gets its own tree by location after placement
-set_dont_touch [get_nets scan_en]
+# Buffers that synthesis put on scan_en give way to the tree built by location after placement.
+set root [[[ord::get_db_block] findBTerm scan_en] getNet]
+set nets [list $root]
+set earlier {}
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend earlier [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if {[llength $earlier] > 0} {
+  remove_buffers [get_cells $earlier]
+}
+set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 global_placement -timing_driven -density $placement_density
-unset_dont_touch [get_nets scan_en]
+unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
 source $flow_dir/scan_stitch.tcl
-set_dont_touch [get_nets {scan_en scan_enable_*}]
+set_dont_touch [get_nets -of_objects [get_ports scan_en]]
+set_dont_touch [get_nets scan_enable_*]
 set_dont_touch [get_cells scan_enable_buffer_*]
 detailed_placement
 
