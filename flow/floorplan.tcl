@@ -8,7 +8,7 @@ read_sdc $::env(SDC)
 
 # outline
 set cell_area 9300.0
-set keepout_area 32750.0
+set keepout_area 32780.0
 set core_margin 1.08
 set spine 18.06
 set channel 10.0
@@ -86,11 +86,15 @@ proc place_buffer_bank {bank x y} {
   place_upright $high [expr {$x + $::macro_width + $::channel}] $y west
 }
 
+# The upper reference macro has its first pin 0.048 um above its lower edge. Abutted on the lower
+# macro's M4 obstruction, a wire on that pin breaks M4 spacing, so the lower macro sits a few M4
+# tracks lower.
+set stack_gap 0.192
 proc place_fingerprint_unit {first x y} {
   set second [expr {$first + 1}]
   set column [expr {$x + $::macro_width + $::channel}]
   place_upright [macro_named fakeram_256x128 fp $first {}] $x $y east
-  place_upright [macro_named fakeram_256x64 fp $first {}] $column $y west
+  place_upright [macro_named fakeram_256x64 fp $first {}] $column [expr {$y - $::stack_gap}] west
   place_upright [macro_named fakeram_256x64 fp $second {}] $column [expr {$y + $::macro_height / 2}] east
   place_upright [macro_named fakeram_256x128 fp $second {}] [expr {$column + $::macro_width + $::channel}] $y west
 }
