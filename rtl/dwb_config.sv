@@ -16,7 +16,7 @@ module dwb_config (
   input  logic        inv_accepted,
   output logic        enable,
   output logic [31:0] next_reference,
-  output logic [1:0]  answer_flight,
+  output logic [2:0]  answer_flight,
   output logic        answer_valid,
   output logic [2:0]  answer_kind,
   output logic [95:0] answer_data
@@ -58,20 +58,28 @@ module dwb_config (
   logic        second_clock;
   logic        control_next;
   logic [31:0] next_reference_next;
+  logic [31:0] reference_plus_one;
+  logic [31:0] reference_plus_two;
   logic [31:0] hit_count;
-  logic [31:0] hit_count_next;
   logic [31:0] miss_count;
-  logic [31:0] miss_count_next;
   logic [31:0] error_count;
-  logic [31:0] error_count_next;
   logic [31:0] invalidation_count;
-  logic [31:0] invalidation_count_next;
+  logic [1:0]  hit_increment;
+  logic [1:0]  miss_increment;
+  logic [2:0]  error_increment;
+  logic        invalidation_increment;
   logic [1:0]  lane_hit;
   logic [1:0]  lane_miss;
   logic [1:0]  length_error;
   logic [1:0]  hits;
   logic [1:0]  misses;
   logic [2:0]  errors;
+  logic        third_valid;
+  logic        third_error;
+  logic [7:0]  third_code;
+  logic [5:0]  third_select;
+  logic [63:0] third_tag;
+  logic        third_clock;
   logic [31:0] read_value;
   logic        answer_clock;
 
@@ -136,7 +144,7 @@ module dwb_config (
     second_tag <= first_tag;
   end
 
-  assign answer_flight = 2'(cfg_valid | disabled_valid) + 2'(first_valid) + 2'(second_valid);
+  assign answer_flight = 3'(cfg_valid | disabled_valid) + 3'(first_valid) + 3'(second_valid) + 3'(third_valid);
 
   // registers, applied at L+4 in line with the request station
   assign lane_hit = res_valid & res_hit;
@@ -146,12 +154,38 @@ module dwb_config (
   assign misses = 2'(lane_miss[0]) + 2'(lane_miss[1]);
   assign errors = 3'(length_error[0]) + 3'(length_error[1]) + 3'(disabled_valid) + 3'(second_valid & second_bad);
 
+  // lk_valid comes from the west strip, so it only picks one of the sums
+  assign reference_plus_one = next_reference + 32'd1;
+  assign reference_plus_two = next_reference + 32'd2;
+
+  always_comb begin
+    if (second_valid & second_next_write) begin
+      next_reference_next = second_value;
+    end else if (lk_valid[0] & lk_valid[1]) begin
+      next_reference_next = reference_plus_two;
+    end else if (lk_valid[0] | lk_valid[1]) begin
+      next_reference_next = reference_plus_one;
+    end else begin
+      next_reference_next = next_reference;
+    end
+  end
+
   assign control_next = (second_valid & second_control_write) ? second_value[0] : enable;
-  assign next_reference_next = (second_valid & second_next_write) ? second_value : next_reference + 32'(lk_valid[0]) + 32'(lk_valid[1]);
-  assign hit_count_next = hit_count + 32'(hits);
-  assign miss_count_next = miss_count + 32'(misses);
-  assign error_count_next = error_count + 32'(errors);
-  assign invalidation_count_next = invalidation_count + 32'(inv_accepted);
+
+  // Events are counted one edge after they are seen.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hit_increment <= 2'd0;
+      miss_increment <= 2'd0;
+      error_increment <= 3'd0;
+      invalidation_increment <= 1'b0;
+    end else begin
+      hit_increment <= hits;
+      miss_increment <= misses;
+      error_increment <= errors;
+      invalidation_increment <= inv_accepted;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -164,33 +198,56 @@ module dwb_config (
     end else begin
       enable <= control_next;
       next_reference <= next_reference_next;
-      hit_count <= hit_count_next;
-      miss_count <= miss_count_next;
-      error_count <= error_count_next;
-      invalidation_count <= invalidation_count_next;
+      hit_count <= hit_count + 32'(hit_increment);
+      miss_count <= miss_count + 32'(miss_increment);
+      error_count <= error_count + 32'(error_increment);
+      invalidation_count <= invalidation_count + 32'(invalidation_increment);
     end
   end
 
-  // answer with the contents after the operation
+  // The answer reads the registers one edge after the operation, so it holds their contents
+  // after it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      third_valid <= 1'b0;
+    end else begin
+      third_valid <= second_valid;
+    end
+  end
+
+  dwb_clock_gate u_third_gate (
+    .clk         (clk),
+    .enable      (second_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (third_clock)
+  );
+
+  always_ff @(posedge third_clock) begin
+    third_error <= second_error;
+    third_code <= second_code;
+    third_select <= second_select;
+    third_tag <= second_tag;
+  end
+
   always_comb begin
     read_value = 32'd0;
-    if (second_select[0]) begin
-      read_value = read_value | {31'd0, control_next};
+    if (third_select[0]) begin
+      read_value = read_value | {31'd0, enable};
     end
-    if (second_select[1]) begin
-      read_value = read_value | next_reference_next;
+    if (third_select[1]) begin
+      read_value = read_value | next_reference;
     end
-    if (second_select[2]) begin
-      read_value = read_value | hit_count_next;
+    if (third_select[2]) begin
+      read_value = read_value | hit_count;
     end
-    if (second_select[3]) begin
-      read_value = read_value | miss_count_next;
+    if (third_select[3]) begin
+      read_value = read_value | miss_count;
     end
-    if (second_select[4]) begin
-      read_value = read_value | error_count_next;
+    if (third_select[4]) begin
+      read_value = read_value | error_count;
     end
-    if (second_select[5]) begin
-      read_value = read_value | invalidation_count_next;
+    if (third_select[5]) begin
+      read_value = read_value | invalidation_count;
     end
   end
 
@@ -198,20 +255,20 @@ module dwb_config (
     if (reset) begin
       answer_valid <= 1'b0;
     end else begin
-      answer_valid <= second_valid;
+      answer_valid <= third_valid;
     end
   end
 
   dwb_clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (second_valid | reset),
+    .enable      (third_valid | reset),
     .test_enable (scan_en),
     .gated_clk   (answer_clock)
   );
 
   always_ff @(posedge answer_clock) begin
-    answer_kind <= second_error ? KIND_ERROR : KIND_ANSWER;
-    answer_data <= {second_tag, second_error ? {24'd0, second_code} : read_value};
+    answer_kind <= third_error ? KIND_ERROR : KIND_ANSWER;
+    answer_data <= {third_tag, third_error ? {24'd0, third_code} : read_value};
   end
 
   one_source: assert property (@(posedge clk) disable iff (reset) !(cfg_valid && disabled_valid));

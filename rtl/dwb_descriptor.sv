@@ -14,7 +14,7 @@ module dwb_descriptor (
   input  logic             answer_valid,
   input  logic [2:0]       answer_kind,
   input  logic [95:0]      answer_data,
-  input  logic [1:0]       answer_flight,
+  input  logic [2:0]       answer_flight,
   output logic             answer_room,
   output logic             dsc_valid,
   input  logic             dsc_ready,
@@ -34,50 +34,66 @@ module dwb_descriptor (
   localparam logic [7:0] CODE_LENGTH = 8'd1;
   localparam int ARRIVALS = 5;
   localparam int ANSWER_ARRIVAL = 4;
-  localparam int ORDER_DEPTH = 16;
+  localparam int ENTRIES = 10;
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+
+  // position of the pair (row, column), row < column, in the stored half of the age matrix
+  function automatic int pair_index(input int row, input int column);
+    pair_index = row * (2 * ENTRIES - row - 1) / 2 + column - row - 1;
+  endfunction
 
   // arrivals in tie order: lane 0 result, lane 1 result, port 0 error, port 1 error, answer
   logic [ARRIVALS-1:0]      arrive;
-  logic [ARRIVALS-1:0][2:0] arrive_slot;
+  logic [3:0][2:0]          arrive_slot;
   logic [1:0][1:0]          result_entry;
-  logic [ARRIVALS-1:0][2:0] arrive_position;
-  logic [2:0]               arrive_count;
-  logic                     first_answer;
+  logic [ARRIVALS-1:0]      first_source;
   logic [2:0]               first_slot;
   logic [1:0]               first_entry;
   logic [31:0]              first_reference;
 
-  logic [7:0]               store_write;
+  // entries 0 to 7 are the slots, 8 and 9 the answer queue
+  logic [ENTRIES-1:0]           entry_arrive;
+  logic [ENTRIES-1:0][2:0]      entry_rank;
+  logic [ENTRIES-1:0]           first_onehot;
+  logic [ENTRIES-1:0]           pending;
+  logic [PAIRS-1:0]             older;
+  logic [ENTRIES-1:0][ENTRIES-1:0] ahead;
+  logic [ENTRIES-1:0]           oldest;
+  logic [ENTRIES-1:0]           selected;
+  logic                         any_pending;
+
   logic [7:0][1:0]          store_entry;
   logic [7:0][31:0]         store_reference;
   logic [7:0][63:0]         store_fp;
-
-  logic [ORDER_DEPTH-1:0][3:0] order;
-  logic [3:0]               order_head;
-  logic [3:0]               order_tail;
-  logic [3:0]               order_count;
-  logic                     order_empty;
   logic                     second;
 
   logic [1:0][95:0]         answer_queue_data;
   logic [1:0][2:0]          answer_queue_kind;
-  logic                     answer_head;
   logic                     answer_tail;
   logic [1:0]               answer_count;
-  logic                     answer_pop;
   logic [2:0]               answer_total;
 
   logic                     candidate_valid;
-  logic                     candidate_answer;
-  logic [2:0]               candidate_slot;
-  logic [1:0]               candidate_entry;
-  logic [31:0]              candidate_reference;
-  logic [63:0]              candidate_tag;
-  logic [2:0]               candidate_answer_kind;
-  logic [95:0]              candidate_answer_data;
   logic                     candidate_finish;
+  logic [1:0]               oldest_entry;
+  logic [31:0]              oldest_reference;
+  logic [63:0]              oldest_tag;
+  logic [63:0]              oldest_fp;
+  logic [2:0]               oldest_slot;
+  logic [2:0]               oldest_answer_kind;
+  logic [95:0]              oldest_answer_data;
+  logic                     oldest_answer;
+  logic                     oldest_finish;
+  logic [2:0]               pending_kind;
+  logic [95:0]              pending_data;
+  logic                     first_answer;
+  logic [63:0]              first_tag;
+  logic                     first_finish;
+  logic [2:0]               arrival_kind;
+  logic [95:0]              arrival_data;
   logic [2:0]               beat_kind;
   logic [95:0]              beat_data;
+  logic [2:0]               beat_slot;
   logic                     beat_done;
   logic                     send;
 
@@ -105,20 +121,16 @@ module dwb_descriptor (
   assign arrive_slot[1] = res_slot[1];
   assign arrive_slot[2] = end_slot[0];
   assign arrive_slot[3] = end_slot[1];
-  assign arrive_slot[ANSWER_ARRIVAL] = 3'd0;
   assign result_entry[0] = res_hit[0] ? ENTRY_HIT : ENTRY_MISS;
   assign result_entry[1] = res_hit[1] ? ENTRY_HIT : ENTRY_MISS;
 
-  always_comb begin
-    arrive_count = 3'd0;
-    for (int source = 0; source < ARRIVALS; source++) begin
-      arrive_position[source] = arrive_count;
-      arrive_count = arrive_count + 3'(arrive[source]);
-    end
-  end
+  assign first_source[0] = arrive[0];
+  assign first_source[1] = arrive[1] & ~arrive[0];
+  assign first_source[2] = arrive[2] & ~(|arrive[1:0]);
+  assign first_source[3] = arrive[3] & ~(|arrive[2:0]);
+  assign first_source[4] = arrive[4] & ~(|arrive[3:0]);
 
   always_comb begin
-    first_answer = 1'b0;
     first_slot = 3'd0;
     first_entry = ENTRY_ERROR;
     first_reference = 32'd0;
@@ -134,8 +146,6 @@ module dwb_descriptor (
       first_slot = end_slot[0];
     end else if (arrive[3]) begin
       first_slot = end_slot[1];
-    end else begin
-      first_answer = 1'b1;
     end
   end
 
@@ -153,11 +163,21 @@ module dwb_descriptor (
     end
 
     assign result_write = source_hit[0] | source_hit[1];
-    assign store_write[slot] = |source_hit;
+    assign entry_arrive[slot] = |source_hit;
+    assign first_onehot[slot] = |(source_hit & first_source[3:0]);
+
+    always_comb begin
+      entry_rank[slot] = 3'd3;
+      for (int source = 2; source >= 0; source--) begin
+        if (source_hit[source]) begin
+          entry_rank[slot] = 3'(source);
+        end
+      end
+    end
 
     dwb_clock_gate u_store_gate (
       .clk         (clk),
-      .enable      (store_write[slot] | reset),
+      .enable      (entry_arrive[slot] | reset),
       .test_enable (scan_en),
       .gated_clk   (store_clock)
     );
@@ -175,94 +195,22 @@ module dwb_descriptor (
     assign store_fp[slot] = fp_q;
 
     one_source: assert property (@(posedge clk) disable iff (reset) $onehot0(source_hit));
-  end
-
-  // completion order
-  assign order_count = order_tail - order_head;
-  assign order_empty = order_count == 4'd0;
-
-  for (genvar entry = 0; entry < ORDER_DEPTH; entry++) begin : g_order
-    logic [ARRIVALS-1:0] entry_hit;
-    logic [3:0]          entry_token;
-
-    always_comb begin
-      entry_token = 4'd0;
-      for (int source = 0; source < ARRIVALS; source++) begin
-        entry_hit[source] = arrive[source] & ((order_tail + 4'(arrive_position[source])) == 4'(entry));
-        if (entry_hit[source]) begin
-          entry_token = entry_token | {source == ANSWER_ARRIVAL, arrive_slot[source]};
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (|entry_hit) begin
-        order[entry] <= entry_token;
-      end
-    end
-  end
-
-  // The oldest descriptor leaves first. With nothing waiting, the first arrival goes straight to
-  // the output register, which gives dsc_valid at L+9.
-  assign candidate_valid = ~order_empty | (|arrive);
-  assign candidate_answer = order_empty ? first_answer : order[order_head][3];
-  assign candidate_slot = order_empty ? first_slot : order[order_head][2:0];
-  assign candidate_entry = order_empty ? first_entry : store_entry[candidate_slot];
-  assign candidate_reference = order_empty ? first_reference : store_reference[candidate_slot];
-  assign candidate_tag = slot_tag[candidate_slot];
-  assign candidate_answer_kind = order_empty ? answer_kind : answer_queue_kind[answer_head];
-  assign candidate_answer_data = order_empty ? answer_data : answer_queue_data[answer_head];
-
-  always_comb begin
-    beat_kind = KIND_ERROR;
-    beat_data = {candidate_tag, 24'd0, CODE_LENGTH};
-    if (candidate_answer) begin
-      beat_kind = candidate_answer_kind;
-      beat_data = candidate_answer_data;
-    end else if (candidate_entry == ENTRY_HIT) begin
-      beat_kind = KIND_HIT;
-      beat_data = {candidate_tag, candidate_reference};
-    end else if ((candidate_entry == ENTRY_MISS) & second) begin
-      beat_kind = KIND_MISS_SECOND;
-      beat_data = {store_fp[candidate_slot], candidate_reference};
-    end else if (candidate_entry == ENTRY_MISS) begin
-      beat_kind = KIND_MISS;
-      beat_data = {candidate_tag, candidate_reference};
-    end
-  end
-
-  assign candidate_finish = candidate_answer | (candidate_entry != ENTRY_MISS) | second;
-  assign beat_done = ~candidate_answer & candidate_finish;
-  assign output_room = ~skid_valid;
-  assign send = candidate_valid & output_room;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      order_head <= 4'd0;
-      order_tail <= 4'd0;
-      second <= 1'b0;
-    end else begin
-      order_tail <= order_tail + 4'(arrive_count);
-      if (send & candidate_finish) begin
-        order_head <= order_head + 4'd1;
-      end
-      if (send) begin
-        second <= ~candidate_finish;
-      end
-    end
+    no_overwrite: assert property (@(posedge clk) disable iff (reset) entry_arrive[slot] |-> !pending[slot]);
   end
 
   // answer queue, two entries
-  assign answer_pop = send & candidate_answer;
-
   for (genvar entry = 0; entry < 2; entry++) begin : g_answer
     logic        answer_clock;
     logic [2:0]  kind_q;
     logic [95:0] data_q;
 
+    assign entry_arrive[8 + entry] = answer_valid & (answer_tail == 1'(entry));
+    assign entry_rank[8 + entry] = 3'(ANSWER_ARRIVAL);
+    assign first_onehot[8 + entry] = first_source[ANSWER_ARRIVAL] & (answer_tail == 1'(entry));
+
     dwb_clock_gate u_answer_gate (
       .clk         (clk),
-      .enable      ((answer_valid & (answer_tail == 1'(entry))) | reset),
+      .enable      (entry_arrive[8 + entry] | reset),
       .test_enable (scan_en),
       .gated_clk   (answer_clock)
     );
@@ -274,26 +222,143 @@ module dwb_descriptor (
 
     assign answer_queue_kind[entry] = kind_q;
     assign answer_queue_data[entry] = data_q;
+
+    no_overwrite: assert property (@(posedge clk) disable iff (reset) entry_arrive[8 + entry] |-> !pending[8 + entry]);
+  end
+
+  // Completion order is kept as an age matrix. Every arrival is younger than every entry already
+  // pending, and arrivals of one cycle are ordered by their tie rank.
+  for (genvar row = 0; row < ENTRIES; row++) begin : g_age
+    for (genvar column = 0; column < ENTRIES; column++) begin : g_column
+      if (row < column) begin : g_stored
+        always_ff @(posedge clk) begin
+          if (entry_arrive[row] & entry_arrive[column]) begin
+            older[pair_index(row, column)] <= entry_rank[row] < entry_rank[column];
+          end else if (entry_arrive[row]) begin
+            older[pair_index(row, column)] <= 1'b0;
+          end else if (entry_arrive[column]) begin
+            older[pair_index(row, column)] <= 1'b1;
+          end
+        end
+
+        assign ahead[row][column] = older[pair_index(row, column)];
+      end else if (row > column) begin : g_mirror
+        assign ahead[row][column] = ~older[pair_index(column, row)];
+      end else begin : g_self
+        assign ahead[row][column] = 1'b1;
+      end
+    end
+
+    assign oldest[row] = pending[row] & (&(ahead[row] | ~pending));
+  end
+
+  // The oldest pending descriptor leaves first. With nothing pending, the first arrival goes
+  // straight to the output register, which gives dsc_valid at L+9. The two beats are formed apart
+  // so that the late arrival signals only steer the last multiplexer.
+  assign any_pending = |pending;
+  assign selected = any_pending ? oldest : first_onehot;
+  assign candidate_valid = any_pending | (|arrive);
+
+  always_comb begin
+    oldest_entry = 2'd0;
+    oldest_reference = 32'd0;
+    oldest_tag = 64'd0;
+    oldest_fp = 64'd0;
+    oldest_slot = 3'd0;
+    oldest_answer_kind = 3'd0;
+    oldest_answer_data = 96'd0;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (oldest[slot]) begin
+        oldest_entry = oldest_entry | store_entry[slot];
+        oldest_reference = oldest_reference | store_reference[slot];
+        oldest_tag = oldest_tag | slot_tag[slot];
+        oldest_fp = oldest_fp | store_fp[slot];
+        oldest_slot = oldest_slot | 3'(slot);
+      end
+    end
+    for (int entry = 0; entry < 2; entry++) begin
+      if (oldest[8 + entry]) begin
+        oldest_answer_kind = oldest_answer_kind | answer_queue_kind[entry];
+        oldest_answer_data = oldest_answer_data | answer_queue_data[entry];
+      end
+    end
+  end
+
+  // beat of the oldest pending entry
+  assign oldest_answer = |oldest[9:8];
+  assign oldest_finish = oldest_answer | (oldest_entry != ENTRY_MISS) | second;
+
+  always_comb begin
+    pending_kind = KIND_ERROR;
+    pending_data = {oldest_tag, 24'd0, CODE_LENGTH};
+    if (oldest_answer) begin
+      pending_kind = oldest_answer_kind;
+      pending_data = oldest_answer_data;
+    end else if (oldest_entry == ENTRY_HIT) begin
+      pending_kind = KIND_HIT;
+      pending_data = {oldest_tag, oldest_reference};
+    end else if ((oldest_entry == ENTRY_MISS) & second) begin
+      pending_kind = KIND_MISS_SECOND;
+      pending_data = {oldest_fp, oldest_reference};
+    end else if (oldest_entry == ENTRY_MISS) begin
+      pending_kind = KIND_MISS;
+      pending_data = {oldest_tag, oldest_reference};
+    end
+  end
+
+  // beat of the first arrival
+  assign first_answer = first_source[ANSWER_ARRIVAL];
+  assign first_tag = slot_tag[first_slot];
+  assign first_finish = first_answer | (first_entry != ENTRY_MISS);
+
+  always_comb begin
+    arrival_kind = KIND_ERROR;
+    arrival_data = {first_tag, 24'd0, CODE_LENGTH};
+    if (first_answer) begin
+      arrival_kind = answer_kind;
+      arrival_data = answer_data;
+    end else if (first_entry == ENTRY_HIT) begin
+      arrival_kind = KIND_HIT;
+      arrival_data = {first_tag, first_reference};
+    end else if (first_entry == ENTRY_MISS) begin
+      arrival_kind = KIND_MISS;
+      arrival_data = {first_tag, first_reference};
+    end
+  end
+
+  assign beat_kind = any_pending ? pending_kind : arrival_kind;
+  assign beat_data = any_pending ? pending_data : arrival_data;
+  assign beat_slot = any_pending ? oldest_slot : first_slot;
+  assign candidate_finish = any_pending ? oldest_finish : first_finish;
+  assign beat_done = candidate_finish & ~(any_pending ? oldest_answer : first_answer);
+  assign output_room = ~skid_valid;
+  assign send = candidate_valid & output_room;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= '0;
+      second <= 1'b0;
+    end else begin
+      pending <= (pending | entry_arrive) & ~({ENTRIES{send & candidate_finish}} & selected);
+      if (send) begin
+        second <= ~candidate_finish;
+      end
+    end
   end
 
   // Port 0 sees answer_room one cycle late and takes nothing in the cycle after cfg_valid or
   // disabled_valid, so the room counts the queue and every answer on its way into it.
-  assign answer_total = 3'(answer_count) + 3'(answer_valid) + 3'(answer_flight);
+  assign answer_count = 2'(pending[8]) + 2'(pending[9]);
+  assign answer_total = 3'(answer_count) + 3'(answer_valid) + answer_flight;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      answer_head <= 1'b0;
       answer_tail <= 1'b0;
-      answer_count <= 2'd0;
       answer_room <= 1'b0;
     end else begin
       if (answer_valid) begin
         answer_tail <= ~answer_tail;
       end
-      if (answer_pop) begin
-        answer_head <= ~answer_head;
-      end
-      answer_count <= answer_count + 2'(answer_valid) - 2'(answer_pop);
       answer_room <= answer_total <= 3'd1;
     end
   end
@@ -321,7 +386,7 @@ module dwb_descriptor (
       main_kind <= beat_kind;
       main_data <= beat_data;
       main_done <= beat_done;
-      main_slot <= candidate_slot;
+      main_slot <= beat_slot;
     end
   end
 
@@ -336,7 +401,7 @@ module dwb_descriptor (
     skid_kind <= beat_kind;
     skid_data <= beat_data;
     skid_done <= beat_done;
-    skid_slot <= candidate_slot;
+    skid_slot <= beat_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -365,9 +430,8 @@ module dwb_descriptor (
   assign dsc_kind = main_kind;
   assign dsc_data = main_data;
 
-  order_bound: assert property (@(posedge clk) disable iff (reset) order_count <= 4'd10);
-  answer_bound: assert property (@(posedge clk) disable iff (reset) answer_count <= 2'd2);
-  answer_no_overflow: assert property (@(posedge clk) disable iff (reset) !(answer_valid && (answer_count == 2'd2) && !answer_pop));
+  one_oldest: assert property (@(posedge clk) disable iff (reset) $onehot0(oldest) && (any_pending == (oldest != '0)));
+  second_on_miss: assert property (@(posedge clk) disable iff (reset) second |-> (any_pending && (oldest_entry == ENTRY_MISS) && !oldest_answer));
   never_kind_five: assert property (@(posedge clk) disable iff (reset) main_valid |-> main_kind <= 3'd4);
 
 endmodule
