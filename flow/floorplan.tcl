@@ -42,7 +42,12 @@ set top_y [expr {0.048 * floor(($core_top - $macro_height) / 0.048)}]
 set buffer_x [expr {$corner_x - 2 * $unit_width - $bank_width}]
 set fp_bottom_x [expr {$core_right - 2 * $unit_width}]
 set fp_top_x [expr {$corner_x - 2 * $unit_width}]
-puts "west strip [format %.2f [expr {$buffer_x - $core_left}]] um, gap between buffer and fingerprint banks [format %.2f [expr {$fp_bottom_x - $buffer_x - 3 * $bank_width}]] um"
+set west_strip [expr {$buffer_x - $core_left}]
+set bank_gap [expr {$fp_bottom_x - $buffer_x - 3 * $bank_width}]
+puts [format "west strip %.2f um, gap between buffer and fingerprint banks %.2f um" $west_strip $bank_gap]
+if {$west_strip < 2 * $pin_halo || $bank_gap < 2 * $pin_halo} {
+  error "the outline is too narrow for the macro rows"
+}
 
 set tag_macros [get_cells -hierarchical -filter "ref_name == fakeram_256x128" *]
 set reference_macros [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
