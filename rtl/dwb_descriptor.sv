@@ -130,24 +130,9 @@ module dwb_descriptor (
   assign first_source[3] = arrive[3] & ~(|arrive[2:0]);
   assign first_source[4] = arrive[4] & ~(|arrive[3:0]);
 
-  always_comb begin
-    first_slot = 3'd0;
-    first_entry = ENTRY_ERROR;
-    first_reference = 32'd0;
-    if (arrive[0]) begin
-      first_slot = res_slot[0];
-      first_entry = result_entry[0];
-      first_reference = res_reference[0];
-    end else if (arrive[1]) begin
-      first_slot = res_slot[1];
-      first_entry = result_entry[1];
-      first_reference = res_reference[1];
-    end else if (arrive[2]) begin
-      first_slot = end_slot[0];
-    end else if (arrive[3]) begin
-      first_slot = end_slot[1];
-    end
-  end
+  assign first_slot = arrive[0] ? res_slot[0] : res_slot[1];
+  assign first_entry = arrive[0] ? result_entry[0] : result_entry[1];
+  assign first_reference = arrive[0] ? res_reference[0] : res_reference[1];
 
   // one entry per slot, reserved by the slot itself
   for (genvar slot = 0; slot < 8; slot++) begin : g_store
@@ -252,12 +237,14 @@ module dwb_descriptor (
     assign oldest[row] = pending[row] & (&(ahead[row] | ~pending));
   end
 
-  // The oldest pending descriptor leaves first. With nothing pending, the first arrival goes
-  // straight to the output register, which gives dsc_valid at L+9. The two beats are formed apart
-  // so that the late arrival signals only steer the last multiplexer.
+  // The oldest pending descriptor leaves first. With nothing pending, a first arrival that is a
+  // result or an answer goes straight to the output register, which gives dsc_valid at L+9. An
+  // error waits one cycle in its entry, because the slot table may take the tag of a one-beat
+  // block in the same cycle. The two beats are formed apart so that the late arrival signals only
+  // steer the last multiplexer.
   assign any_pending = |pending;
   assign selected = any_pending ? oldest : first_onehot;
-  assign candidate_valid = any_pending | (|arrive);
+  assign candidate_valid = any_pending | arrive[0] | arrive[1] | first_source[ANSWER_ARRIVAL];
 
   always_comb begin
     oldest_entry = 2'd0;
@@ -312,15 +299,13 @@ module dwb_descriptor (
   assign first_finish = first_answer | (first_entry != ENTRY_MISS);
 
   always_comb begin
-    arrival_kind = KIND_ERROR;
-    arrival_data = {first_tag, 24'd0, CODE_LENGTH};
     if (first_answer) begin
       arrival_kind = answer_kind;
       arrival_data = answer_data;
     end else if (first_entry == ENTRY_HIT) begin
       arrival_kind = KIND_HIT;
       arrival_data = {first_tag, first_reference};
-    end else if (first_entry == ENTRY_MISS) begin
+    end else begin
       arrival_kind = KIND_MISS;
       arrival_data = {first_tag, first_reference};
     end
