@@ -234,8 +234,8 @@ package dwb_model_pkg;
       return bank_of(fingerprint) * 256 + set_of(fingerprint);
     endfunction
 
-    // returns 1 on a hit; reference is the stored one on a hit, the assigned one on a miss
-    function bit lookup(logic [63:0] fingerprint, logic [31:0] assigned, output logic [31:0] reference,
+    // returns 1 on a hit with the stored reference, else 0 with the assigned one
+    function bit lookup(logic [63:0] fingerprint, logic [31:0] assigned, output logic [31:0] result,
                         output int way);
       int index;
       logic [63:0] tag;
@@ -243,7 +243,7 @@ package dwb_model_pkg;
       tag = tag_of(fingerprint);
       for (int candidate = 0; candidate < 2; candidate++) begin
         if (way_valid[index][candidate] && way_tag[index][candidate] == tag) begin
-          reference = way_reference[index][candidate];
+          result = way_reference[index][candidate];
           way = candidate;
           age[index] = (candidate == 0);
           return 1;
@@ -260,7 +260,7 @@ package dwb_model_pkg;
       way_tag[index][way] = tag;
       way_reference[index][way] = assigned;
       age[index] = (way == 0);
-      reference = assigned;
+      result = assigned;
       return 0;
     endfunction
 
@@ -278,16 +278,16 @@ package dwb_model_pkg;
       return 0;
     endfunction
 
-    function bit present(logic [63:0] fingerprint, output logic [31:0] reference);
+    function bit present(logic [63:0] fingerprint, output logic [31:0] result);
       int index;
       index = index_of(fingerprint);
       for (int way = 0; way < 2; way++) begin
         if (way_valid[index][way] && way_tag[index][way] == tag_of(fingerprint)) begin
-          reference = way_reference[index][way];
+          result = way_reference[index][way];
           return 1;
         end
       end
-      reference = 32'd0;
+      result = 32'd0;
       return 0;
     endfunction
   endclass
@@ -341,6 +341,7 @@ package dwb_model_pkg;
     int port;
     dwb_block block;
     int serial;
+    longint stream_index;
 
     function new(int descriptor_source, logic [2:0] descriptor_kind, logic [63:0] descriptor_tag,
                  logic [31:0] descriptor_value);
@@ -358,6 +359,7 @@ package dwb_model_pkg;
       port = -1;
       block = null;
       serial = 0;
+      stream_index = 0;
     endfunction
 
     function string describe();
@@ -381,7 +383,7 @@ package dwb_model_pkg;
   class dwb_expected_drain;
     dwb_block block;
     logic [63:0] tag;
-    logic [31:0] reference;
+    logic [31:0] block_reference;
     longint key_cycle;
     int bank;
     int serial;
@@ -392,7 +394,7 @@ package dwb_model_pkg;
     function new(dwb_block drained, logic [31:0] drain_reference, longint key, int drain_serial);
       block = drained;
       tag = drained.tag;
-      reference = drain_reference;
+      block_reference = drain_reference;
       key_cycle = key;
       bank = drained.bank;
       serial = drain_serial;
@@ -415,6 +417,7 @@ package dwb_model_pkg;
     logic [7:0] opcode;
     logic [7:0] address;
     logic [31:0] value;
+    longint stream_index;
 
     function new(int event_kind, longint key, int event_rank, int event_serial, longint accept_cycle);
       kind = event_kind;
@@ -490,6 +493,7 @@ package dwb_model_pkg;
     string problems [$];
     int serial;
     int result_serial;
+    longint answer_serial;
     longint now;
 
     function new(int bank_count);
@@ -498,6 +502,7 @@ package dwb_model_pkg;
       table_state = new(bank_count);
       serial = 0;
       result_serial = 0;
+      answer_serial = 0;
       reset(0);
     endfunction
 
@@ -606,11 +611,14 @@ package dwb_model_pkg;
       item.port = block.port;
     endfunction
 
-    // data block on port 0 while ENABLE is 0, known from its first beat
+    // Data block on port 0 while ENABLE is 0, known from its first beat. It takes its place in the
+    // answer queue in stream order with the configuration packets.
     function void disabled_block(logic [63:0] tag, longint first_cycle);
       dwb_expected_descriptor item;
       item = error_descriptor(SOURCE_ANSWER, tag, CODE_DISABLED, first_cycle);
       item.port = 0;
+      item.stream_index = answer_serial;
+      answer_serial++;
     endfunction
 
     function bit configuration_good(logic [7:0] opcode, logic [7:0] address);
@@ -647,6 +655,8 @@ package dwb_model_pkg;
       item.opcode = opcode;
       item.address = address;
       item.value = value;
+      item.stream_index = answer_serial;
+      answer_serial++;
       schedule(item);
       if (opcode == OPCODE_WRITE && address == REGISTER_CONTROL) begin
         stream_enable = value[0];
@@ -682,7 +692,7 @@ package dwb_model_pkg;
       dwb_expected_descriptor descriptor;
       dwb_expected_drain drain;
       logic [31:0] assigned;
-      logic [31:0] reference;
+      logic [31:0] result;
       int way;
       bit hit;
       int source;
@@ -700,12 +710,12 @@ package dwb_model_pkg;
       end
       assigned = next_reference;
       next_reference = next_reference + 32'd1;
-      hit = table_state.lookup(block.fingerprint, assigned, reference, way);
+      hit = table_state.lookup(block.fingerprint, assigned, result, way);
       block.hit = hit;
       block.miss = !hit;
       source = block.port == 0 ? SOURCE_LOOKUP0 : SOURCE_LOOKUP1;
       kind = hit ? KIND_HIT : KIND_MISS;
-      descriptor = new(source, kind, block.tag, reference);
+      descriptor = new(source, kind, block.tag, result);
       descriptor.fingerprint = block.fingerprint;
       descriptor.last_cycle = block.last_cycle;
       descriptor.key_cycle = item.key_cycle;
@@ -715,7 +725,7 @@ package dwb_model_pkg;
       descriptor.serial = result_serial++;
       new_descriptors.push_back(descriptor);
       if (!hit) begin
-        drain = new(block, reference, item.key_cycle, descriptor.serial);
+        drain = new(block, result, item.key_cycle, descriptor.serial);
         new_drains.push_back(drain);
       end
       count(hit ? COUNTER_HIT : COUNTER_MISS, block.last_cycle + RESULT_OFFSET,
@@ -761,6 +771,7 @@ package dwb_model_pkg;
         next_reference_writes.push_back(item.cycle);
       end
       descriptor.value = value;
+      descriptor.stream_index = item.stream_index;
       descriptor.last_cycle = item.cycle;
       descriptor.key_cycle = item.key_cycle;
       descriptor.port = 0;

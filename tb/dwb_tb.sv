@@ -138,6 +138,7 @@ module dwb_tb;
   longint packet_found [2] = '{0, 0};
   longint ingest_beats [2] = '{0, 0};
   longint blocks_started = 0;
+  int slots_reported = 8;
   longint configuration_packets = 0;
   longint invalidations_accepted = 0;
   longint tag_last_cycle [logic [63:0]];
@@ -503,8 +504,11 @@ module dwb_tb;
       fail({"bench scenario: ", model.problems[index]});
     end
     model.problems.delete();
-    if (scoreboard.slots_held > SLOTS) begin
+    if (scoreboard.slots_held > SLOTS && scoreboard.slots_held > slots_reported) begin
       fail($sformatf("%0d blocks hold slots, more than %0d", scoreboard.slots_held, SLOTS));
+      slots_reported = scoreboard.slots_held;
+    end else if (scoreboard.slots_held <= SLOTS) begin
+      slots_reported = SLOTS;
     end
 
     // drivers
@@ -572,6 +576,27 @@ module dwb_tb;
     while (calm < 20) begin
       @(negedge clk);
       if (busy()) begin
+        calm = 0;
+      end else begin
+        calm++;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("time-out after %0d cycles waiting for %s", limit, what));
+        conclude();
+      end
+    end
+  endtask
+
+  // as wait_quiet, while port 1 may hold a block that waits for ENABLE
+  task automatic wait_until(bit port1_may_wait, string what, int limit = 30000);
+    longint start;
+    int calm;
+    start = cycle;
+    calm = 0;
+    while (calm < 20) begin
+      @(negedge clk);
+      if (!ingest[0].idle() || (!port1_may_wait && !ingest[1].idle()) || !invalidations.idle() ||
+          scoreboard.outstanding() > 0 || model.events.size() > 0 || packet_open[0]) begin
         calm = 0;
       end else begin
         calm++;
@@ -702,8 +727,8 @@ module dwb_tb;
     return value;
   endfunction
 
-  task automatic enable_traffic(logic [31:0] reference);
-    send(configuration_packet(OPCODE_WRITE, REGISTER_NEXT_REF, reference));
+  task automatic enable_traffic(logic [31:0] next_reference);
+    send(configuration_packet(OPCODE_WRITE, REGISTER_NEXT_REF, next_reference));
     send(configuration_packet(OPCODE_WRITE, REGISTER_CONTROL, 32'd1));
     wait_quiet("the enable writes");
   endtask
@@ -805,12 +830,17 @@ module dwb_tb;
 
   task automatic test_workload();
     dwb_content pool [$];
+    dwb_packet packet;
     longint window_start;
     longint window_end;
     longint beats_start;
     longint beats_end;
     start_up();
     set_readies(READY_HIGH, 100);
+    // port 1 starts later, so the two ports end their blocks in different cycles
+    packet = data_packet(1, fresh_content());
+    packet.start_cycle = cycle + 45;
+    send(packet);
     window_start = cycle + 1500;
     window_end = window_start + 10000;
     beats_start = 0;
@@ -853,7 +883,7 @@ module dwb_tb;
     dwb_invalidation_item item;
     logic [2:0] kinds [2];
     logic [31:0] values [2];
-    logic [31:0] reference;
+    logic [31:0] stored;
     logic [31:0] predicted;
     logic [95:0] miss;
     longint accepted;
@@ -941,8 +971,8 @@ module dwb_tb;
       first = data_packet(index % 2, content);
       send(first);
       wait_quiet("an entry to invalidate");
-      reference = value_of(first);
-      item = invalidation_item(content.fingerprint, reference[7:0]);
+      stored = value_of(first);
+      item = invalidation_item(content.fingerprint, stored[7:0]);
       item.hold = 1;
       invalidations.queue.push_back(item);
       second = data_packet(index % 2, content);
@@ -964,8 +994,8 @@ module dwb_tb;
     first = data_packet(0, content);
     send(first);
     wait_quiet("an entry");
-    reference = value_of(first);
-    invalidate(content.fingerprint, reference[7:0] ^ 8'h01);
+    stored = value_of(first);
+    invalidate(content.fingerprint, stored[7:0] ^ 8'h01);
     settle(10);
     second = data_packet(1, content);
     send(second);
@@ -1005,7 +1035,7 @@ module dwb_tb;
       first = data_packet(1 - hit_port, content);
       send(first);
       wait_quiet("an entry to hit");
-      reference = value_of(first);
+      stored = value_of(first);
       other = content_at(hit_port ? 2 : 5, random.below(256));
       first = data_packet(hit_port, content);
       second = data_packet(1 - hit_port, other);
@@ -1018,8 +1048,8 @@ module dwb_tb;
       wait_quiet("a hit and a miss together");
       expect_kind(first, KIND_HIT, "hit beside a miss");
       expect_kind(second, KIND_MISS, "miss beside a hit");
-      if (value_of(first) != reference) begin
-        fail($sformatf("hit beside a miss names %h, stored %h", value_of(first), reference));
+      if (value_of(first) != stored) begin
+        fail($sformatf("hit beside a miss names %h, stored %h", value_of(first), stored));
       end
       if (value_of(second) != predicted + (hit_port == 0 ? 32'd1 : 32'd0)) begin
         fail($sformatf("miss on port %0d beside a hit got reference %h, expected %h", 1 - hit_port,
@@ -1232,7 +1262,7 @@ module dwb_tb;
     dwb_packet second;
     dwb_packet third;
     dwb_invalidation_item item;
-    logic [31:0] reference;
+    logic [31:0] stored;
     longint accepted;
     int same_cycle;
     start_up();
@@ -1264,7 +1294,7 @@ module dwb_tb;
       first = data_packet(attempt % 2, content);
       send(first);
       wait_quiet("an entry in bank 6");
-      reference = value_of(first);
+      stored = value_of(first);
       second = data_packet(attempt % 2, content);
       second.hold_last = 1;
       send(second);
@@ -1272,7 +1302,7 @@ module dwb_tb;
       for (int index = 0; index < 24 + attempt; index++) begin
         invalidate({random.next() >> 3, 3'd3}, 8'(random.next()));
       end
-      item = invalidation_item(content.fingerprint, reference[7:0]);
+      item = invalidation_item(content.fingerprint, stored[7:0]);
       item.hold = 1;
       invalidations.queue.push_back(item);
       while (!invalidations.holding) begin
@@ -1300,12 +1330,12 @@ module dwb_tb;
     first = data_packet(0, content);
     send(first);
     wait_quiet("an entry to hit");
-    reference = value_of(first);
+    stored = value_of(first);
     descriptor_ready.set(READY_LOW, 0);
     second = data_packet(1, content);
     send(second);
     settle(180);
-    invalidate(content.fingerprint, reference[7:0]);
+    invalidate(content.fingerprint, stored[7:0]);
     accepted = invalidations_accepted;
     settle(20);
     if (invalidations_accepted != accepted + 1) begin
@@ -1317,8 +1347,8 @@ module dwb_tb;
     descriptor_ready.set(READY_HIGH, 100);
     wait_quiet("the held hit");
     expect_kind(second, KIND_HIT, "hit held while its entry is invalidated");
-    if (value_of(second) != reference) begin
-      fail($sformatf("held hit names %h, expected %h", value_of(second), reference));
+    if (value_of(second) != stored) begin
+      fail($sformatf("held hit names %h, expected %h", value_of(second), stored));
     end
     expect_kind(third, KIND_MISS, "lookup after the invalidation of a held hit's entry");
 
@@ -1410,7 +1440,7 @@ module dwb_tb;
     dwb_packet packets [4];
     dwb_content content;
     longint start;
-    logic [31:0] reference;
+    logic [31:0] stored;
     wait_walk();
     set_readies(READY_HIGH, 100);
 
@@ -1493,22 +1523,22 @@ module dwb_tb;
     packets[0] = data_packet(1, content);
     send(packets[0]);
     wait_quiet("an entry");
-    reference = value_of(packets[0]);
+    stored = value_of(packets[0]);
     send(configuration_packet(OPCODE_WRITE, REGISTER_NEXT_REF, 32'h0F00_0000));
     wait_quiet("a NEXT_REF write");
     packets[1] = data_packet(0, content);
     send(packets[1]);
     wait_quiet("a hit after a NEXT_REF write");
     expect_kind(packets[1], KIND_HIT, "hit after a NEXT_REF write");
-    if (value_of(packets[1]) != reference) begin
-      fail($sformatf("hit names %h, stored reference %h", value_of(packets[1]), reference));
+    if (value_of(packets[1]) != stored) begin
+      fail($sformatf("hit names %h, stored reference %h", value_of(packets[1]), stored));
     end
 
     // counters and NEXT_REF after known traffic
     for (int index = 0; index < 5; index++) begin
       invalidate(random.next(), 8'(random.next()));
     end
-    invalidate(content.fingerprint, reference[7:0]);
+    invalidate(content.fingerprint, stored[7:0]);
     wait_quiet("invalidations");
     for (int address = 1; address < 6; address++) begin
       send(configuration_packet(OPCODE_READ, 8'(address), 32'd0));
@@ -1543,7 +1573,7 @@ module dwb_tb;
     longint window_end;
     int length;
     int errors_before;
-    logic [31:0] reference;
+    logic [31:0] stored;
 
     // power-up: a reset of the minimum length from whatever state, with an access on every input in
     // the first cycle after it
@@ -1558,7 +1588,7 @@ module dwb_tb;
     invalidations.queue.push_back(item);
     set_readies(READY_HIGH, 100);
     wait_walk();
-    wait_quiet("the first accesses");
+    wait_until(1, "the first accesses");
     expect_kind(first_after[0], KIND_ERROR, "port 0 block before ENABLE");
     if (ingest[1].current == null || ingest[1].beat_index != 0) begin
       fail("port 1 block presented after reset was taken before ENABLE");
@@ -1604,7 +1634,7 @@ module dwb_tb;
         @(negedge clk);
       end
       foreach (pool[index]) begin
-        if (model.table_state.present(pool[index].fingerprint, reference)) begin
+        if (model.table_state.present(pool[index].fingerprint, stored)) begin
           saved[round] = pool[index];
         end
       end

@@ -367,8 +367,14 @@ package dwb_tb_pkg;
   class dwb_descriptor_list;
     dwb_expected_descriptor items [$];
 
+    // kept in stream order; only the answer queue receives entries out of that order
     function void push(dwb_expected_descriptor item);
-      items.push_back(item);
+      int position;
+      position = items.size();
+      while (position > 0 && item.source == SOURCE_ANSWER && items[position - 1].stream_index > item.stream_index) begin
+        position--;
+      end
+      items.insert(position, item);
     endfunction
 
     function void remove(int position);
@@ -411,8 +417,8 @@ package dwb_tb_pkg;
     logic [31:0] tag_value [logic [63:0]];
     logic [95:0] observed_misses [$];
 
-    function new(dwb_model reference, dwb_report reporter);
-      model = reference;
+    function new(dwb_model reference_model, dwb_report reporter);
+      model = reference_model;
       report = reporter;
       for (int source = 0; source < SOURCES; source++) begin
         queues[source] = new();
@@ -720,7 +726,7 @@ package dwb_tb_pkg;
       if (active[port] == null) begin
         position = -1;
         foreach (drains[index]) begin
-          if (position < 0 && drains[index].tag == user[95:32] && drains[index].reference == user[31:0]) begin
+          if (position < 0 && drains[index].tag == user[95:32] && drains[index].block_reference == user[31:0]) begin
             position = index;
           end
         end
@@ -737,7 +743,7 @@ package dwb_tb_pkg;
         drains.delete(position);
         if (last_started[port] != null && model.must_precede(descriptor_of(item), descriptor_of(last_started[port]))) begin
           report.fail($sformatf("drain %0d: block tag %h reference %h started after tag %h reference %h, against the lookup order",
-                                port, item.tag, item.reference, last_started[port].tag, last_started[port].reference));
+                                port, item.tag, item.block_reference, last_started[port].tag, last_started[port].block_reference));
         end
         item.port = port;
         item.first_valid_cycle = next_first_valid[port] >= 0 ? next_first_valid[port] : now;
@@ -747,23 +753,23 @@ package dwb_tb_pkg;
         active_beat[port] = 0;
       end
       item = active[port];
-      if (user != {item.tag, item.reference}) begin
+      if (user != {item.tag, item.block_reference}) begin
         report.fail($sformatf("drain %0d: beat %0d of tag %h reference %h has tuser %h_%h", port, active_beat[port],
-                              item.tag, item.reference, user[95:32], user[31:0]));
+                              item.tag, item.block_reference, user[95:32], user[31:0]));
       end
       if (data != item.block.beats[active_beat[port]]) begin
         report.fail($sformatf("drain %0d: beat %0d of tag %h reference %h has data %h, expected %h", port,
-                              active_beat[port], item.tag, item.reference, data, item.block.beats[active_beat[port]]));
+                              active_beat[port], item.tag, item.block_reference, data, item.block.beats[active_beat[port]]));
       end
       if (last != (active_beat[port] == BLOCK_BEATS - 1)) begin
         report.fail($sformatf("drain %0d: beat %0d of tag %h reference %h has tlast %0d", port, active_beat[port],
-                              item.tag, item.reference, last));
+                              item.tag, item.block_reference, last));
       end
       active_beat[port]++;
       if (last || active_beat[port] == BLOCK_BEATS) begin
         if (active_beat[port] != BLOCK_BEATS) begin
           report.fail($sformatf("drain %0d: block tag %h reference %h ended after %0d beats", port, item.tag,
-                                item.reference, active_beat[port]));
+                                item.block_reference, active_beat[port]));
         end
         item.last_accept_cycle = now;
         item.block.drain_done = 1;
@@ -778,7 +784,7 @@ package dwb_tb_pkg;
       dwb_expected_descriptor item;
       int source;
       source = drain.block.port == 0 ? SOURCE_LOOKUP0 : SOURCE_LOOKUP1;
-      item = new(source, KIND_MISS, drain.tag, drain.reference);
+      item = new(source, KIND_MISS, drain.tag, drain.block_reference);
       item.last_cycle = drain.block.last_cycle;
       item.key_cycle = drain.key_cycle;
       item.bank = drain.bank;
@@ -807,7 +813,7 @@ package dwb_tb_pkg;
             end
             if (!port0_busy) begin
               report.fail($sformatf("drain: block tag %h reference %h went to drain 1 while drain 0 was free from cycle %0d to %0d",
-                                    finished[index].tag, finished[index].reference, window_start, window_end));
+                                    finished[index].tag, finished[index].block_reference, window_start, window_end));
             end
           end
         end
@@ -827,12 +833,12 @@ package dwb_tb_pkg;
       end
       foreach (drains[index]) begin
         report.fail($sformatf("drain never started: tag %h reference %h (last beat %0d)", drains[index].tag,
-                              drains[index].reference, drains[index].block.last_cycle));
+                              drains[index].block_reference, drains[index].block.last_cycle));
       end
       for (int port = 0; port < 2; port++) begin
         if (active[port] != null) begin
           report.fail($sformatf("drain %0d stopped at beat %0d of tag %h reference %h", port, active_beat[port],
-                                active[port].tag, active[port].reference));
+                                active[port].tag, active[port].block_reference));
         end
       end
     endfunction
