@@ -139,6 +139,7 @@ module dwb_tb;
   longint ingest_beats [2] = '{0, 0};
   longint blocks_started = 0;
   int slots_reported = 8;
+  longint port1_last_beat_cycle = -1;
   longint configuration_packets = 0;
   longint invalidations_accepted = 0;
   longint tag_last_cycle [logic [63:0]];
@@ -452,8 +453,10 @@ module dwb_tb;
       previous_checkable = 0;
     end
 
+    // a block that port 1 started while ENABLE was 1 runs to its end
     if (!gray && reset_low_edges == 0 && !walk_pending) begin
-      if (known_high(ing1_tready) && !model.enable && cycle > model.enable_cycle + 12) begin
+      if (known_high(ing1_tready) && !model.enable && cycle > model.enable_cycle + 12 && !packet_open[1] &&
+          cycle > port1_last_beat_cycle + 2) begin
         fail("ing1_tready is high while ENABLE is 0");
       end
     end
@@ -466,6 +469,9 @@ module dwb_tb;
       ingest_beat(0, ing0_tdata, ing0_tuser, ing0_tlast, ing0_tdest);
     end
     if (take_ingest[1]) begin
+      if (ing1_tlast) begin
+        port1_last_beat_cycle = cycle;
+      end
       ingest_beat(1, ing1_tdata, ing1_tuser, ing1_tlast, 1'b0);
     end
     if (take_invalidation) begin
@@ -675,6 +681,33 @@ module dwb_tb;
     return content;
   endfunction
 
+  // Each random draw is a statement of its own, because the order in which a simulator evaluates
+  // the arguments of one call is not defined.
+  function automatic dwb_content content_anywhere();
+    int bank;
+    int set;
+    bank = random.below(FP_BANKS);
+    set = random.below(256);
+    return content_at(bank, set);
+  endfunction
+
+  function automatic void invalidate_bank(int bank);
+    logic [63:0] fingerprint;
+    logic [7:0] reference_low;
+    fingerprint = random.next();
+    fingerprint[2:0] = 3'(bank);
+    reference_low = 8'(random.next());
+    invalidate(fingerprint, reference_low);
+  endfunction
+
+  function automatic void invalidate_noise();
+    logic [63:0] fingerprint;
+    logic [7:0] reference_low;
+    fingerprint = random.next();
+    reference_low = 8'(random.next());
+    invalidate(fingerprint, reference_low);
+  endfunction
+
   function automatic dwb_content content_like(dwb_content other);
     return content_at(int'(other.fingerprint[2:0]), int'(other.fingerprint[10:3]));
   endfunction
@@ -696,7 +729,9 @@ module dwb_tb;
     tag = next_tag();
     packet = new(0, beats, tag);
     packet.destination = 1;
-    word = {random.next(), random.next(), random.next(), random.next()};
+    for (int part = 0; part < 4; part++) begin
+      word[64*part +: 64] = random.next();
+    end
     word[7:0] = opcode;
     word[15:8] = address;
     word[63:32] = value;
@@ -718,13 +753,6 @@ module dwb_tb;
 
   function automatic void invalidate(logic [63:0] fingerprint, logic [7:0] reference_low);
     invalidations.queue.push_back(invalidation_item(fingerprint, reference_low));
-  endfunction
-
-  function automatic logic [63:0] fingerprint_spread(int index);
-    logic [63:0] value;
-    value = random.next();
-    value[2:0] = 3'(index % FP_BANKS);
-    return value;
   endfunction
 
   task automatic enable_traffic(logic [31:0] next_reference);
@@ -784,7 +812,7 @@ module dwb_tb;
       wait_quiet("enable before the latency probe");
     end
     for (int index = 0; index < count; index++) begin
-      packet = data_packet(index % 2, content_at(random.below(FP_BANKS), random.below(256)));
+      packet = data_packet(index % 2, content_anywhere());
       send(packet);
       wait_quiet("a latency probe block");
     end
@@ -822,7 +850,7 @@ module dwb_tb;
       end
     end
     if (random.percent(noise_percent) && invalidations.queue.size() < 4) begin
-      invalidate(random.next(), 8'(random.next()));
+      invalidate_noise();
     end
   endfunction
 
@@ -923,7 +951,7 @@ module dwb_tb;
 
     // two tags of one set ending together or close: the second insert sees the first one's row
     for (int offset = 0; offset < 4; offset++) begin
-      content = content_at(random.below(FP_BANKS), random.below(256));
+      content = content_anywhere();
       other = content_like(content);
       first = data_packet(0, content);
       second = data_packet(1, other);
@@ -945,7 +973,7 @@ module dwb_tb;
     end
 
     // replacement in one set: A B A C B A gives miss miss hit miss miss miss
-    contents[0] = content_at(random.below(FP_BANKS), random.below(256));
+    contents[0] = content_anywhere();
     contents[1] = content_like(contents[0]);
     contents[2] = content_like(contents[0]);
     sequence_packets[0] = data_packet(0, contents[0]);
@@ -1005,7 +1033,7 @@ module dwb_tb;
     // an invalidation of an entry whose insert has not taken effect yet clears nothing when it
     // takes effect first, and clears the entry when it comes after
     for (int later = 0; later < 2; later++) begin
-      content = content_at(random.below(FP_BANKS), random.below(256));
+      content = content_anywhere();
       predicted = model.next_reference;
       first = data_packet(0, content);
       first.hold_last = 1;
@@ -1165,7 +1193,7 @@ module dwb_tb;
         end
       end
       while (invalidations.queue.size() < 4) begin
-        invalidate(fingerprint_spread(index), 8'(random.next()));
+        invalidate_bank(index % FP_BANKS);
         index++;
       end
       if (first_accept < 0 && invalidations_accepted > accepted_start) begin
@@ -1300,7 +1328,7 @@ module dwb_tb;
       send(second);
       wait_until_holding(attempt % 2 == 0 ? 1 : 2, 0);
       for (int index = 0; index < 24 + attempt; index++) begin
-        invalidate({random.next() >> 3, 3'd3}, 8'(random.next()));
+        invalidate_bank(3);
       end
       item = invalidation_item(content.fingerprint, stored[7:0]);
       item.hold = 1;
@@ -1311,7 +1339,7 @@ module dwb_tb;
       item.release_cycle = cycle + 1 + attempt % 3;
       second.release_cycle = cycle + 1;
       for (int index = 0; index < 16; index++) begin
-        invalidate({random.next() >> 3, 3'd3}, 8'(random.next()));
+        invalidate_bank(3);
       end
       wait_quiet("an invalidation beside a full bank queue");
       accepted = invalidations.last_accept_cycle;
@@ -1536,7 +1564,7 @@ module dwb_tb;
 
     // counters and NEXT_REF after known traffic
     for (int index = 0; index < 5; index++) begin
-      invalidate(random.next(), 8'(random.next()));
+      invalidate_noise();
     end
     invalidate(content.fingerprint, stored[7:0]);
     wait_quiet("invalidations");
@@ -1568,6 +1596,7 @@ module dwb_tb;
     dwb_content saved [4];
     dwb_content pool [$];
     dwb_invalidation_item item;
+    logic [63:0] fingerprint;
     dwb_packet checks [4];
     longint rise;
     longint window_end;
@@ -1583,7 +1612,8 @@ module dwb_tb;
     first_after[1].start_cycle = 8;
     send(first_after[0]);
     send(first_after[1]);
-    item = invalidation_item(random.next(), 8'(random.next()));
+    fingerprint = random.next();
+    item = invalidation_item(fingerprint, 8'(random.next()));
     item.start_cycle = 8;
     invalidations.queue.push_back(item);
     set_readies(READY_HIGH, 100);

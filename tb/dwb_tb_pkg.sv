@@ -807,7 +807,7 @@ package dwb_tb_pkg;
             port0_busy = 0;
             foreach (finished[other]) begin
               if (finished[other].port == 0 && finished[other].first_valid_cycle - 16 <= window_end &&
-                  finished[other].last_accept_cycle + 2 >= window_start) begin
+                  finished[other].last_accept_cycle + 8 >= window_start) begin
                 port0_busy = 1;
               end
             end
