@@ -139,6 +139,8 @@ module dwb_tb;
   longint ingest_beats [2] = '{0, 0};
   longint blocks_started = 0;
   int slots_reported = 8;
+  bit drain_in_block [2] = '{0, 0};
+  bit drain_streaming [2] = '{0, 0};
   longint port1_last_beat_cycle = -1;
   longint configuration_packets = 0;
   longint invalidations_accepted = 0;
@@ -317,6 +319,30 @@ module dwb_tb;
       if (trace) begin
         $display("trace %0d: port %0d packet tag %h of %0d beats ends, kind %0d", cycle, port, packet_tag[port],
                  packet_beats[port], packet_kind[port]);
+      end
+    end
+  endfunction
+
+  // With tready high since its first beat, a block drains one beat per cycle through tlast.
+  function automatic void drain_rate(int port, bit taken, bit last, bit ready, bit valid);
+    if (gray) begin
+      drain_in_block[port] = 0;
+      drain_streaming[port] = 0;
+    end else if (taken) begin
+      if (!drain_in_block[port]) begin
+        drain_in_block[port] = 1;
+        drain_streaming[port] = 1;
+      end
+      if (last) begin
+        drain_in_block[port] = 0;
+        drain_streaming[port] = 0;
+      end
+    end else if (drain_in_block[port]) begin
+      if (!ready) begin
+        drain_streaming[port] = 0;
+      end else if (drain_streaming[port] && !valid) begin
+        fail($sformatf("drain %0d paused within a block while drn%0d_tready stayed high", port, port));
+        drain_streaming[port] = 0;
       end
     end
   endfunction
@@ -502,6 +528,8 @@ module dwb_tb;
     if (take_drain[1]) begin
       scoreboard.drain_beat(1, cycle, drn1_tdata, drn1_tuser, drn1_tlast);
     end
+    drain_rate(0, take_drain[0], drn0_tlast, drn0_tready, known_high(drn0_tvalid));
+    drain_rate(1, take_drain[1], drn1_tlast, drn1_tready, known_high(drn1_tvalid));
 
     // the table takes effect one cycle ahead, so expectations exist before any result can leave
     model.advance(cycle + 1);
