@@ -56,6 +56,31 @@ report_checks -path_delay max -path_group clk -format end -group_path_count 20 -
 report_checks -path_delay max -path_group scan_enable -format end >> $reports/3_place_slack.rpt
 report_checks -path_delay max -path_group clk -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/3_place_paths.rpt
 report_checks -path_delay max -path_group scan_enable -fields {slew capacitance fanout} -digits 1 >> $reports/3_place_paths.rpt
+# worst slack by unit of the endpoint and through each SRAM
+set units [dict create]
+foreach path [find_timing_paths -path_delay max -path_group clk -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set unit [lindex [split [get_full_name [get_property $path endpoint]] ./] 0]
+  set slack [get_property $path slack]
+  if {[dict exists $units $unit]} {
+    lassign [dict get $units $unit] worst count
+    dict set units $unit [list [expr {min($worst, $slack)}] [incr count]]
+  } else {
+    dict set units $unit [list $slack 1]
+  }
+}
+set report [open $reports/3_place_units.rpt w]
+puts $report [format "%-40s %10s %10s" unit worst_ps failing]
+dict for {unit figures} $units {
+  puts $report [format "%-40s %10.1f %10d" $unit {*}$figures]
+}
+puts $report ""
+puts $report [format "%-45s %10s %10s" sram read_ps write_ps]
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram_*" *] {
+  set read [find_timing_paths -path_delay max -through [get_pins -of_objects $cell -filter "direction == output"]]
+  set write [find_timing_paths -path_delay max -to [get_pins -of_objects $cell -filter "direction == input"]]
+  puts $report [format "%-45s %10.1f %10.1f" [get_full_name $cell] [get_property [lindex $read 0] slack] [get_property [lindex $write 0] slack]]
+}
+close $report
 report_design_area > $reports/3_place_area.rpt
 report_cell_usage -verbose >> $reports/3_place_area.rpt
 
