@@ -271,6 +271,6 @@ module dwb_config (
     answer_data <= {third_tag, third_error ? {24'd0, third_code} : read_value};
   end
 
-  one_source: assert property (@(posedge clk) disable iff (reset) !(cfg_valid && disabled_valid));
+  one_source: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(cfg_valid && disabled_valid));
 
 endmodule

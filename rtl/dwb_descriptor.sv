@@ -179,8 +179,8 @@ module dwb_descriptor (
     assign store_reference[slot] = reference_q;
     assign store_fp[slot] = fp_q;
 
-    one_source: assert property (@(posedge clk) disable iff (reset) $onehot0(source_hit));
-    no_overwrite: assert property (@(posedge clk) disable iff (reset) entry_arrive[slot] |-> !pending[slot]);
+    one_source: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(source_hit));
+    no_overwrite: assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_arrive[slot] |-> !pending[slot]);
   end
 
   // answer queue, two entries
@@ -208,7 +208,7 @@ module dwb_descriptor (
     assign answer_queue_kind[entry] = kind_q;
     assign answer_queue_data[entry] = data_q;
 
-    no_overwrite: assert property (@(posedge clk) disable iff (reset) entry_arrive[8 + entry] |-> !pending[8 + entry]);
+    no_overwrite: assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_arrive[8 + entry] |-> !pending[8 + entry]);
   end
 
   // Completion order is kept as an age matrix. Every arrival is younger than every entry already
@@ -415,8 +415,8 @@ module dwb_descriptor (
   assign dsc_kind = main_kind;
   assign dsc_data = main_data;
 
-  one_oldest: assert property (@(posedge clk) disable iff (reset) $onehot0(oldest) && (any_pending == (oldest != '0)));
-  second_on_miss: assert property (@(posedge clk) disable iff (reset) second |-> (any_pending && (oldest_entry == ENTRY_MISS) && !oldest_answer));
-  never_kind_five: assert property (@(posedge clk) disable iff (reset) main_valid |-> main_kind <= 3'd4);
+  one_oldest: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(oldest) && (any_pending == (oldest != '0)));
+  second_on_miss: assert property (@(posedge clk) disable iff (reset !== 1'b0) second |-> (any_pending && (oldest_entry == ENTRY_MISS) && !oldest_answer));
+  never_kind_five: assert property (@(posedge clk) disable iff (reset !== 1'b0) main_valid |-> main_kind <= 3'd4);
 
 endmodule
