@@ -68,6 +68,8 @@ module dwb_fp_bank #(
   logic                match_0;
   logic                match_1;
   logic [31:0]         selected_reference;
+  logic                victim;
+  logic                insert;
 
   // stage 2: compare registered
   logic                stage2_valid;
@@ -77,21 +79,19 @@ module dwb_fp_bank #(
   logic [7:0]          stage2_set;
   logic [TAG_BITS-1:0] stage2_tag;
   logic [31:0]         stage2_reference;
-  logic                stage2_match_0;
-  logic                stage2_match_1;
+  logic                stage2_insert_0;
+  logic                stage2_insert_1;
+  logic                stage2_clear_0;
+  logic                stage2_clear_1;
+  logic                stage2_age;
   logic [127:0]        stage2_tag_row;
   logic [63:0]         stage2_reference_row;
   logic                stage2_hit;
   logic [31:0]         stage2_result_reference;
 
   // new rows and write
-  logic                valid_0;
-  logic                valid_1;
-  logic                age;
-  logic                victim;
   logic                new_valid_0;
   logic                new_valid_1;
-  logic                new_age;
   logic [TAG_BITS-1:0] new_tag_0;
   logic [TAG_BITS-1:0] new_tag_1;
   logic [31:0]         new_reference_0;
@@ -110,7 +110,6 @@ module dwb_fp_bank #(
   logic [63:0]         reference_write_data;
 
   // queue positions in arrival order
-  assign tail = head + count[1:0];
   assign slot_invalidation = tail;
   assign slot_lookup_0 = tail + {1'b0, request_invalidation};
   assign slot_lookup_1 = slot_lookup_0 + {1'b0, request_lookup[0]};
@@ -183,9 +182,11 @@ module dwb_fp_bank #(
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= 2'd0;
+      tail <= 2'd0;
       count <= 3'd0;
     end else begin
       head <= head + {1'b0, read};
+      tail <= tail + arrivals[1:0];
       count <= count + arrivals - {2'b00, read};
     end
   end
@@ -226,6 +227,19 @@ module dwb_fp_bank #(
                 && tag_row[WAY1_VALID-1:WAY1_TAG] == stage1_tag
                 && (stage1_lookup || reference_row[39:32] == stage1_reference[7:0]);
 
+  // way decisions: replacement takes an invalid way, else the older one
+  always_comb begin
+    if (!tag_row[TAG_BITS]) begin
+      victim = 1'b0;
+    end else if (!tag_row[WAY1_VALID]) begin
+      victim = 1'b1;
+    end else begin
+      victim = tag_row[AGE];
+    end
+  end
+
+  assign insert = stage1_lookup && !match_0 && !match_1;
+
   always_comb begin
     if (match_0) begin
       selected_reference = reference_row[31:0];
@@ -258,64 +272,28 @@ module dwb_fp_bank #(
     stage2_set <= stage1_set;
     stage2_tag <= stage1_tag;
     stage2_reference <= stage1_reference;
-    stage2_match_0 <= match_0;
-    stage2_match_1 <= match_1;
+    stage2_insert_0 <= insert && !victim;
+    stage2_insert_1 <= insert && victim;
+    stage2_clear_0 <= !stage1_lookup && match_0;
+    stage2_clear_1 <= !stage1_lookup && match_1;
+    stage2_age <= stage1_lookup ? (match_0 || (insert && !victim)) : tag_row[AGE];
     stage2_tag_row <= tag_row;
     stage2_reference_row <= reference_row;
     stage2_hit <= stage1_lookup && (match_0 || match_1);
     stage2_result_reference <= selected_reference;
   end
 
-  // replacement and new rows, formed from the registered compare
-  assign valid_0 = stage2_tag_row[TAG_BITS];
-  assign valid_1 = stage2_tag_row[WAY1_VALID];
-  assign age = stage2_tag_row[AGE];
+  // new rows from the registered way decisions
+  assign new_valid_0 = stage2_insert_0 || (stage2_tag_row[TAG_BITS] && !stage2_clear_0);
+  assign new_valid_1 = stage2_insert_1 || (stage2_tag_row[WAY1_VALID] && !stage2_clear_1);
+  assign new_tag_0 = stage2_insert_0 ? stage2_tag : stage2_tag_row[TAG_BITS-1:0];
+  assign new_tag_1 = stage2_insert_1 ? stage2_tag : stage2_tag_row[WAY1_VALID-1:WAY1_TAG];
+  assign new_reference_0 = stage2_insert_0 ? stage2_reference : stage2_reference_row[31:0];
+  assign new_reference_1 = stage2_insert_1 ? stage2_reference : stage2_reference_row[63:32];
 
-  always_comb begin
-    if (!valid_0) begin
-      victim = 1'b0;
-    end else if (!valid_1) begin
-      victim = 1'b1;
-    end else begin
-      victim = age;
-    end
-  end
-
-  always_comb begin
-    new_valid_0 = valid_0;
-    new_valid_1 = valid_1;
-    new_age = age;
-    new_tag_0 = stage2_tag_row[TAG_BITS-1:0];
-    new_tag_1 = stage2_tag_row[WAY1_VALID-1:WAY1_TAG];
-    new_reference_0 = stage2_reference_row[31:0];
-    new_reference_1 = stage2_reference_row[63:32];
-    if (!stage2_lookup) begin
-      if (stage2_match_0) begin
-        new_valid_0 = 1'b0;
-      end
-      if (stage2_match_1) begin
-        new_valid_1 = 1'b0;
-      end
-    end else if (stage2_match_0) begin
-      new_age = 1'b1;
-    end else if (stage2_match_1) begin
-      new_age = 1'b0;
-    end else if (!victim) begin
-      new_valid_0 = 1'b1;
-      new_tag_0 = stage2_tag;
-      new_reference_0 = stage2_reference;
-      new_age = 1'b1;
-    end else begin
-      new_valid_1 = 1'b1;
-      new_tag_1 = stage2_tag;
-      new_reference_1 = stage2_reference;
-      new_age = 1'b0;
-    end
-  end
-
-  assign new_tag_row = {{(127 - AGE){1'b0}}, new_age, new_valid_1, new_tag_1, new_valid_0, new_tag_0};
+  assign new_tag_row = {{(127 - AGE){1'b0}}, stage2_age, new_valid_1, new_tag_1, new_valid_0, new_tag_0};
   assign new_reference_row = {new_reference_1, new_reference_0};
-  assign write = stage2_valid && (stage2_lookup || stage2_match_0 || stage2_match_1);
+  assign write = stage2_valid && (stage2_lookup || stage2_clear_0 || stage2_clear_1);
 
   // results to the return station
   assign result_valid = stage2_valid && stage2_lookup;
