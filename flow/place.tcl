@@ -93,4 +93,4 @@ analyze_power_grid -net VDD -source_type STRAPS
 analyze_power_grid -net VSS -source_type STRAPS
 
 # congestion map from a trial global route, not kept
-global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt -verbose
+global_route -allow_congestion -verbose
