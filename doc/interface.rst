@@ -120,7 +120,9 @@ all ones. Each byte enters most significant bit first. The check value of the AS
 ``123456789`` under these parameters is ``0x62EC59E3F1A4F00A``.
 
 Each block takes one of eight slots at its first beat and keeps it until its outcome is complete. A
-port whose next block finds no free slot holds ``tready`` low.
+port whose next block finds no free slot takes at most two beats of that block into its input buffer
+and then holds ``tready`` low until a slot is free. At most eight blocks hold slots, and each port
+can have one more block waiting in its input buffer.
 
 Table
 =====
@@ -157,7 +159,8 @@ way matches, nothing changes. An invalidation leaves no descriptor.
 ``inv_ready`` is high only while every bank has room for every invalidation in flight to it, so an
 accepted invalidation never waits behind another bank. With eight banks, invalidations spread evenly
 over the banks are accepted at one per cycle. A stream aimed at one bank is accepted at one per two
-cycles. With four banks both rates halve. ``inv_ready`` never depends on ``dsc_ready``.
+cycles. Built with four banks, the block keeps both rates, which is above the requirement's one
+invalidation every two cycles for that size. ``inv_ready`` never depends on ``dsc_ready``.
 
 Order at the table
 ------------------
@@ -378,3 +381,5 @@ Timing
      - 1 per cycle
    * - Invalidations to one bank
      - 1 per 2 cycles
+   * - Invalidations spread over four banks (``FP_BANKS`` = 4)
+     - 1 per cycle

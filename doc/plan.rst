@@ -114,19 +114,29 @@ Fingerprint bank
 ================
 
 A bank serves its queue in order. The head's set is read from both SRAMs at edge ``c``. In the next
-cycle both ways are compared (valid and tag), the way and its reference are selected and the result
-and the new rows are registered at ``c+1``. The new rows are written at ``c+2``, as a read-modify-write
-of whole rows, since neither SRAM has a write mask.
+cycle both ways are compared (valid and tag), the way and its reference are selected, and the result,
+the way decisions and the read rows are registered at ``c+1``. The new rows are formed from these
+registers and written at ``c+2``, as a read-modify-write of whole rows, since neither SRAM has a write
+mask.
 
 A read at edge ``c`` is allowed only when no read took place at ``c-2``, whose write owns that edge.
 Reads therefore come singly or in pairs, and a bank starts at most one operation every two cycles on
-average. When the operation that read at ``c-1`` has the same set, its new rows (registered at ``c``)
-replace the SRAM data in the compare at ``c``. This is the only forward. Any earlier operation on the
+average. When the operation that read at ``c-1`` has the same set, its new rows (formed from its registers
+after ``c``) replace the SRAM data in the compare at ``c``. This is the only forward. Any earlier operation on the
 set has written its rows before ``c``.
 
-Each queue keeps room for two lookups, because a port ends at most one 128-beat block every 128 cycles
-and so has at most one lookup in flight. The rest of the queue holds invalidations, and ``inv_ready``
-counts every invalidation in flight to each bank against that room.
+Each queue has four entries and keeps room for two lookups, because a port ends at most one 128-beat
+block every 128 cycles and so has at most one lookup in flight. The other two entries are credits for
+invalidations. ``inv_ready`` is computed from each bank's count after the edge, including the
+invalidation accepted and the operation read at that edge, and counts every invalidation in flight
+against the credits. An invalidation that matches nothing writes nothing, but its write edge stays
+reserved.
+
+The table's order rules were model-checked before this unit's RTL was written. Two small models
+(``model/murphi``, run by ``make model``) cover the message protocol with one bank, one set, three tags
+and two reference values, and the bank pipeline cycle by cycle with one bank, two sets, two tags and
+two reference values. Both allow at most five operations, and their README gives what they leave
+out. The cases they found are bench cases of the ``ordering`` and ``invalidate`` runs.
 
 Tag row layout (128 bits, ``TAG_BITS`` = 56 minus the bank bits, 53 with eight banks).
 
