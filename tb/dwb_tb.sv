@@ -139,8 +139,11 @@ module dwb_tb;
   longint ingest_beats [2] = '{0, 0};
   longint blocks_started = 0;
   int slots_reported = 8;
+  int slot_overruns = 0;
+  int slots_worst = 0;
   bit drain_in_block [2] = '{0, 0};
   bit drain_streaming [2] = '{0, 0};
+  longint drain_ready_low_cycle [2] = '{0, 0};
   longint port1_last_beat_cycle = -1;
   longint configuration_packets = 0;
   longint invalidations_accepted = 0;
@@ -204,6 +207,9 @@ module dwb_tb;
     end
     if (dsc_low_invalidation_figure >= 0) begin
       $display("FIGURE invalidation_descriptor_held_per_kcycle %0d", dsc_low_invalidation_figure);
+    end
+    if (slot_overruns > 0) begin
+      fail($sformatf("blocks held more than %0d slots %0d times, at most %0d", SLOTS, slot_overruns, slots_worst));
     end
     $display("FIGURE cycles %0d", cycle);
     $display("summary: %0d hits, %0d misses, %0d answers, %0d errors, %0d latencies measured, %0d contended, slot peak %0d",
@@ -323,15 +329,21 @@ module dwb_tb;
     end
   endfunction
 
-  // With tready high since its first beat, a block drains one beat per cycle through tlast.
+  // With tready held high, a block drains one beat per cycle through tlast. The two-entry output
+  // buffer refills with gaps after back-pressure, so the check starts only for a block whose tready
+  // was high for eight cycles before its first beat was offered.
   function automatic void drain_rate(int port, bit taken, bit last, bit ready, bit valid);
+    if (!ready) begin
+      drain_ready_low_cycle[port] = cycle;
+    end
     if (gray) begin
       drain_in_block[port] = 0;
       drain_streaming[port] = 0;
     end else if (taken) begin
       if (!drain_in_block[port]) begin
         drain_in_block[port] = 1;
-        drain_streaming[port] = 1;
+        drain_streaming[port] = scoreboard.active[port] != null &&
+                                drain_ready_low_cycle[port] < scoreboard.active[port].first_valid_cycle - 8;
       end
       if (last) begin
         drain_in_block[port] = 0;
@@ -528,6 +540,16 @@ module dwb_tb;
     if (take_drain[1]) begin
       scoreboard.drain_beat(1, cycle, drn1_tdata, drn1_tuser, drn1_tlast);
     end
+    if (trace) begin
+      if (take_drain[0] && (drn0_tlast || scoreboard.active[0] != null && scoreboard.active_beat[0] == 1)) begin
+        $display("trace %0d: drain 0 %s of tag %h reference %h", cycle, drn0_tlast ? "last beat" : "first beat",
+                 drn0_tuser[95:32], drn0_tuser[31:0]);
+      end
+      if (take_drain[1] && (drn1_tlast || scoreboard.active[1] != null && scoreboard.active_beat[1] == 1)) begin
+        $display("trace %0d: drain 1 %s of tag %h reference %h", cycle, drn1_tlast ? "last beat" : "first beat",
+                 drn1_tuser[95:32], drn1_tuser[31:0]);
+      end
+    end
     drain_rate(0, take_drain[0], drn0_tlast, drn0_tready, known_high(drn0_tvalid));
     drain_rate(1, take_drain[1], drn1_tlast, drn1_tready, known_high(drn1_tvalid));
 
@@ -538,8 +560,15 @@ module dwb_tb;
       fail({"bench scenario: ", model.problems[index]});
     end
     model.problems.delete();
+    // the first overrun is shown in full, later ones are counted
     if (scoreboard.slots_held > SLOTS && scoreboard.slots_held > slots_reported) begin
-      fail($sformatf("%0d blocks hold slots, more than %0d", scoreboard.slots_held, SLOTS));
+      if (slot_overruns == 0 || scoreboard.slots_held > slots_worst) begin
+        fail($sformatf("%0d blocks hold slots, more than %0d:%s", scoreboard.slots_held, SLOTS, scoreboard.held_slots()));
+      end
+      slot_overruns++;
+      if (scoreboard.slots_held > slots_worst) begin
+        slots_worst = scoreboard.slots_held;
+      end
       slots_reported = scoreboard.slots_held;
     end else if (scoreboard.slots_held <= SLOTS) begin
       slots_reported = SLOTS;
@@ -1198,6 +1227,16 @@ module dwb_tb;
     window_end = cycle + 800;
     while (cycle < window_end) begin
       feed(pool, 35);
+      @(negedge clk);
+    end
+
+    // slow drains under misses on both ports, so that slots are reused while blocks still drain
+    descriptor_ready.set(READY_HIGH, 100);
+    drain_ready[0].set(READY_RANDOM, 12);
+    drain_ready[1].set(READY_RANDOM, 8);
+    window_end = cycle + 2500;
+    while (cycle < window_end) begin
+      feed(pool, 0);
       @(negedge clk);
     end
     set_readies(READY_HIGH, 100);

@@ -501,6 +501,21 @@ package dwb_tb_pkg;
       end
     endfunction
 
+    function string held_slots();
+      string text;
+      text = "";
+      foreach (blocks[index]) begin
+        if (blocks[index].holds_slot && !blocks[index].released) begin
+          text = {text, $sformatf("\n    tag %h port %0d beats %0d first %0d last %0d %s descriptor %0d drain %0d",
+                                  blocks[index].tag, blocks[index].port, blocks[index].beats.size(),
+                                  blocks[index].first_cycle, blocks[index].last_cycle,
+                                  blocks[index].hit ? "hit" : (blocks[index].miss ? "miss" : "other"),
+                                  blocks[index].descriptor_done, blocks[index].drain_done)};
+        end
+      end
+      return text;
+    endfunction
+
     function void release_check(dwb_block block);
       if (block == null || !block.holds_slot || block.released) begin
         return;
