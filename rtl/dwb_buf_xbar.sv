@@ -116,7 +116,7 @@ module dwb_buf_xbar (
         assign entry_address[port][bank][entry] = address;
         assign entry_data[port][bank][entry] = data;
 
-        no_staging_overflow: assert property (@(posedge clk) disable iff (reset) !(load && valid && !entry_pick[port][bank][entry]));
+        no_staging_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(load && valid && !entry_pick[port][bank][entry]));
       end
     end
   end
@@ -168,7 +168,7 @@ module dwb_buf_xbar (
 
     assign bank_write_data[bank] = write_data;
 
-    no_read_outside_turn: assert property (@(posedge clk) disable iff (reset) bank_read_valid[bank] |-> (return_select[0][bank] || return_select[1][bank]));
+    no_read_outside_turn: assert property (@(posedge clk) disable iff (reset !== 1'b0) bank_read_valid[bank] |-> (return_select[0][bank] || return_select[1][bank]));
   end
 
   // read data return
@@ -206,7 +206,7 @@ module dwb_buf_xbar (
 
     assign return_data[port] = data;
 
-    no_fetch_outside_turn: assert property (@(posedge clk) disable iff (reset) fetch_valid[port] |-> drain_turn[port][fetch_bank[port]]);
+    no_fetch_outside_turn: assert property (@(posedge clk) disable iff (reset !== 1'b0) fetch_valid[port] |-> drain_turn[port][fetch_bank[port]]);
   end
 
   // Slots with a beat in an ingest register or in staging. The slot table releases a slot

@@ -264,9 +264,9 @@ module dwb_drain #(
     spare_user <= in_user;
   end
 
-  no_buffer_overflow: assert property (@(posedge clk) disable iff (reset) return_valid |-> (fill != 3'(DEPTH) || pop));
-  no_credit_overflow: assert property (@(posedge clk) disable iff (reset) credits <= 3'(DEPTH));
-  no_grant_while_waiting: assert property (@(posedge clk) disable iff (reset) drain_grant |-> !next_valid);
-  no_change_before_taken: assert property (@(posedge clk) disable iff (reset) (tvalid && !tready) |=> (tvalid && tdata == $past(tdata) && tuser == $past(tuser) && tlast == $past(tlast)));
+  no_buffer_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) return_valid |-> (fill != 3'(DEPTH) || pop));
+  no_credit_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= 3'(DEPTH));
+  no_grant_while_waiting: assert property (@(posedge clk) disable iff (reset !== 1'b0) drain_grant |-> !next_valid);
+  no_change_before_taken: assert property (@(posedge clk) disable iff (reset !== 1'b0) (tvalid && !tready) |=> (tvalid && tdata == $past(tdata) && tuser == $past(tuser) && tlast == $past(tlast)));
 
 endmodule

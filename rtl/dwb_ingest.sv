@@ -310,8 +310,8 @@ module dwb_ingest #(
   assign cfg_tag = tag;
   assign disabled_tag = tag;
 
-  no_take_without_slot: assert property (@(posedge clk) disable iff (reset) (take && head_block) |-> slot_ready);
-  no_staging_overflow: assert property (@(posedge clk) disable iff (reset) staged_next[0] != 2'd3 && staged_next[1] != 2'd3 && staged_next[2] != 2'd3 && staged_next[3] != 2'd3);
-  no_skid_overflow: assert property (@(posedge clk) disable iff (reset) accept |-> (skid_count != 2'd2 || take));
+  no_take_without_slot: assert property (@(posedge clk) disable iff (reset !== 1'b0) (take && head_block) |-> slot_ready);
+  no_staging_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) staged_next[0] != 2'd3 && staged_next[1] != 2'd3 && staged_next[2] != 2'd3 && staged_next[3] != 2'd3);
+  no_skid_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) accept |-> (skid_count != 2'd2 || take));
 
 endmodule

@@ -246,16 +246,16 @@ module dwb_slot_table (
   assign grant_reference[0] = reference[grant_slot[0]];
   assign grant_reference[1] = reference[grant_slot[1]];
 
-  no_double_take: assert property (@(posedge clk) disable iff (reset) !(alloc_valid[0] && alloc_valid[1] && alloc_slot[0] == alloc_slot[1]));
-  no_take_of_busy_0: assert property (@(posedge clk) disable iff (reset) alloc_valid[0] |-> !busy[alloc_slot[0]]);
-  no_take_of_busy_1: assert property (@(posedge clk) disable iff (reset) alloc_valid[1] |-> !busy[alloc_slot[1]]);
-  no_write_to_free_0: assert property (@(posedge clk) disable iff (reset) stage_valid[0] |-> (busy[stage_address[0][7:5]] || (alloc_valid[0] && alloc_slot[0] == stage_address[0][7:5])));
-  no_write_to_free_1: assert property (@(posedge clk) disable iff (reset) stage_valid[1] |-> (busy[stage_address[1][7:5]] || (alloc_valid[1] && alloc_slot[1] == stage_address[1][7:5])));
-  no_second_descriptor: assert property (@(posedge clk) disable iff (reset) dsc_done_valid |-> (busy[dsc_done_slot] && !described[dsc_done_slot]));
-  no_second_drain_0: assert property (@(posedge clk) disable iff (reset) drain_done[0] |-> (busy[drain_done_slot[0]] && missed[drain_done_slot[0]] && !drained[drain_done_slot[0]]));
-  no_second_drain_1: assert property (@(posedge clk) disable iff (reset) drain_done[1] |-> (busy[drain_done_slot[1]] && missed[drain_done_slot[1]] && !drained[drain_done_slot[1]]));
-  no_result_for_free_0: assert property (@(posedge clk) disable iff (reset) res_valid[0] |-> busy[res_slot[0]]);
-  no_result_for_free_1: assert property (@(posedge clk) disable iff (reset) res_valid[1] |-> busy[res_slot[1]]);
-  no_queue_overflow: assert property (@(posedge clk) disable iff (reset) queue_count <= 4'd8);
+  no_double_take: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(alloc_valid[0] && alloc_valid[1] && alloc_slot[0] == alloc_slot[1]));
+  no_take_of_busy_0: assert property (@(posedge clk) disable iff (reset !== 1'b0) alloc_valid[0] |-> !busy[alloc_slot[0]]);
+  no_take_of_busy_1: assert property (@(posedge clk) disable iff (reset !== 1'b0) alloc_valid[1] |-> !busy[alloc_slot[1]]);
+  no_write_to_free_0: assert property (@(posedge clk) disable iff (reset !== 1'b0) stage_valid[0] |-> (busy[stage_address[0][7:5]] || (alloc_valid[0] && alloc_slot[0] == stage_address[0][7:5])));
+  no_write_to_free_1: assert property (@(posedge clk) disable iff (reset !== 1'b0) stage_valid[1] |-> (busy[stage_address[1][7:5]] || (alloc_valid[1] && alloc_slot[1] == stage_address[1][7:5])));
+  no_second_descriptor: assert property (@(posedge clk) disable iff (reset !== 1'b0) dsc_done_valid |-> (busy[dsc_done_slot] && !described[dsc_done_slot]));
+  no_second_drain_0: assert property (@(posedge clk) disable iff (reset !== 1'b0) drain_done[0] |-> (busy[drain_done_slot[0]] && missed[drain_done_slot[0]] && !drained[drain_done_slot[0]]));
+  no_second_drain_1: assert property (@(posedge clk) disable iff (reset !== 1'b0) drain_done[1] |-> (busy[drain_done_slot[1]] && missed[drain_done_slot[1]] && !drained[drain_done_slot[1]]));
+  no_result_for_free_0: assert property (@(posedge clk) disable iff (reset !== 1'b0) res_valid[0] |-> busy[res_slot[0]]);
+  no_result_for_free_1: assert property (@(posedge clk) disable iff (reset !== 1'b0) res_valid[1] |-> busy[res_slot[1]]);
+  no_queue_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) queue_count <= 4'd8);
 
 endmodule
