@@ -139,6 +139,10 @@ module dwb_tb;
   longint ingest_beats [2] = '{0, 0};
   longint blocks_started = 0;
   int slots_reported = 8;
+  bit after_short [2] = '{0, 0};
+  int ingest_wait [2] = '{0, 0};
+  int ingest_wait_next [2] = '{0, 0};
+  int after_short_wait = -1;
   int slot_overruns = 0;
   int slots_worst = 0;
   bit drain_in_block [2] = '{0, 0};
@@ -204,6 +208,9 @@ module dwb_tb;
     end
     if (one_bank_figure >= 0) begin
       $display("FIGURE invalidation_one_bank_per_kcycle %0d", one_bank_figure);
+    end
+    if (after_short_wait >= 0) begin
+      $display("case block after a one-beat block: its first beats waited up to %0d cycles", after_short_wait);
     end
     if (dsc_low_invalidation_figure >= 0) begin
       $display("FIGURE invalidation_descriptor_held_per_kcycle %0d", dsc_low_invalidation_figure);
@@ -273,6 +280,21 @@ module dwb_tb;
       end
     end
     packet_beats[port]++;
+    // wait of the first beats of a block that follows a one-beat block at once
+    if (after_short[port] && packet_beats[port] <= 4 && packet_kind[port] == PACKET_DATA) begin
+      if (ingest_wait[port] > after_short_wait) begin
+        after_short_wait = ingest_wait[port];
+      end
+      if (ingest_wait[port] > 7 && scoreboard.slots_held < SLOTS) begin
+        fail($sformatf("port %0d: beat %0d of a block after a one-beat block waited %0d cycles with a slot free", port,
+                       packet_beats[port] - 1, ingest_wait[port]));
+      end
+    end
+    if (last) begin
+      after_short[port] = packet_beats[port] == 1 && packet_kind[port] == PACKET_DATA;
+    end else if (packet_beats[port] > 4) begin
+      after_short[port] = 0;
+    end
     case (packet_kind[port])
       PACKET_DATA: begin
         block = packet_block[port];
@@ -500,8 +522,12 @@ module dwb_tb;
     end
 
     // monitors
-    if (trace && (raw_ingest[0] || ingest[0].valid)) begin
-      $display("trace %0d: ingest 0 valid %0d signal %0d ready %b raw %0d beat %0d user %h", cycle, ingest[0].valid, ing0_tvalid, ing0_tready, raw_ingest[0], ingest[0].beat_index, ing0_tuser);
+    for (int port = 0; port < 2; port++) begin
+      if (take_ingest[port] || !(port == 0 ? ing0_tvalid : ing1_tvalid)) begin
+        ingest_wait_next[port] = 0;
+      end else begin
+        ingest_wait_next[port] = ingest_wait[port] + 1;
+      end
     end
     if (take_ingest[0]) begin
       ingest_beat(0, ing0_tdata, ing0_tuser, ing0_tlast, ing0_tdest);
@@ -541,17 +567,22 @@ module dwb_tb;
       scoreboard.drain_beat(1, cycle, drn1_tdata, drn1_tuser, drn1_tlast);
     end
     if (trace) begin
-      if (take_drain[0] && (drn0_tlast || scoreboard.active[0] != null && scoreboard.active_beat[0] == 1)) begin
-        $display("trace %0d: drain 0 %s of tag %h reference %h", cycle, drn0_tlast ? "last beat" : "first beat",
-                 drn0_tuser[95:32], drn0_tuser[31:0]);
+      if (take_drain[0]) begin
+        $display("trace %0d: drain 0 beat %0d of tag %h reference %h", cycle,
+                 scoreboard.active[0] != null ? scoreboard.active_beat[0] - 1 : BLOCK_BEATS - 1, drn0_tuser[95:32],
+                 drn0_tuser[31:0]);
       end
-      if (take_drain[1] && (drn1_tlast || scoreboard.active[1] != null && scoreboard.active_beat[1] == 1)) begin
-        $display("trace %0d: drain 1 %s of tag %h reference %h", cycle, drn1_tlast ? "last beat" : "first beat",
-                 drn1_tuser[95:32], drn1_tuser[31:0]);
+      if (take_drain[1]) begin
+        $display("trace %0d: drain 1 beat %0d of tag %h reference %h", cycle,
+                 scoreboard.active[1] != null ? scoreboard.active_beat[1] - 1 : BLOCK_BEATS - 1, drn1_tuser[95:32],
+                 drn1_tuser[31:0]);
       end
     end
     drain_rate(0, take_drain[0], drn0_tlast, drn0_tready, known_high(drn0_tvalid));
     drain_rate(1, take_drain[1], drn1_tlast, drn1_tready, known_high(drn1_tvalid));
+
+    ingest_wait[0] = ingest_wait_next[0];
+    ingest_wait[1] = ingest_wait_next[1];
 
     // the table takes effect one cycle ahead, so expectations exist before any result can leave
     model.advance(cycle + 1);
