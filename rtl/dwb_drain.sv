@@ -25,9 +25,10 @@ module dwb_drain #(
   output logic [95:0]  tuser
 );
 
-  // Six beats cover the read pipeline: fetch register, bank command, macro, bank register,
-  // return register, then the buffer entry.
-  localparam int DEPTH = 6;
+  // Four beats cover the read pipeline (bank command, macro, bank register, return register).
+  // Three more cover the wait for the beat's bank turn after back-pressure, so that with tready
+  // high the port sends a beat every cycle.
+  localparam int DEPTH = 7;
 
   logic [1:0]              local_phase;
   logic                    active;
@@ -51,7 +52,12 @@ module dwb_drain #(
   logic [DEPTH-1:0]        read_select;
   logic [DEPTH-1:0][255:0] entry_data;
   logic [255:0]            fifo_data;
+  logic [255:0]            pop_data;
+  logic                    empty;
+  logic                    push;
   logic                    pop;
+  logic                    bypass;
+  logic                    unload;
   logic [6:0]              pop_beat;
   logic                    pop_first;
   logic                    pop_final;
@@ -78,10 +84,11 @@ module dwb_drain #(
     end
   end
 
-  // Reads go out in beat order, each in the cycle before this port's turn at the beat's bank.
-  // With credits for every beat in flight the buffer never overflows.
-  assign aligned = beat[1:0] == (local_phase + 2'(PORT + 3));
-  assign credit_ready = (credits != 3'(DEPTH)) | pop;
+  // Reads go out in beat order, each in this port's turn at the beat's bank.
+  // With credits for every beat in flight the buffer never overflows. A full count means
+  // beats wait in the buffer, so only the spare can stop the pop that frees one.
+  assign aligned = beat[1:0] == (local_phase + 2'(PORT + 2));
+  assign credit_ready = (credits != 3'(DEPTH)) | ~spare_valid;
   assign issue = active & aligned & credit_ready;
   assign block_end = issue & (beat == 7'd127);
   assign start = next_valid & (~active | block_end);
@@ -135,18 +142,17 @@ module dwb_drain #(
     info <= next_info;
   end
 
+  // the crossbar registers the read in its bank command
+  assign fetch_valid = issue;
+  assign fetch_bank = beat[1:0];
+  assign fetch_address = {slot, beat[6:2]};
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      fetch_valid <= 1'b0;
-      fetch_bank <= 2'd0;
-      fetch_address <= 8'd0;
       drain_done <= 1'b0;
       drain_done_slot <= 3'd0;
       credits <= 3'd0;
     end else begin
-      fetch_valid <= issue;
-      fetch_bank <= beat[1:0];
-      fetch_address <= {slot, beat[6:2]};
       drain_done <= block_end;
       drain_done_slot <= slot;
       credits <= credits + 3'(issue) - 3'(pop);
@@ -160,7 +166,7 @@ module dwb_drain #(
 
     dwb_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((return_valid & write_select[entry]) | reset),
+      .enable      ((push & write_select[entry]) | reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -180,7 +186,13 @@ module dwb_drain #(
     end
   end
 
-  assign pop = (fill != 3'd0) & ~spare_valid;
+  // an empty buffer passes the returned beat straight on
+  assign empty = fill == 3'd0;
+  assign pop = (~empty | return_valid) & ~spare_valid;
+  assign bypass = pop & empty;
+  assign unload = pop & ~empty;
+  assign push = return_valid & ~bypass;
+  assign pop_data = empty ? return_data : fifo_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -191,12 +203,14 @@ module dwb_drain #(
       pop_first <= 1'b1;
       pop_final <= 1'b0;
     end else begin
-      fill <= fill + 3'(return_valid) - 3'(pop);
-      if (return_valid) begin
+      fill <= fill + 3'(push) - 3'(unload);
+      if (push) begin
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
-      if (pop) begin
+      if (unload) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      if (pop) begin
         pop_beat <= pop_beat + 7'd1;
         pop_first <= pop_final;
         pop_final <= pop_beat == 7'd126;
@@ -204,7 +218,7 @@ module dwb_drain #(
     end
   end
 
-  // Beats leave the buffer at most six behind the reads, so beat 0 of a block leaves
+  // Beats leave the buffer at most seven behind the reads, so beat 0 of a block leaves
   // while that block is still the one being read.
   assign in_user = pop_first ? info : pop_info;
   assign in_last = pop_final;
@@ -247,7 +261,7 @@ module dwb_drain #(
     end else begin
       tlast <= spare_valid ? spare_last : in_last;
     end
-    tdata <= spare_valid ? spare_data : fifo_data;
+    tdata <= spare_valid ? spare_data : pop_data;
     tuser <= spare_valid ? spare_user : in_user;
   end
 
@@ -259,13 +273,13 @@ module dwb_drain #(
   );
 
   always_ff @(posedge spare_clock) begin
-    spare_data <= fifo_data;
+    spare_data <= pop_data;
     spare_last <= in_last;
     spare_user <= in_user;
   end
 
   no_buffer_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) return_valid |-> (fill != 3'(DEPTH) || pop));
-  no_credit_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= 3'(DEPTH));
+  no_credit_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(credits == 3'(DEPTH) && issue && !pop));
   no_grant_while_waiting: assert property (@(posedge clk) disable iff (reset !== 1'b0) drain_grant |-> !next_valid);
   no_change_before_taken: assert property (@(posedge clk) disable iff (reset !== 1'b0) (tvalid && !tready) |=> (tvalid && tdata == $past(tdata) && tuser == $past(tuser) && tlast == $past(tlast)));
 
