@@ -296,7 +296,17 @@ Outline
 -------
 
 The outline follows from the measured cell area, the halos and the utilization target of 53% of the
-area left by macros, halos and the notch.
+area left by macros, halos and the notch. The height is fixed by the two macro rows and the spine,
+H = 2 x (84 um + 18.06 um) = 204.12 um. With the logic area A after scan replacement, the target
+U = 0.53, the macros and their halos K = 32,780 um2 (measured by the floorplan stage) and the row
+margin m = 1.08 um, the width is
+
+.. math::
+
+   W = \frac{A / U + K + 2m(H - 2m)}{5H/6 - 2m}
+
+rounded up to 0.324 um, so that the notch's edge falls between two sites. The notch is W/3 wide and
+H/2 tall.
 
 .. list-table::
    :header-rows: 1
@@ -311,18 +321,23 @@ area left by macros, halos and the notch.
    * - 8 ``fakeram_256x64`` (16.72 um x 42 um)
      - 5,618
      - LEF
-   * - Halos, 2 um on pin edges and 1 um on other exposed edges
-     - about 4,700
-     - Estimate
-   * - Standard cells at 53%, about 9,300 um2 of cells
-     - about 17,600
-     - Estimate, replaced by the first synthesis
-   * - L-shaped outline
-     - about 50,300
-     - Sum
+   * - Halos, 2 um on pin edges and 1 um on other exposed edges, and the row cuts beside them
+     - 4,691
+     - Floorplan stage
+   * - Logic cells after scan replacement (A)
+     - 13,424
+     - First full synthesis
+   * - Rows left for logic, A / U
+     - 25,351
+     - Floorplan stage
+   * - L-shaped outline, 348.624 um x 204.120 um less a notch of 116.208 um x 102.060 um
+     - 59,300
+     - Floorplan stage
 
-The L covers five sixths of its bounding box, so the box is about 60,400 um2, near 300 um by 204 um.
-The outline is recomputed from the measured cell area before RTL freeze and is then fixed.
+The first estimate of 9,300 um2 of cells gave a box near 300 um by 204 um. The first synthesis gave
+13,424 um2, so the width grew to 348.6 um, two thirds of the growth going to the west strip and one
+third to the gap between the buffer and the fingerprint banks. The outline is fixed at RTL freeze and
+does not grow after it.
 
 Power grid
 ==========
@@ -378,4 +393,10 @@ Size
 ====
 
 The bank count moves size most. Eight banks are planned, and four to eight are accepted after trial
-synthesis. The count from the first synthesis and the choice are recorded here once measured.
+synthesis. The first full synthesis at the slow corner gave 66,028 standard cells with eight banks,
+24,051 of them flops, and 76,602 logic cells after scan replacement and placement, apart from 10,863
+taps and end caps. One bank with its queue and pipeline is about 4,100 cells, so four banks would
+come to about 60,000 cells but only 16 macros. Eight banks are kept, because they alone give the 24
+macros of the plan and the eight-bank invalidation rate. The cell count is 1.47 times the estimate of
+52,000, within the 1.5 times that the size limit allows, and most of the excess is the write staging
+and read buffers of the 256-bit buffer paths.
