@@ -397,6 +397,6 @@ synthesis. The first full synthesis at the slow corner gave 66,028 standard cell
 24,051 of them flops, and 76,602 logic cells after scan replacement and placement, apart from 10,863
 taps and end caps. One bank with its queue and pipeline is about 4,100 cells, so four banks would
 come to about 60,000 cells but only 16 macros. Eight banks are kept, because they alone give the 24
-macros of the plan and the eight-bank invalidation rate. The cell count is 1.47 times the estimate of
-52,000, within the 1.5 times that the size limit allows, and most of the excess is the write staging
-and read buffers of the 256-bit buffer paths.
+macros of the plan and the eight-bank invalidation rate. The placed count is 1.47 times the estimate of
+52,000 and under the ceiling of 104,000 cells in the limits. Most of the excess is the write staging
+and the read buffers of the 256-bit buffer paths.
