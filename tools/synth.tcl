@@ -54,7 +54,7 @@ if {[llength $gates] == 0} {
 }
 set_dont_touch $gates
 
-synthesize -stages $out_dir/stages
+synthesize -stages $out_dir/stages -removed $out_dir/removed.tsv
 
 write_netlist $out_dir/dwb.synth.v
 report_checks -path_count 20 > $out_dir/paths.rpt

@@ -20,6 +20,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	env -u SIGNOFF_MODE SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SYNTH_INCLUDE="$(RTL_INCLUDE)" \
 	  gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	sha256sum $(RTL_FILES) | cmp -s - <(head -n $(words $(RTL_FILES)) $<) \
+	  || { echo "synth: the RTL changed while it was read; run make again"; exit 1; }
 	grep -h 'FLOW-040\|FLOW-042' $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/cells.rpt
 
@@ -40,16 +42,23 @@ eqcheck: $(EQUIV_DIR)/pass
 $(EQUIV_DIR)/inputs.sha256: FORCE $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call refresh_stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/netlist_copy.py,$(EQUIV_VERSION) $(SYNTH_VERSION) include $(RTL_INCLUDE))
 
+# The reference is read from a copy of the RTL that must hash as the synthesized one did, so an edit
+# made while the stages ran can't pair a netlist with other RTL.
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
-	rm -rf $(EQUIV_RUN)/in $@
-	mkdir -p $(EQUIV_RUN)/in
-	gatesyn ref --top dwb $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix -I ,$(RTL_INCLUDE)) \
-	  --remove-port scan_out --findings $(EQUIV_RUN)/in/ref.findings -o $(EQUIV_RUN)/in/ref.v $(RTL_FILES) \
-	  > $(EQUIV_RUN)/ref.log 2>&1 || { tail -n 20 $(EQUIV_RUN)/ref.log; exit 1; }
+	rm -rf $(EQUIV_RUN)/in $(EQUIV_RUN)/rtl $@
+	mkdir -p $(EQUIV_RUN)/in $(EQUIV_RUN)/rtl
+	cp --parents $(RTL_FILES) $(EQUIV_RUN)/rtl/
+	cd $(EQUIV_RUN)/rtl && sha256sum $(RTL_FILES) > ../rtl.sha256
+	head -n $(words $(RTL_FILES)) $(SYNTH_DIR)/inputs.sha256 | cmp -s - $(EQUIV_RUN)/rtl.sha256 \
+	  || { echo "eqcheck: the RTL is not the one that was synthesized; run make again"; exit 1; }
+	@echo "eqcheck: reference from the RTL, netlist $(PLACED_NETLIST)"
+	@gatesyn ref --top dwb $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix -I ,$(RTL_INCLUDE)) \
+	  --remove-port scan_out --findings $(EQUIV_RUN)/in/ref.findings -o $(EQUIV_RUN)/in/ref.v \
+	  $(addprefix $(EQUIV_RUN)/rtl/,$(RTL_FILES)) > $(EQUIV_RUN)/ref.log 2>&1 || { tail -n 20 $(EQUIV_RUN)/ref.log; exit 1; }
 	python3 tools/netlist_copy.py $(PLACED_NETLIST) $(EQUIV_RUN)/in/net.v --top dwb --remove-port scan_out \
 	  --drop-cell 'TAPCELL_*' --drop-cell 'FILLER*' --drop-cell 'DECAP*'
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_RUN)/in/stages
-	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)|; s|,]|]|" tools/eqcheck.yaml > $(EQUIV_RUN)/job.yaml
+	@sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)|; s|,]|]|" tools/eqcheck.yaml > $(EQUIV_RUN)/job.yaml
 	cd $(EQUIV_RUN) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 5 eqcheck.out; exit 1; }
 	tail -n 1 $(EQUIV_RUN)/eqcheck.out
 	cp $< $@
