@@ -4,10 +4,15 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # scan_en
+# Sign-off sets SIGNOFF_MODE for each mode that it judges. The flow leaves scan_en free, so that
+# placement and repair also see the shift paths and their hold.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Functional mode holds scan shift off. Sign-off sets SIGNOFF_MODE for each mode that it judges.
-  # The flow leaves scan_en free, so that placement and repair also see the shift paths and their hold.
+  # Functional mode holds scan shift off.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en moves only around scan shift at 100 MHz, where the shift mode times it. Its setup to every
+  # scan flop and clock gate is not held to the 1 GHz period, which no functional path needs.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # port budgets
