@@ -1196,6 +1196,163 @@ module dwb_tb;
     expect_kind(third, KIND_HIT, "lookup after the new insert");
   endtask
 
+  // Blocks of two streams, port 1 ending offset cycles after port 0, so each pair meets at its bank
+  // back to back.
+  task automatic send_pairs(ref dwb_content first [$], ref dwb_content second [$], input int offset,
+                            ref dwb_packet sent [$]);
+    dwb_packet packet;
+    longint base;
+    wait_quiet("idle ports before a paired stream");
+    base = cycle + 4;
+    foreach (first[index]) begin
+      packet = data_packet(0, first[index]);
+      if (index == 0) begin
+        packet.start_cycle = base;
+      end
+      send(packet);
+      sent.push_back(packet);
+      packet = data_packet(1, second[index]);
+      if (index == 0) begin
+        packet.start_cycle = base + offset;
+      end
+      send(packet);
+      sent.push_back(packet);
+    end
+    wait_quiet("a paired stream");
+  endtask
+
+  task automatic test_table();
+    int order [6] = '{0, 1, 0, 2, 1, 0};
+    logic [2:0] outcome [6] = '{KIND_MISS, KIND_MISS, KIND_HIT, KIND_MISS, KIND_MISS, KIND_MISS};
+    dwb_content sets [FP_BANKS][3];
+    dwb_packet steps [6][FP_BANKS];
+    dwb_packet packets [FP_BANKS][2];
+    logic [31:0] references [FP_BANKS][2];
+    dwb_content first [$];
+    dwb_content second [$];
+    dwb_content present [$];
+    dwb_packet sent [$];
+    dwb_packet packet;
+    int set;
+    int other;
+    start_up();
+    set_readies(READY_HIGH, 100);
+
+    // replacement in one set of every bank: A B A C B A gives miss miss hit miss miss miss
+    for (int bank = 0; bank < FP_BANKS; bank++) begin
+      sets[bank][0] = content_at(bank, random.below(256));
+      sets[bank][1] = content_like(sets[bank][0]);
+      sets[bank][2] = content_like(sets[bank][0]);
+    end
+    for (int step = 0; step < 6; step++) begin
+      for (int bank = 0; bank < FP_BANKS; bank++) begin
+        steps[step][bank] = data_packet((step * FP_BANKS + bank) % 2, sets[bank][order[step]]);
+        send(steps[step][bank]);
+      end
+    end
+    wait_quiet("replacement in every bank");
+    for (int step = 0; step < 6; step++) begin
+      for (int bank = 0; bank < FP_BANKS; bank++) begin
+        expect_kind(steps[step][bank], outcome[step], $sformatf("replacement step %0d in bank %0d", step, bank));
+      end
+    end
+
+    // invalidation of way 1, then of way 0, in every bank
+    for (int bank = 0; bank < FP_BANKS; bank++) begin
+      sets[bank][0] = content_at(bank, random.below(256));
+      sets[bank][1] = content_like(sets[bank][0]);
+      packets[bank][0] = data_packet(bank % 2, sets[bank][0]);
+      send(packets[bank][0]);
+    end
+    for (int bank = 0; bank < FP_BANKS; bank++) begin
+      packets[bank][1] = data_packet(bank % 2, sets[bank][1]);
+      send(packets[bank][1]);
+    end
+    wait_quiet("two ways filled in every bank");
+    for (int bank = 0; bank < FP_BANKS; bank++) begin
+      references[bank][0] = value_of(packets[bank][0]);
+      references[bank][1] = value_of(packets[bank][1]);
+      invalidate(sets[bank][1].fingerprint, references[bank][1][7:0]);
+    end
+    settle(20);
+    for (int bank = 0; bank < FP_BANKS; bank++) begin
+      packets[bank][1] = data_packet(bank % 2, sets[bank][1]);
+      packets[bank][0] = data_packet(1 - bank % 2, sets[bank][0]);
+      send(packets[bank][1]);
+      send(packets[bank][0]);
+    end
+    wait_quiet("lookups after invalidating way 1");
+    for (int bank = 0; bank < FP_BANKS; bank++) begin
+      expect_kind(packets[bank][1], KIND_MISS, $sformatf("way 1 invalidated in bank %0d", bank));
+      expect_kind(packets[bank][0], KIND_HIT, $sformatf("way 0 kept in bank %0d", bank));
+      references[bank][1] = value_of(packets[bank][1]);
+      invalidate(sets[bank][0].fingerprint, references[bank][0][7:0]);
+    end
+    settle(20);
+    for (int bank = 0; bank < FP_BANKS; bank++) begin
+      packets[bank][0] = data_packet(bank % 2, sets[bank][0]);
+      packets[bank][1] = data_packet(1 - bank % 2, sets[bank][1]);
+      send(packets[bank][0]);
+      send(packets[bank][1]);
+    end
+    wait_quiet("lookups after invalidating way 0");
+    for (int bank = 0; bank < FP_BANKS; bank++) begin
+      expect_kind(packets[bank][0], KIND_MISS, $sformatf("way 0 invalidated in bank %0d", bank));
+      expect_kind(packets[bank][1], KIND_HIT, $sformatf("way 1 kept in bank %0d", bank));
+    end
+
+    // Two lookups back to back in one bank whose sets differ in one bit: the second must read its own
+    // set, not the first one's new row. The second's contents are already present, so it must hit.
+    for (int bank = 0; bank < FP_BANKS; bank++) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        for (int direction = 0; direction < 2; direction++) begin
+          set = random.below(256);
+          set[bit_index] = direction[0];
+          other = set ^ (1 << bit_index);
+          first.push_back(content_at(bank, set));
+          second.push_back(content_at(bank, other));
+          present.push_back(second[second.size() - 1]);
+        end
+      end
+    end
+    foreach (present[index]) begin
+      send(data_packet(index % 2, present[index]));
+    end
+    wait_quiet("entries for the forward checks");
+    send_pairs(first, second, 1, sent);
+    foreach (sent[index]) begin
+      if (index % 2 == 1) begin
+        expect_kind(sent[index], KIND_HIT, "second of two lookups in sets one bit apart");
+      end
+    end
+
+    // two lookups back to back in one set: identical blocks give an insert and a hit, two tags of
+    // one set both insert, for sets with every bit at 0 and at 1
+    for (int offset = 0; offset < 2; offset++) begin
+      first.delete();
+      second.delete();
+      sent.delete();
+      for (int bank = 0; bank < FP_BANKS; bank++) begin
+        set = random.below(256);
+        first.push_back(content_at(bank, set));
+        second.push_back(first[first.size() - 1]);
+        first.push_back(content_at(bank, set));
+        second.push_back(content_like(first[first.size() - 1]));
+        first.push_back(content_at(bank, 255 - set));
+        second.push_back(content_like(first[first.size() - 1]));
+      end
+      send_pairs(first, second, offset, sent);
+      for (int index = 0; index < sent.size(); index += 2) begin
+        expect_kind(sent[index], KIND_MISS, "first of two lookups in one set");
+        expect_kind(sent[index + 1], (index / 2) % 3 == 0 ? KIND_HIT : KIND_MISS, "second of two lookups in one set");
+      end
+      foreach (second[index]) begin
+        send(data_packet(index % 2, second[index]));
+      end
+      wait_quiet("lookups after two inserts in one set");
+    end
+  endtask
+
   task automatic test_latency();
     dwb_content first_content;
     dwb_content second_content;
@@ -1344,20 +1501,41 @@ module dwb_tb;
   endtask
 
   // acceptance rate of a queued stream, counted after the first few acceptances
+  // Acceptance rate of a queued stream, counted after the first few acceptances. Sixteen entries
+  // are invalidated from within the stream, so a lost or repeated invalidation shows in their
+  // lookups afterwards.
   task automatic measure_invalidations(int count, int bank, bit with_ingest, output int figure);
     dwb_content pool [$];
+    dwb_content targets [16];
+    dwb_packet probes [16];
+    logic [31:0] references [16];
     longint start_count;
     longint start_cycle;
-    longint last_count;
     logic [63:0] fingerprint;
+    int target;
+    for (int index = 0; index < 16; index++) begin
+      targets[index] = content_at(bank >= 0 ? bank : index % FP_BANKS, random.below(256));
+      probes[index] = data_packet(index % 2, targets[index]);
+      send(probes[index]);
+    end
+    wait_quiet("entries for an invalidation stream");
+    for (int index = 0; index < 16; index++) begin
+      references[index] = value_of(probes[index]);
+    end
+    // entry i sits in the stream where the round robin reaches its bank
     for (int index = 0; index < count; index++) begin
-      fingerprint = random.next();
-      if (bank >= 0) begin
-        fingerprint[2:0] = 3'(bank);
+      target = index / (count / 16);
+      if (index % (count / 16) == count / 32 + target % FP_BANKS) begin
+        invalidate(targets[target].fingerprint, references[target][7:0]);
       end else begin
-        fingerprint[2:0] = 3'(index % FP_BANKS);
+        fingerprint = random.next();
+        if (bank >= 0) begin
+          fingerprint[2:0] = 3'(bank);
+        end else begin
+          fingerprint[2:0] = 3'(index % FP_BANKS);
+        end
+        invalidate(fingerprint, 8'(random.next()));
       end
-      invalidate(fingerprint, 8'(random.next()));
     end
     start_count = invalidations_accepted;
     while (invalidations_accepted < start_count + 32) begin
@@ -1372,7 +1550,6 @@ module dwb_tb;
       if (with_ingest) begin
         feed(pool, 30);
       end
-      last_count = invalidations_accepted;
       @(negedge clk);
     end
     figure = int'((invalidations_accepted - start_count) * 1000 / (invalidations.last_accept_cycle - start_cycle));
@@ -1380,6 +1557,14 @@ module dwb_tb;
       ingest[port].drop_waiting();
     end
     wait_quiet("an invalidation stream");
+    for (int index = 0; index < 16; index++) begin
+      probes[index] = data_packet(index % 2, targets[index]);
+      send(probes[index]);
+    end
+    wait_quiet("lookups after an invalidation stream");
+    for (int index = 0; index < 16; index++) begin
+      expect_kind(probes[index], KIND_MISS, "lookup after its invalidation within a stream");
+    end
   endtask
 
   task automatic test_invalidate();
@@ -1874,6 +2059,10 @@ module dwb_tb;
       "latency": begin
         test_code = 16'hA003;
         test_latency();
+      end
+      "table": begin
+        test_code = 16'hA009;
+        test_table();
       end
       "backpressure": begin
         test_code = 16'hA004;

@@ -2,6 +2,10 @@ package dwb_tb_pkg;
 
   import dwb_model_pkg::*;
 
+  // last beat to descriptor taken, idle bank and dsc_ready high (interface timing table)
+  localparam int IDLE_LATENCY = 10;
+  localparam int LATENCY_BOUND = 12;
+
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
@@ -557,9 +561,12 @@ package dwb_tb_pkg;
       if (latency > bank_latency[item.bank]) begin
         bank_latency[item.bank] = latency;
       end
-      if (latency > 12) begin
-        report.fail($sformatf("descriptor latency %0d cycles without contention, over the bound of 12: %s",
-                              latency, item.describe()));
+      if (latency > LATENCY_BOUND) begin
+        report.fail($sformatf("descriptor latency %0d cycles without contention, over the bound of %0d: %s",
+                              latency, LATENCY_BOUND, item.describe()));
+      end else if (latency != IDLE_LATENCY) begin
+        report.fail($sformatf("descriptor latency %0d cycles without contention, the interface gives %0d: %s",
+                              latency, IDLE_LATENCY, item.describe()));
       end
     endfunction
 
