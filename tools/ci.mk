@@ -1,16 +1,16 @@
 # Each step runs even when an earlier one failed, and any failure fails ci.
-CI_STEPS := ci-signoff ci-place eqcheck ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-place eqcheck ci-early ci-floorplan ci-cases
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
 ci:
-	@failed=""; \
+	@passed=0; failed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
-	echo "ci: every step passed"
+	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
@@ -23,3 +23,6 @@ ci-early: $(PLACED_DEF)
 ci-floorplan: $(PLACED_DEF)
 	@if [ -z "$(FLOORPLAN_CHECK)" ]; then echo "ci-floorplan: the flow names no floorplan check (FLOORPLAN_CHECK)"; exit 1; fi
 	$(FLOORPLAN_CHECK)
+
+# the project's own checks, each on its failing case
+ci-cases: check-constraint-cases check-placed-cases eqcheck-case
