@@ -1954,6 +1954,7 @@ module dwb_tb;
       ingest[0].flush();
       ingest[1].flush();
       invalidations.flush();
+      access_after_reset(8, 0, first_after[1], item);
       reset_dut(8, rise);
       wait_walk();
       settle(100);
@@ -1964,6 +1965,7 @@ module dwb_tb;
       settle(50);
       ingest[0].gap_percent = 0;
       enable_traffic(32'(random.next()));
+      check_access_after_reset(first_after[1], item);
     end
 
     // contents inserted before a reset miss after it
@@ -2000,16 +2002,54 @@ module dwb_tb;
     wait_quiet("a block after the reset in the middle of a block");
     expect_kind(checks[0], KIND_MISS, "block after the reset in the middle of a block");
 
-    // reset during the table walk, and a longer reset
+    // reset during the table walk, and a longer reset, each with accesses in the first cycle after it
+    access_after_reset(8, 1, first_after[1], item);
+    first_after[0] = after_reset_port0;
     reset_dut(8, rise);
     settle(100);
     reset_dut(8, rise);
     wait_walk();
+    wait_until(1, "the accesses after a reset during the walk");
+    expect_kind(first_after[0], KIND_ERROR, "port 0 block after a reset during the walk, before ENABLE");
     length = 20 + random.below(20);
+    access_after_reset(length, 1, first_after[1], item);
+    first_after[0] = after_reset_port0;
     reset_dut(length, rise);
     wait_walk();
+    wait_until(1, "the accesses after a longer reset");
+    expect_kind(first_after[0], KIND_ERROR, "port 0 block after a longer reset, before ENABLE");
     enable_traffic(32'(random.next()));
+    check_access_after_reset(first_after[1], item);
   endtask
+
+  // Accesses presented from the first cycle in which rst_n is high again: a block on port 1 (and one
+  // on port 0 when asked), and an invalidation. Called in the cycle the reset is requested.
+  dwb_packet after_reset_port0;
+
+  task automatic access_after_reset(int length, bit port0, output dwb_packet held, output dwb_invalidation_item item);
+    longint first_high;
+    logic [63:0] fingerprint;
+    first_high = cycle + length + 1;
+    if (port0) begin
+      after_reset_port0 = data_packet(0, fresh_content());
+      after_reset_port0.start_cycle = first_high;
+      send(after_reset_port0);
+    end
+    held = data_packet(1, fresh_content());
+    held.start_cycle = first_high;
+    send(held);
+    fingerprint = random.next();
+    item = invalidation_item(fingerprint, 8'(random.next()));
+    item.start_cycle = first_high;
+    invalidations.queue.push_back(item);
+  endtask
+
+  function automatic void check_access_after_reset(dwb_packet held, dwb_invalidation_item item);
+    expect_kind(held, KIND_MISS, "port 1 block presented in the first cycle after reset, taken after ENABLE");
+    if (item.accept_cycle < walk_done_cycle) begin
+      fail("invalidation presented in the first cycle after reset was taken before the table walk ended");
+    end
+  endfunction
 
   initial begin
     logic [63:0] driver_seed;
