@@ -122,6 +122,7 @@ module dwb #(
   logic [1:0][63:0]   lk_fp;
   logic [1:0][2:0]    lk_slot;
   logic [31:0]        next_reference;
+  logic [31:0]        next_reference_plus_one;
   logic [1:0]         res_valid;
   logic [1:0]         res_hit;
   logic [1:0][2:0]    res_slot;
@@ -462,6 +463,7 @@ module dwb #(
     .lk_fp                       (lk_fp),
     .lk_slot                     (lk_slot),
     .next_reference              (next_reference),
+    .next_reference_plus_one     (next_reference_plus_one),
     .inv_valid                   (inv_valid),
     .inv_ready                   (inv_ready),
     .inv_data                    (inv_data),
@@ -546,27 +548,28 @@ module dwb #(
   );
 
   dwb_config u_config (
-    .clk            (clk),
-    .reset          (reset_config),
-    .scan_en        (scan_en),
-    .cfg_valid      (cfg_valid[0]),
-    .cfg_bad        (cfg_bad[0]),
-    .cfg_word       (cfg_word[0]),
-    .cfg_tag        (cfg_tag[0]),
-    .disabled_valid (disabled_valid[0]),
-    .disabled_tag   (disabled_tag[0]),
-    .lk_valid       (lk_valid),
-    .res_valid      (res_valid),
-    .res_hit        (res_hit),
-    .end_valid      (end_valid),
-    .end_error      (end_error),
-    .inv_accepted   (inv_accepted),
-    .enable         (enable),
-    .next_reference (next_reference),
-    .answer_flight  (answer_flight),
-    .answer_valid   (answer_valid),
-    .answer_kind    (answer_kind),
-    .answer_data    (answer_data)
+    .clk                     (clk),
+    .reset                   (reset_config),
+    .scan_en                 (scan_en),
+    .cfg_valid               (cfg_valid[0]),
+    .cfg_bad                 (cfg_bad[0]),
+    .cfg_word                (cfg_word[0]),
+    .cfg_tag                 (cfg_tag[0]),
+    .disabled_valid          (disabled_valid[0]),
+    .disabled_tag            (disabled_tag[0]),
+    .lk_valid                (lk_valid),
+    .res_valid               (res_valid),
+    .res_hit                 (res_hit),
+    .end_valid               (end_valid),
+    .end_error               (end_error),
+    .inv_accepted            (inv_accepted),
+    .enable                  (enable),
+    .next_reference          (next_reference),
+    .next_reference_plus_one (next_reference_plus_one),
+    .answer_flight           (answer_flight),
+    .answer_valid            (answer_valid),
+    .answer_kind             (answer_kind),
+    .answer_data             (answer_data)
   );
 
 endmodule

@@ -16,6 +16,7 @@ module dwb_config (
   input  logic        inv_accepted,
   output logic        enable,
   output logic [31:0] next_reference,
+  output logic [31:0] next_reference_plus_one,
   output logic [2:0]  answer_flight,
   output logic        answer_valid,
   output logic [2:0]  answer_kind,
@@ -31,6 +32,32 @@ module dwb_config (
   localparam logic [2:0] KIND_ERROR = 3'd4;
   localparam logic [7:0] CODE_DISABLED = 8'd2;
   localparam logic [7:0] CODE_BAD_PACKET = 8'd3;
+
+  // The amount is added to the bottom three bits. Each byte above is incremented on its own, and
+  // the bottom carry with an and of the bits between picks it, so no carry runs further than a
+  // byte. A 32-bit carry chain does not fit in one cycle at the slow corner.
+  function automatic logic [31:0] advance(input logic [31:0] value, input logic [2:0] amount);
+    logic       carry;
+    logic [4:0] raised_0;
+    logic [7:0] raised_1;
+    logic [7:0] raised_2;
+    logic [7:0] raised_3;
+    logic       ones_0;
+    logic       ones_1;
+    logic       ones_2;
+    {carry, advance[2:0]} = {1'b0, value[2:0]} + {1'b0, amount};
+    raised_0 = value[7:3] + 5'd1;
+    raised_1 = value[15:8] + 8'd1;
+    raised_2 = value[23:16] + 8'd1;
+    raised_3 = value[31:24] + 8'd1;
+    ones_0 = &value[7:3];
+    ones_1 = &value[15:8];
+    ones_2 = &value[23:16];
+    advance[7:3] = carry ? raised_0 : value[7:3];
+    advance[15:8] = (carry & ones_0) ? raised_1 : value[15:8];
+    advance[23:16] = (carry & ones_0 & ones_1) ? raised_2 : value[23:16];
+    advance[31:24] = (carry & ones_0 & ones_1 & ones_2) ? raised_3 : value[31:24];
+  endfunction
 
   logic [7:0]  opcode;
   logic [7:0]  address;
@@ -58,8 +85,10 @@ module dwb_config (
   logic        second_clock;
   logic        control_next;
   logic [31:0] next_reference_next;
-  logic [31:0] reference_plus_one;
+  logic [31:0] plus_one_next;
+  logic [31:0] written_plus_one;
   logic [31:0] reference_plus_two;
+  logic [31:0] reference_plus_three;
   logic [31:0] hit_count;
   logic [31:0] miss_count;
   logic [31:0] error_count;
@@ -154,19 +183,25 @@ module dwb_config (
   assign misses = 2'(lane_miss[0]) + 2'(lane_miss[1]);
   assign errors = 3'(length_error[0]) + 3'(length_error[1]) + 3'(disabled_valid) + 3'(second_valid & second_bad);
 
-  // lk_valid comes from the west strip, so it only picks one of the sums
-  assign reference_plus_one = next_reference + 32'd1;
-  assign reference_plus_two = next_reference + 32'd2;
+  // NEXT_REF plus one is kept in a register of its own, so the request station only selects.
+  // lk_valid comes from the west strip, so it only picks one of the sums.
+  assign written_plus_one = advance(second_value, 3'd1);
+  assign reference_plus_two = advance(next_reference, 3'd2);
+  assign reference_plus_three = advance(next_reference, 3'd3);
 
   always_comb begin
     if (second_valid & second_next_write) begin
       next_reference_next = second_value;
+      plus_one_next = written_plus_one;
     end else if (lk_valid[0] & lk_valid[1]) begin
       next_reference_next = reference_plus_two;
+      plus_one_next = reference_plus_three;
     end else if (lk_valid[0] | lk_valid[1]) begin
-      next_reference_next = reference_plus_one;
+      next_reference_next = next_reference_plus_one;
+      plus_one_next = reference_plus_two;
     end else begin
       next_reference_next = next_reference;
+      plus_one_next = next_reference_plus_one;
     end
   end
 
@@ -191,6 +226,7 @@ module dwb_config (
     if (reset) begin
       enable <= 1'b0;
       next_reference <= 32'd0;
+      next_reference_plus_one <= 32'd1;
       hit_count <= 32'd0;
       miss_count <= 32'd0;
       error_count <= 32'd0;
@@ -198,10 +234,11 @@ module dwb_config (
     end else begin
       enable <= control_next;
       next_reference <= next_reference_next;
-      hit_count <= hit_count + 32'(hit_increment);
-      miss_count <= miss_count + 32'(miss_increment);
-      error_count <= error_count + 32'(error_increment);
-      invalidation_count <= invalidation_count + 32'(invalidation_increment);
+      next_reference_plus_one <= plus_one_next;
+      hit_count <= advance(hit_count, 3'(hit_increment));
+      miss_count <= advance(miss_count, 3'(miss_increment));
+      error_count <= advance(error_count, error_increment);
+      invalidation_count <= advance(invalidation_count, 3'(invalidation_increment));
     end
   end
 
@@ -271,6 +308,7 @@ module dwb_config (
     answer_data <= {third_tag, third_error ? {24'd0, third_code} : read_value};
   end
 
+  plus_one_kept: assert property (@(posedge clk) disable iff (reset !== 1'b0) lk_valid[0] |-> next_reference_plus_one == next_reference + 32'd1);
   one_source: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(cfg_valid && disabled_valid));
 
 endmodule

@@ -10,6 +10,7 @@ module dwb_fp_xbar #(
   input  logic [1:0][63:0]                 lk_fp,
   input  logic [1:0][2:0]                  lk_slot,
   input  logic [31:0]                      next_reference,
+  input  logic [31:0]                      next_reference_plus_one,
   input  logic                             inv_valid,
   output logic                             inv_ready,
   input  logic [71:0]                      inv_data,
@@ -69,7 +70,7 @@ module dwb_fp_xbar #(
 
   // references in port order
   assign assigned_reference[0] = next_reference;
-  assign assigned_reference[1] = next_reference + {31'd0, lk_valid[0]};
+  assign assigned_reference[1] = lk_valid[0] ? next_reference_plus_one : next_reference;
 
   for (genvar p = 0; p < 2; p++) begin : g_station
     always_ff @(posedge clk) begin
