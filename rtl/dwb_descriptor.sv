@@ -44,7 +44,7 @@ module dwb_descriptor (
 
   // arrivals in tie order: lane 0 result, lane 1 result, port 0 error, port 1 error, answer
   logic [ARRIVALS-1:0]      arrive;
-  logic [3:0][2:0]          arrive_slot;
+  logic [1:0][7:0]          result_slot_onehot;
   logic [1:0][1:0]          result_entry;
   logic [ARRIVALS-1:0]      first_source;
   logic [2:0]               first_slot;
@@ -117,10 +117,6 @@ module dwb_descriptor (
   assign arrive[2] = end_valid[0] & end_error[0];
   assign arrive[3] = end_valid[1] & end_error[1];
   assign arrive[ANSWER_ARRIVAL] = answer_valid;
-  assign arrive_slot[0] = res_slot[0];
-  assign arrive_slot[1] = res_slot[1];
-  assign arrive_slot[2] = end_slot[0];
-  assign arrive_slot[3] = end_slot[1];
   assign result_entry[0] = res_hit[0] ? ENTRY_HIT : ENTRY_MISS;
   assign result_entry[1] = res_hit[1] ? ENTRY_HIT : ENTRY_MISS;
 
@@ -134,6 +130,14 @@ module dwb_descriptor (
   assign first_entry = arrive[0] ? result_entry[0] : result_entry[1];
   assign first_reference = arrive[0] ? res_reference[0] : res_reference[1];
 
+  // The request station holds a lookup's slot from L+4 until its result, so the slot of each
+  // result lane is decoded a cycle ahead and the age matrix starts from a register.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      result_slot_onehot[lane] <= 8'd1 << res_slot[lane];
+    end
+  end
+
   // one entry per slot, reserved by the slot itself
   for (genvar slot = 0; slot < 8; slot++) begin : g_store
     logic [3:0]  source_hit;
@@ -143,9 +147,10 @@ module dwb_descriptor (
     logic [31:0] reference_q;
     logic [63:0] fp_q;
 
-    for (genvar source = 0; source < 4; source++) begin : g_source
-      assign source_hit[source] = arrive[source] & (arrive_slot[source] == 3'(slot));
-    end
+    assign source_hit[0] = arrive[0] & result_slot_onehot[0][slot];
+    assign source_hit[1] = arrive[1] & result_slot_onehot[1][slot];
+    assign source_hit[2] = arrive[2] & (end_slot[0] == 3'(slot));
+    assign source_hit[3] = arrive[3] & (end_slot[1] == 3'(slot));
 
     assign result_write = source_hit[0] | source_hit[1];
     assign entry_arrive[slot] = |source_hit;
@@ -415,6 +420,8 @@ module dwb_descriptor (
   assign dsc_kind = main_kind;
   assign dsc_data = main_data;
 
+  slot_decoded_0: assert property (@(posedge clk) disable iff (reset !== 1'b0) res_valid[0] |-> result_slot_onehot[0] == 8'd1 << res_slot[0]);
+  slot_decoded_1: assert property (@(posedge clk) disable iff (reset !== 1'b0) res_valid[1] |-> result_slot_onehot[1] == 8'd1 << res_slot[1]);
   one_oldest: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(oldest) && (any_pending == (oldest != '0)));
   second_on_miss: assert property (@(posedge clk) disable iff (reset !== 1'b0) second |-> (any_pending && (oldest_entry == ENTRY_MISS) && !oldest_answer));
   never_kind_five: assert property (@(posedge clk) disable iff (reset !== 1'b0) main_valid |-> main_kind <= 3'd4);
