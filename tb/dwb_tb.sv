@@ -1716,7 +1716,9 @@ module dwb_tb;
     end
     wait_quiet("one-beat blocks");
 
-    // long blocks, each followed at once by a full block
+    // long blocks, each followed at once by a full block, with the drains held back at random
+    drain_ready[0].set(READY_RANDOM, 40);
+    drain_ready[1].set(READY_RANDOM, 30);
     foreach (long_lengths[index]) begin
       for (int port = 0; port < 2; port++) begin
         send(data_packet(port, fresh_content(), long_lengths[index]));
@@ -1724,6 +1726,7 @@ module dwb_tb;
       end
     end
     wait_quiet("long blocks");
+    set_readies(READY_HIGH, 100);
 
     // bad configuration packets, with port 1 streaming good blocks beside them
     window_end = cycle + 200;
@@ -1855,6 +1858,22 @@ module dwb_tb;
       send(configuration_packet(OPCODE_READ, 8'(address), 32'd0));
     end
     wait_quiet("counter reads");
+
+    // results, answers and errors held while dsc_ready is low leave in completion order (seven
+    // blocks, so every one has a slot)
+    descriptor_ready.set(READY_LOW, 0);
+    for (int index = 0; index < 2; index++) begin
+      send(data_packet(0, fresh_content()));
+      send(data_packet(1, fresh_content()));
+    end
+    send(data_packet(1, fresh_content(), 3));
+    send(configuration_packet(OPCODE_READ, REGISTER_HIT_COUNT, 32'd0));
+    send(data_packet(0, fresh_content(), 130));
+    send(configuration_packet(OPCODE_READ, REGISTER_CONTROL, 32'd0));
+    send(data_packet(0, fresh_content()));
+    settle(900);
+    descriptor_ready.set(READY_HIGH, 100);
+    wait_quiet("held results, answers and errors");
 
     // answers held while dsc_ready is low: port 0 holds packets while the answer queue is full
     descriptor_ready.set(READY_LOW, 0);

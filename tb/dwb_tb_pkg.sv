@@ -686,6 +686,23 @@ package dwb_tb_pkg;
       end
     endfunction
 
+    // A lookup result in an idle bank completes eight cycles after its last beat. An answer or an
+    // error cannot complete before its packet's beat was taken, so an idle lookup that completed
+    // earlier must leave first.
+    function void check_completed_before(dwb_expected_descriptor item);
+      for (int port = 0; port < 2; port++) begin
+        foreach (queues[port].items[index]) begin
+          if (queues[port].items[index].last_cycle + RESULT_OFFSET < item.last_cycle &&
+              !model.bank_busy(queues[port].items[index].bank, queues[port].items[index].key_cycle,
+                               queues[port].items[index].block.id)) begin
+            report.fail($sformatf("descriptor order: %s left before %s, whose result completed at %0d",
+                                  item.describe(), queues[port].items[index].describe(),
+                                  queues[port].items[index].last_cycle + RESULT_OFFSET));
+          end
+        end
+      end
+    endfunction
+
     function bit fits(dwb_expected_descriptor item, logic [2:0] kind, logic [95:0] data, longint now);
       logic [31:0] low;
       logic [31:0] high;
@@ -708,6 +725,7 @@ package dwb_tb_pkg;
         return;
       end
       item = queues[source].items[0];
+      check_completed_before(item);
       if (!fits(item, kind, data, now)) begin
         if (item.counter >= 0) begin
           model.counter_range(item.counter, item.read_cycle, now, low, high);
