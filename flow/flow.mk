@@ -14,13 +14,16 @@ FLOW_COMMON := flow/load.tcl flow/settings.tcl
 
 FLOW_ENV = env -u SIGNOFF_MODE PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) \
   RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORTS)
-FLOW_STAGE = mkdir -p $(FLOW_REPORTS); $(FLOW_ENV) $(PNR_RUN) flow/$(1).tcl > $(FLOW_RESULTS)/$(2).log 2>&1 \
-  || { grep -v '^\[INFO' $(FLOW_RESULTS)/$(2).log | tail -n 30; exit 1; }
+FLOW_STAGE = mkdir -p $(FLOW_REPORTS); start=$$(date +%s); \
+  $(FLOW_ENV) $(PNR_RUN) flow/$(1).tcl > $(FLOW_RESULTS)/$(2).log 2>&1 \
+  || { grep -v '^\[INFO' $(FLOW_RESULTS)/$(2).log | tail -n 30; exit 1; }; \
+  echo "$(2): $$(( $$(date +%s) - start )) s"
 
-.PHONY: floorplan power place flow-picture
+.PHONY: floorplan power place cts flow-picture
 floorplan: $(FLOW_RESULTS)/1_floorplan.def
 power: $(FLOW_RESULTS)/2_power.def
 place: $(FLOW_RESULTS)/3_place.def
+cts: $(FLOW_RESULTS)/4_cts.def
 
 $(FLOW_RESULTS)/1_floorplan.sha256: FORCE $(FLOW_NETLIST)
 	$(call refresh_stamp,$(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/pin_order.txt flow/scan_replace.tcl,$(PNR_RUN) $(PNR_VERSION))
@@ -42,6 +45,18 @@ $(FLOW_RESULTS)/3_place.sha256: FORCE $(FLOW_RESULTS)/2_power.odb
 $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v &: $(FLOW_RESULTS)/3_place.sha256
 	$(call FLOW_STAGE,place,3_place)
 	grep -h '^scan enable\|^worst slack\|^tns\|^Net  \|^Worstcase IR\|^Percentage\|GRT-9011\|GRT-9038' $(FLOW_RESULTS)/3_place.log $(FLOW_REPORTS)/3_place_slack.rpt
+
+FLOW_REPORTING := scripts/clock_report.tcl scripts/timing_report.tcl
+
+$(FLOW_RESULTS)/4_cts.sha256: FORCE $(FLOW_RESULTS)/3_place.odb
+	$(call refresh_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_REPORTING) flow/cts.tcl flow/scan_reorder.tcl,$(PNR_RUN) $(PNR_VERSION))
+
+$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.def &: $(FLOW_RESULTS)/4_cts.sha256
+	$(call FLOW_STAGE,cts,4_cts)
+	grep -h '^scan chains' $(FLOW_RESULTS)/4_cts.log
+	grep -h '^corner\|insertion delay\|gated flops\|on port paths' $(FLOW_REPORTS)/4_cts_clock.rpt
+	head -n 1 $(FLOW_REPORTS)/4_cts_hold_cells.rpt
+	cat $(FLOW_REPORTS)/4_cts_timing.rpt
 
 # layout checks
 # Each check reads a DEF in a fresh session and prints a FAIL line for each fault. Each must also

@@ -18,3 +18,16 @@ set scan_enable_leaf_fanout 24
 set scan_enable_trunk_fanout 8
 set scan_enable_leaf_buffer BUFx6f_ASAP7_75t_R
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_R
+
+# clock tree
+# Sign-off holds the flops on port paths within 50 ps of the mean clock arrival at every corner, so
+# the tree gets a skew bound of 40 ps, its own reserve for routing included.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set setup_margin 0
+# Hold repair pads only the ends that miss this margin, by it, which covers the change from
+# estimated to extracted wires.
+set hold_margin 2

@@ -1,0 +1,69 @@
+set flow_dir [file dirname [info script]]
+set corners {slow SS fast FF}
+source $flow_dir/load.tcl
+source $flow_dir/settings.tcl
+source $flow_dir/../scripts/clock_report.tcl
+source $flow_dir/../scripts/timing_report.tcl
+read_db $::env(RESULTS)/3_place.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set reports $::env(REPORTS)
+set block [ord::get_db_block]
+
+# Each SRAM clock pin leaves the clock net for a buffer of its own beside the pin, which joins the
+# flops' tree as one of its branches, so that the builder balances the SRAM with the flops and gives
+# it no tree of its own. dont_touch keeps the buffer through the build. SRAMs hung on the finished
+# tree instead came 60 ps early to 80 ps late against the flops that feed them, because above the
+# clock gates the tree has few nets near the banks.
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram_*" *] {
+  set sram [sta::sta_to_db_inst $cell]
+  set name [$sram getName]
+  set pin [$sram findITerm clk]
+  if {[$pin getNet] ne [[$block findBTerm clk] getNet]} {
+    error "$name: clock pin not on clk"
+  }
+  lassign [$pin getAvgXY] found x y
+  set buffer_name clock_[string map {\\ "" . _ [ _ ] ""} $name]
+  set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name/clk] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name $buffer_name]
+  set_dont_touch $buffer
+}
+detailed_placement
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+report_cts -out_file $reports/4_cts_tree.rpt
+source $flow_dir/scan_reorder.tcl
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+clock_report $reports/4_cts_clock_before_repair.rpt [dict keys $corners]
+
+# timing repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+added_cells_report $reports/4_cts_hold_cells.rpt $before
+detailed_placement
+check_placement
+global_connect
+
+write_db $::env(RESULTS)/4_cts.odb
+write_def $::env(RESULTS)/4_cts.def
+
+# reports
+estimate_parasitics -placement
+clock_report $reports/4_cts_clock.rpt [dict keys $corners]
+timing_summary $reports/4_cts_timing.rpt [dict keys $corners]
+report_checks -path_delay max -scene slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/4_cts_paths.rpt
+report_checks -path_delay min -scene fast -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $reports/4_cts_paths.rpt
+report_design_area > $reports/4_cts_area.rpt
+report_cell_usage -verbose >> $reports/4_cts_area.rpt
