@@ -234,7 +234,6 @@ foreach line [split [read $table] \n] {
 }
 close $table
 
-set pin_depth 0.084
 set pin_width 0.024
 set seen {}
 dict for {segment pins} $placed {
@@ -257,6 +256,7 @@ dict for {segment pins} $placed {
     }
     set along [expr {$start + ($index + 0.5) * $step}]
     set along [expr {$track_origin + $track_pitch * round(($along - $track_origin) / $track_pitch)}]
+    set pin_depth [expr {$inward > 0 ? $notch_pin_depth : $edge_pin_depth}]
     set across [expr {$edge_position - $inward * $pin_depth / 2}]
     if {$direction eq "vertical"} {
       place_pin -pin_name $port -layer $layer -location [list $across $along] -pin_size [list $pin_depth $pin_width]

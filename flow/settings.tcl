@@ -5,6 +5,10 @@ set edge_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
 set scan_chains 16
+# Wires keep 0.072 um from the notch, which sign-off's checker takes for wide metal, so the notch
+# pins reach deeper into the block than the others, and their wires land there.
+set edge_pin_depth 0.084
+set notch_pin_depth 0.3
 
 # layers
 set signal_layers M2-M7
