@@ -19,11 +19,12 @@ FLOW_STAGE = mkdir -p $(FLOW_REPORTS); start=$$(date +%s); \
   || { grep -v '^\[INFO' $(FLOW_RESULTS)/$(2).log | tail -n 30; exit 1; }; \
   echo "$(2): $$(( $$(date +%s) - start )) s"
 
-.PHONY: floorplan power place cts flow-picture
+.PHONY: floorplan power place cts route flow-picture
 floorplan: $(FLOW_RESULTS)/1_floorplan.def
 power: $(FLOW_RESULTS)/2_power.def
 place: $(FLOW_RESULTS)/3_place.def
 cts: $(FLOW_RESULTS)/4_cts.def
+route: $(FLOW_RESULTS)/5_route.def
 
 $(FLOW_RESULTS)/1_floorplan.sha256: FORCE $(FLOW_NETLIST)
 	$(call refresh_stamp,$(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/pin_order.txt flow/scan_replace.tcl,$(PNR_RUN) $(PNR_VERSION))
@@ -57,6 +58,16 @@ $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.def &: $(FLOW_RESULTS)/4_cts.sha
 	grep -h '^corner\|insertion delay\|gated flops\|on port paths' $(FLOW_REPORTS)/4_cts_clock.rpt
 	head -n 1 $(FLOW_REPORTS)/4_cts_hold_cells.rpt
 	cat $(FLOW_REPORTS)/4_cts_timing.rpt
+
+$(FLOW_RESULTS)/5_route.sha256: FORCE $(FLOW_RESULTS)/4_cts.odb
+	$(call refresh_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_REPORTING) flow/route.tcl flow/notch.tcl,$(PNR_RUN) $(PNR_VERSION))
+
+$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def &: $(FLOW_RESULTS)/5_route.sha256
+	$(call FLOW_STAGE,route,5_route)
+	grep -h '^notch covered\|^notch pins\|DRT-9903' $(FLOW_RESULTS)/5_route.log
+	head -n 1 $(FLOW_REPORTS)/5_route_added_cells.rpt
+	grep -h '^corner\|insertion delay\|on port paths' $(FLOW_REPORTS)/5_route_clock.rpt
+	cat $(FLOW_REPORTS)/5_route_timing.rpt
 
 # layout checks
 # Each check reads a DEF in a fresh session and prints a FAIL line for each fault. Each must also

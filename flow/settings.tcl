@@ -35,3 +35,9 @@ set setup_margin 0
 # Hold repair pads only the ends that miss this margin, by it, which covers the change from
 # estimated to extracted wires.
 set hold_margin 2
+
+# routing
+# A wire keeps 0.072 um from wide metal on M4 and M5, and the router takes an obstruction for wide
+# metal, so the windows around the notch pins reach that far.
+set top_routing_layer M7
+set notch_pin_keepout 0.072
