@@ -19,12 +19,14 @@ FLOW_STAGE = mkdir -p $(FLOW_REPORTS); start=$$(date +%s); \
   || { grep -v '^\[INFO' $(FLOW_RESULTS)/$(2).log | tail -n 30; exit 1; }; \
   echo "$(2): $$(( $$(date +%s) - start )) s"
 
-.PHONY: floorplan power place cts route flow-picture
+.PHONY: floorplan power place cts route final flow-picture
 floorplan: $(FLOW_RESULTS)/1_floorplan.def
 power: $(FLOW_RESULTS)/2_power.def
 place: $(FLOW_RESULTS)/3_place.def
 cts: $(FLOW_RESULTS)/4_cts.def
 route: $(FLOW_RESULTS)/5_route.def
+final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.png
+FLOW_LAST ?= final
 
 $(FLOW_RESULTS)/1_floorplan.sha256: FORCE $(FLOW_NETLIST)
 	$(call refresh_stamp,$(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/pin_order.txt flow/scan_replace.tcl,$(PNR_RUN) $(PNR_VERSION))
@@ -68,6 +70,39 @@ $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def &: $(FLOW_RESULTS)/5_rou
 	head -n 1 $(FLOW_REPORTS)/5_route_added_cells.rpt
 	grep -h '^corner\|insertion delay\|on port paths' $(FLOW_REPORTS)/5_route_clock.rpt
 	cat $(FLOW_REPORTS)/5_route_timing.rpt
+
+$(FLOW_RESULTS)/6_final.sha256: FORCE $(FLOW_RESULTS)/5_route.odb
+	$(call refresh_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_REPORTING) flow/final.tcl flow/notch.tcl,$(PNR_RUN) $(PNR_VERSION))
+
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v &: $(FLOW_RESULTS)/6_final.sha256
+	$(call FLOW_STAGE,final,6_final)
+	grep -h 'DRT-9903' $(FLOW_RESULTS)/6_final.log
+	grep -h '^corner\|insertion delay\|on port paths' $(FLOW_REPORTS)/6_final_clock.rpt
+	cat $(FLOW_REPORTS)/6_final_timing.rpt
+
+# merged layout, with the cells as instances of the platform's cell layouts
+GDS_RUN ?= klayout -zz
+GDS_VERSION := $(shell klayout -v 2>/dev/null)
+FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+FLOW_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_RESULTS)/6_final_gds.sha256: FORCE $(FLOW_RESULTS)/6_final.def
+	$(call refresh_stamp,$(FLOW_RESULTS)/6_final.def scripts/gds_merge.py $(FLOW_LEFS) $(FLOW_CELL_GDS),$(GDS_VERSION))
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final_gds.sha256
+	$(GDS_RUN) -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS)" -rd cells="$(FLOW_CELL_GDS)" \
+	  -rd design=$(FLOW_RESULTS)/6_final.def -rd out=$@ -r scripts/gds_merge.py > $(FLOW_RESULTS)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_RESULTS)/6_final_gds.log; exit 1; }
+	grep -h '^no layout\|^wrote' $(FLOW_RESULTS)/6_final_gds.log
+
+# picture of the routed layout, at a resolution in um a pixel that keeps the file small
+FINAL_PICTURE_RESOLUTION ?= 0.5
+$(FLOW_RESULTS)/6_final.png: $(FLOW_RESULTS)/6_final.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(realpath $(FLOW_RESULTS))/6_final.def PICTURE=$(realpath $(FLOW_RESULTS))/6_final.png \
+	  PICTURE_RESOLUTION=$(FINAL_PICTURE_RESOLUTION) $(PICTURE_RUN) scripts/picture.tcl > $(FLOW_RESULTS)/6_final_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_RESULTS)/6_final_picture.log; exit 1; }
+	@echo "picture: $@, $$(( $$(stat -c %s $@) / 1024 )) KB"
 
 # layout checks
 # Each check reads a DEF in a fresh session and prints a FAIL line for each fault. Each must also

@@ -41,3 +41,10 @@ set hold_margin 2
 # metal, so the windows around the notch pins reach that far.
 set top_routing_layer M7
 set notch_pin_keepout 0.072
+
+# final
+# Each threshold flavour needs fill of its own flavour beside it.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
