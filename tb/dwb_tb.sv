@@ -146,8 +146,6 @@ module dwb_tb;
   int slot_overruns = 0;
   int slots_worst = 0;
   bit drain_in_block [2] = '{0, 0};
-  bit drain_streaming [2] = '{0, 0};
-  longint drain_ready_low_cycle [2] = '{0, 0};
   longint port1_last_beat_cycle = -1;
   longint configuration_packets = 0;
   longint invalidations_accepted = 0;
@@ -351,33 +349,15 @@ module dwb_tb;
     end
   endfunction
 
-  // With tready held high, a block drains one beat per cycle through tlast. The two-entry output
-  // buffer refills with gaps after back-pressure, so the check starts only for a block whose tready
-  // was high for eight cycles before its first beat was offered.
+  // Within a block (from its first beat taken to its tlast), a drain offers a beat in every cycle in
+  // which its tready is high.
   function automatic void drain_rate(int port, bit taken, bit last, bit ready, bit valid);
-    if (!ready) begin
-      drain_ready_low_cycle[port] = cycle;
-    end
     if (gray) begin
       drain_in_block[port] = 0;
-      drain_streaming[port] = 0;
     end else if (taken) begin
-      if (!drain_in_block[port]) begin
-        drain_in_block[port] = 1;
-        drain_streaming[port] = scoreboard.active[port] != null &&
-                                drain_ready_low_cycle[port] < scoreboard.active[port].first_valid_cycle - 8;
-      end
-      if (last) begin
-        drain_in_block[port] = 0;
-        drain_streaming[port] = 0;
-      end
-    end else if (drain_in_block[port]) begin
-      if (!ready) begin
-        drain_streaming[port] = 0;
-      end else if (drain_streaming[port] && !valid) begin
-        fail($sformatf("drain %0d paused within a block while drn%0d_tready stayed high", port, port));
-        drain_streaming[port] = 0;
-      end
+      drain_in_block[port] = !last;
+    end else if (drain_in_block[port] && ready && !valid) begin
+      fail($sformatf("drain %0d paused within a block while drn%0d_tready was high", port, port));
     end
   endfunction
 
