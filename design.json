@@ -17,11 +17,25 @@
     "rtl/dwb.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dwb_tb",
-    "files": ["model/dwb_model_pkg.sv", "tb/dwb_tb_pkg.sv", "tb/dwb_tb.sv"],
+    "files": [
+      "model/dwb_model_pkg.sv",
+      "tb/dwb_tb_pkg.sv",
+      "tb/dwb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 30,
@@ -29,6 +43,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=ordering +seed=1",
+      "+test=table +seed=1",
       "+test=latency +seed=1",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
@@ -41,9 +56,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/dwb_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/dwb_func.sdc"]},
-  "goal": {"figure": "bench_ingest_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/dwb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingest_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

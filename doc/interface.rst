@@ -252,6 +252,9 @@ beats of the end of its block may take the next block when no port is idle, so t
 without a gap. Which port carries a block is otherwise free, and each port carries its own blocks in
 result order. A drain port carries one block at a time, and with ``tready`` high it sends one beat per
 cycle. A block's slot is released when it has drained and both beats of its descriptor were accepted.
+A block counts as drained once its last beat has been read from the buffer into the drain port's
+output pipeline, which holds at most nine beats (seven read entries and the two-entry buffer at the
+pin). Those beats can still wait for ``tready`` after the slot has gone to a new block.
 
 Errors
 ======
