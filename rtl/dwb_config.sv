@@ -81,6 +81,8 @@ module dwb_config (
   logic        second_next_write;
   logic [5:0]  second_select;
   logic [31:0] second_value;
+  logic [16:0] second_low_plus_one;
+  logic [15:0] second_high_plus_one;
   logic [63:0] second_tag;
   logic        second_clock;
   logic        control_next;
@@ -97,6 +99,12 @@ module dwb_config (
   logic [1:0]  miss_increment;
   logic [2:0]  error_increment;
   logic        invalidation_increment;
+  logic [3:0][2:0]  count_increment;
+  logic [3:0][15:0] count_low;
+  logic [3:0]       count_carry;
+  logic [3:0][15:0] count_high;
+  logic [3:0][15:0] count_low_seen;
+  logic [3:0][31:0] count_value;
   logic [1:0]  lane_hit;
   logic [1:0]  lane_miss;
   logic [1:0]  length_error;
@@ -170,6 +178,8 @@ module dwb_config (
       second_select[register_index] <= first_address == 3'(register_index);
     end
     second_value <= first_value;
+    second_low_plus_one <= {1'b0, first_value[15:0]} + 17'd1;
+    second_high_plus_one <= first_value[31:16] + 16'd1;
     second_tag <= first_tag;
   end
 
@@ -183,9 +193,10 @@ module dwb_config (
   assign misses = 2'(lane_miss[0]) + 2'(lane_miss[1]);
   assign errors = 3'(length_error[0]) + 3'(length_error[1]) + 3'(disabled_valid) + 3'(second_valid & second_bad);
 
-  // NEXT_REF plus one is kept in a register of its own, so the request station only selects.
-  // lk_valid comes from the west strip, so it only picks one of the sums.
-  assign written_plus_one = advance(second_value, 3'd1);
+  // NEXT_REF plus one is kept in a register of its own, so the request station only selects. A
+  // written value gets its plus one a stage early, in halves. lk_valid comes from the west strip,
+  // so it only picks one of the sums.
+  assign written_plus_one = {second_low_plus_one[16] ? second_high_plus_one : second_value[31:16], second_low_plus_one[15:0]};
   assign reference_plus_two = advance(next_reference, 3'd2);
   assign reference_plus_three = advance(next_reference, 3'd3);
 
@@ -227,20 +238,48 @@ module dwb_config (
       enable <= 1'b0;
       next_reference <= 32'd0;
       next_reference_plus_one <= 32'd1;
-      hit_count <= 32'd0;
-      miss_count <= 32'd0;
-      error_count <= 32'd0;
-      invalidation_count <= 32'd0;
     end else begin
       enable <= control_next;
       next_reference <= next_reference_next;
       next_reference_plus_one <= plus_one_next;
-      hit_count <= advance(hit_count, 3'(hit_increment));
-      miss_count <= advance(miss_count, 3'(miss_increment));
-      error_count <= advance(error_count, error_increment);
-      invalidation_count <= advance(invalidation_count, 3'(invalidation_increment));
     end
   end
+
+  // counters in register order: hits, misses, errors, invalidations
+  // The carry between the halves of a counter is registered, because a 32-bit carry chain does
+  // not fit in one cycle at the slow corner. A read takes the low half one edge late, so that both
+  // halves show the same count.
+  assign count_increment[0] = 3'(hit_increment);
+  assign count_increment[1] = 3'(miss_increment);
+  assign count_increment[2] = error_increment;
+  assign count_increment[3] = 3'(invalidation_increment);
+
+  for (genvar counter = 0; counter < 4; counter++) begin : g_counter
+    logic [16:0] low_sum;
+
+    assign low_sum = {1'b0, count_low[counter]} + 17'(count_increment[counter]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        count_low[counter] <= 16'd0;
+        count_carry[counter] <= 1'b0;
+        count_high[counter] <= 16'd0;
+        count_low_seen[counter] <= 16'd0;
+      end else begin
+        count_low[counter] <= low_sum[15:0];
+        count_carry[counter] <= low_sum[16];
+        count_high[counter] <= count_high[counter] + 16'(count_carry[counter]);
+        count_low_seen[counter] <= count_low[counter];
+      end
+    end
+
+    assign count_value[counter] = {count_high[counter], count_low_seen[counter]};
+  end
+
+  assign hit_count = count_value[0];
+  assign miss_count = count_value[1];
+  assign error_count = count_value[2];
+  assign invalidation_count = count_value[3];
 
   // The answer reads the registers one edge after the operation, so it holds their contents
   // after it.
