@@ -58,7 +58,8 @@ module dwb_fp_bank #(
   logic [7:0]          stage1_set;
   logic [TAG_BITS-1:0] stage1_tag;
   logic [31:0]         stage1_reference;
-  logic                stage1_forward;
+  logic [4:0]          stage1_forward;
+  logic [4:0]          stage1_direct;
 
   // compare
   logic [127:0]        tag_read_data;
@@ -213,12 +214,19 @@ module dwb_fp_bank #(
     stage1_set <= head_set;
     stage1_tag <= head_tag;
     stage1_reference <= head_reference;
-    stage1_forward <= stage1_valid && stage1_set == head_set;
+    stage1_forward <= {5{stage1_valid && stage1_set == head_set}};
+    stage1_direct <= {5{!(stage1_valid && stage1_set == head_set)}};
   end
 
   // compare: the only forward takes the new rows of the operation that read one edge earlier
-  assign tag_row = stage1_forward ? new_tag_row : tag_read_data;
-  assign reference_row = stage1_forward ? new_reference_row : reference_read_data;
+  // The forward select and its complement are kept in one copy per field. A single register
+  // driving all 192 row bits left the read-compare cycle little margin, and the complement spares
+  // an inverter behind each flop.
+  assign tag_row[TAG_BITS:0] = ({(TAG_BITS+1){stage1_forward[0]}} & new_tag_row[TAG_BITS:0]) | ({(TAG_BITS+1){stage1_direct[0]}} & tag_read_data[TAG_BITS:0]);
+  assign tag_row[WAY1_VALID:WAY1_TAG] = ({(TAG_BITS+1){stage1_forward[1]}} & new_tag_row[WAY1_VALID:WAY1_TAG]) | ({(TAG_BITS+1){stage1_direct[1]}} & tag_read_data[WAY1_VALID:WAY1_TAG]);
+  assign tag_row[127:AGE] = ({(128-AGE){stage1_forward[2]}} & new_tag_row[127:AGE]) | ({(128-AGE){stage1_direct[2]}} & tag_read_data[127:AGE]);
+  assign reference_row[31:0] = ({32{stage1_forward[3]}} & new_reference_row[31:0]) | ({32{stage1_direct[3]}} & reference_read_data[31:0]);
+  assign reference_row[63:32] = ({32{stage1_forward[4]}} & new_reference_row[63:32]) | ({32{stage1_direct[4]}} & reference_read_data[63:32]);
 
   assign match_0 = tag_row[TAG_BITS]
                 && tag_row[TAG_BITS-1:0] == stage1_tag
