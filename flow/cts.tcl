@@ -43,6 +43,11 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 clock_report $reports/4_cts_clock_before_repair.rpt [dict keys $corners]
 
+# A port meets its block's logic through a buffer of its own, which later repairs keep.
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
 # timing repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin

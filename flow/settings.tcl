@@ -31,10 +31,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_R
 set setup_margin 0
-# Hold repair pads only the ends that miss this margin, by it, which covers the change from
-# estimated to extracted wires.
-set hold_margin 2
+# Hold repair pads only the ends that miss this margin, by it. Sign-off's extraction read hold
+# 4 ps worse than the flow's at the fast corner.
+set hold_margin 5
 
 # routing
 # A wire keeps 0.072 um from wide metal on M4 and M5, and the router takes an obstruction for wide
