@@ -234,9 +234,9 @@ signals pass. Arrays are indexed by port or result lane.
    * - ``lk_valid``, ``lk_fp``, ``lk_slot``
      - Engine, request station
      - A lookup at ``L+3``
-   * - ``next_reference``
+   * - ``next_reference``, ``next_reference_plus_one``
      - Config, request station
-     - ``NEXT_REF``, advanced by the lookups issued
+     - ``NEXT_REF`` and ``NEXT_REF + 1``, both registered, advanced by the lookups issued
    * - ``res_valid``, ``res_hit``, ``res_slot``, ``res_reference``, ``res_fp``
      - Return station, descriptor and front
      - A lookup result at ``L+8``, one lane for each port
