@@ -31,4 +31,4 @@ stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
