@@ -4,6 +4,9 @@ package dwb_model_pkg;
 
   localparam int BLOCK_BEATS = 128;
   localparam int SLOTS = 8;
+  // a block waiting for a slot, and a drained block's beats still in the drain pipeline
+  localparam int WAITING_BEATS = 2;
+  localparam int DRAIN_PIPELINE_BEATS = 9;
   localparam int MAX_BANKS = 8;
 
   localparam logic [2:0] KIND_MISS = 3'd0;
@@ -307,6 +310,7 @@ package dwb_model_pkg;
     bit miss;
     bit descriptor_done;
     bit drain_done;
+    int drain_beats;
     bit released;
 
     function new(int block_id, int block_port, logic [63:0] block_tag, longint cycle);
@@ -322,6 +326,7 @@ package dwb_model_pkg;
       miss = 0;
       descriptor_done = 0;
       drain_done = 0;
+      drain_beats = 0;
       released = 0;
     endfunction
   endclass

@@ -145,6 +145,8 @@ module dwb_tb;
   int after_short_wait = -1;
   int slot_overruns = 0;
   int slots_worst = 0;
+  int slots_used = 0;
+  int slots_waiting = 0;
   bit drain_in_block [2] = '{0, 0};
   longint port1_last_beat_cycle = -1;
   longint configuration_packets = 0;
@@ -572,16 +574,18 @@ module dwb_tb;
     end
     model.problems.delete();
     // the first overrun is shown in full, later ones are counted
-    if (scoreboard.slots_held > SLOTS && scoreboard.slots_held > slots_reported) begin
-      if (slot_overruns == 0 || scoreboard.slots_held > slots_worst) begin
-        fail($sformatf("%0d blocks hold slots, more than %0d:%s", scoreboard.slots_held, SLOTS, scoreboard.held_slots()));
+    slots_used = scoreboard.slots_in_use(slots_waiting);
+    if (slots_used > SLOTS && slots_used > slots_reported) begin
+      if (slot_overruns == 0 || slots_used > slots_worst) begin
+        fail($sformatf("%0d blocks hold slots, more than %0d, with %0d waiting:%s", slots_used, SLOTS, slots_waiting,
+                       scoreboard.held_slots()));
       end
       slot_overruns++;
-      if (scoreboard.slots_held > slots_worst) begin
-        slots_worst = scoreboard.slots_held;
+      if (slots_used > slots_worst) begin
+        slots_worst = slots_used;
       end
-      slots_reported = scoreboard.slots_held;
-    end else if (scoreboard.slots_held <= SLOTS) begin
+      slots_reported = slots_used;
+    end else if (slots_used <= SLOTS) begin
       slots_reported = SLOTS;
     end
 
@@ -1357,6 +1361,17 @@ module dwb_tb;
     end
   endtask
 
+  // Ingest stalls with eight blocks in slots and at most one block per port waiting with two beats.
+  function automatic void check_stall(string label, longint started);
+    int used;
+    int waiting;
+    used = scoreboard.slots_in_use(waiting);
+    if (used != SLOTS || blocks_started - started != SLOTS + waiting) begin
+      fail($sformatf("%s: %0d blocks started, %0d hold slots and %0d wait, expected ingest to stall at %0d", label,
+                     blocks_started - started, used, waiting, SLOTS));
+    end
+  endfunction
+
   task automatic test_backpressure();
     dwb_content pool [$];
     dwb_content zero;
@@ -1438,12 +1453,10 @@ module dwb_tb;
       @(negedge clk);
     end
     dsc_low_invalidation_figure = int'((invalidations_accepted - accepted_start) * 1000 / (cycle - first_accept));
-    $display("case all hits with dsc_ready low: %0d blocks started, %0d slots held, invalidations %0d per 1,000 cycles",
-             blocks_started - started, scoreboard.slots_held, dsc_low_invalidation_figure);
-    if (blocks_started - started != SLOTS) begin
-      fail($sformatf("all hits with dsc_ready low: %0d blocks started, expected ingest to stall at %0d", blocks_started - started,
-                     SLOTS));
-    end
+    slots_used = scoreboard.slots_in_use(slots_waiting);
+    $display("case all hits with dsc_ready low: %0d blocks started, %0d hold slots, %0d wait, invalidations %0d per 1,000 cycles",
+             blocks_started - started, slots_used, slots_waiting, dsc_low_invalidation_figure);
+    check_stall("all hits with dsc_ready low", started);
     if (dsc_low_invalidation_figure < 990) begin
       fail($sformatf("with dsc_ready low and eight hits pending, invalidations were accepted at %0d per 1,000 cycles",
                      dsc_low_invalidation_figure));
@@ -1467,12 +1480,10 @@ module dwb_tb;
       end
       @(negedge clk);
     end
-    $display("case misses with dsc_ready low: %0d blocks started, %0d slots held", blocks_started - started,
-             scoreboard.slots_held);
-    if (blocks_started - started != SLOTS) begin
-      fail($sformatf("misses with dsc_ready low: %0d blocks started, expected ingest to stall at %0d", blocks_started - started,
-                     SLOTS));
-    end
+    slots_used = scoreboard.slots_in_use(slots_waiting);
+    $display("case misses with dsc_ready low: %0d blocks started, %0d hold slots, %0d wait", blocks_started - started,
+             slots_used, slots_waiting);
+    check_stall("misses with dsc_ready low", started);
     for (int port = 0; port < 2; port++) begin
       ingest[port].drop_waiting();
     end

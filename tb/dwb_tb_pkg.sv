@@ -404,6 +404,7 @@ package dwb_tb_pkg;
     dwb_expected_drain finished [$];
     dwb_block blocks [$];
 
+    // held until the last drain beat is taken, so a slot counted free here is free in the block
     int slots_held;
     int slots_peak;
     longint dsc_ready_low_cycle;
@@ -505,16 +506,63 @@ package dwb_tb_pkg;
       end
     endfunction
 
+    // A miss stops holding its slot once both descriptor beats were taken and at most nine of its
+    // beats are left at its drain, since the slot may go while those beats wait in the drain pipeline.
+    function bit counts_slot(dwb_block block);
+      if (!block.holds_slot || block.released) begin
+        return 0;
+      end
+      if (!block.descriptor_done) begin
+        return 1;
+      end
+      return block.miss && block.drain_beats < BLOCK_BEATS - DRAIN_PIPELINE_BEATS;
+    endfunction
+
+    // The newest block of a port with at most two beats taken may be waiting for a slot in the input
+    // buffer, so it is counted apart.
+    function bit waiting(dwb_block block, bit newest);
+      return newest && block.beats.size() <= WAITING_BEATS;
+    endfunction
+
+    function int slots_in_use(output int waiting_blocks);
+      bit newer_seen [2];
+      bit newest;
+      int count;
+      count = 0;
+      waiting_blocks = 0;
+      newer_seen[0] = 0;
+      newer_seen[1] = 0;
+      for (int index = blocks.size() - 1; index >= 0; index--) begin
+        newest = !newer_seen[blocks[index].port];
+        newer_seen[blocks[index].port] = 1;
+        if (counts_slot(blocks[index])) begin
+          if (waiting(blocks[index], newest)) begin
+            waiting_blocks++;
+          end else begin
+            count++;
+          end
+        end
+      end
+      return count;
+    endfunction
+
     function string held_slots();
       string text;
+      bit newer_seen [2];
+      bit newest;
       text = "";
-      foreach (blocks[index]) begin
-        if (blocks[index].holds_slot && !blocks[index].released) begin
-          text = {text, $sformatf("\n    tag %h port %0d beats %0d first %0d last %0d %s descriptor %0d drain %0d",
-                                  blocks[index].tag, blocks[index].port, blocks[index].beats.size(),
-                                  blocks[index].first_cycle, blocks[index].last_cycle,
-                                  blocks[index].hit ? "hit" : (blocks[index].miss ? "miss" : "other"),
-                                  blocks[index].descriptor_done, blocks[index].drain_done)};
+      newer_seen[0] = 0;
+      newer_seen[1] = 0;
+      for (int index = blocks.size() - 1; index >= 0; index--) begin
+        newest = !newer_seen[blocks[index].port];
+        newer_seen[blocks[index].port] = 1;
+        if (counts_slot(blocks[index])) begin
+          text = {$sformatf("\n    tag %h port %0d beats %0d first %0d last %0d %s descriptor %0d drained %0d%s",
+                            blocks[index].tag, blocks[index].port, blocks[index].beats.size(),
+                            blocks[index].first_cycle, blocks[index].last_cycle,
+                            blocks[index].hit ? "hit" : (blocks[index].miss ? "miss" : "other"),
+                            blocks[index].descriptor_done, blocks[index].drain_beats,
+                            waiting(blocks[index], newest) ? " waiting" : ""), text};
         end
       end
       return text;
@@ -806,6 +854,7 @@ package dwb_tb_pkg;
                               item.tag, item.block_reference, last));
       end
       active_beat[port]++;
+      item.block.drain_beats = active_beat[port];
       if (last || active_beat[port] == BLOCK_BEATS) begin
         if (active_beat[port] != BLOCK_BEATS) begin
           report.fail($sformatf("drain %0d: block tag %h reference %h ended after %0d beats", port, item.tag,
