@@ -41,6 +41,7 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 include tools/ci.mk
+include tools/sim.mk
 
 # placed design checks
 # The flow's form of the functional constraints and sign-off's form of both modes are read on the
