@@ -55,6 +55,7 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+hold_endpoints_report $reports/4_cts_hold_endpoints.rpt [dict keys $corners] $hold_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 added_cells_report $reports/4_cts_hold_cells.rpt $before
 detailed_placement
