@@ -1,0 +1,131 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup and hold are the worst slack at the
+slow (SS) and fast (FF) corners with 5% OCV, the SRAMs' 10% derate and the specification's
+uncertainty, from the flow's own reports unless the row names sign-off. Cells are the placed standard
+cells without fill, taps, end caps and macros, and area is their area where it was reported. The records below the table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 10 11 10 10 8 17
+
+   * - Run
+     - Commit
+     - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells, area (um2)
+   * - place-1
+     - 14911ab
+     - Placement
+     - -382
+     - -2,809,000
+     - not run
+     - 0 (trial)
+     - not run
+     - 76,602 logic, 14,171
+   * - place-2
+     - f2a9a3a
+     - Placement
+     - -28.3
+     - -52
+     - not run
+     - not run
+     - not run
+     - 77,978 logic
+   * - route-1
+     - 7a99eea
+     - Routed, GDS
+     - +42.3 SS
+     - 0
+     - +2.2 FF
+     - 0
+     - 0
+     - 86,536 logic
+   * - route-2
+     - 23ddf7a
+     - Routed, GDS
+     - +55.6 SS
+     - 0
+     - +5.2 FF
+     - 0
+     - 0
+     - 90,193 logic, 16,009
+
+place-1
+=======
+
+The first full netlist (66,028 cells from synthesis) was placed on an L of 348.6 um by 204.1 um,
+sized from its 13,424 um2 of logic after scan replacement to 53.0% of the rows at the start. Setup
+failed by 382 ps, with a total of 2.8 us.
+
+.. code-block:: text
+
+   unit                                       worst_ps    failing
+   u_descriptor                                 -314.6        151
+   u_config                                      -68.1          7
+   u_fp_engine_0                                 -43.0          2
+   g_fp_bank[1]                                  -41.9         21
+
+Two causes were found. The flow's form of the functional constraints leaves ``scan_en`` free, so
+that repair also sees the shift paths, and the timer then held ``scan_en`` to 24,000 scan flops and
+150 clock gates within 470 ps (its own group showed -243 ps). Placement spent its effort there and
+on the descriptor unit, whose age matrix took about 23 logic stages from ``older`` and ``pending``
+to the output data. The counters, ``NEXT_REF`` and port 1's station reference were 32-bit carry
+chains.
+
+The flow's form now releases the setup of ``scan_en`` from the 1 GHz period, with its reason written
+beside it. Sign-off's two modes hold ``scan_en`` by case analysis and never read that line. In the
+RTL the descriptor decodes each result's slot a cycle early, the counters are split in halves with a
+registered carry, and the station takes ``NEXT_REF + 1`` from a register.
+
+place-2
+=======
+
+With those changes placement missed by 28.3 ps on two paths of one fingerprint engine
+(``state[20]`` to ``lk_fp[0]`` and to ``state[0]``), inside the 5% of the period that the trial
+allows. The placed netlist was proved equal to the RTL, and sign-off's early run passed on the
+placed DEF in both modes.
+
+route-1
+=======
+
+The first run through clock tree, routing and fill. Global routing ended with no overflow, and the
+router's checker found no marker after detailed routing on M2 to M7. At first the router marked each
+of the 175 ``dsc_`` and ``inv_`` pins on the notch's edges as a short and an end-of-line fault,
+because it takes the area outside the L for an obstruction. During routing the die is now its
+bounding box with the notch covered by obstructions flush with its edges and a window at each pin,
+and the final database has the L again.
+
+.. code-block:: text
+
+   corner      setup_wns      setup_tns    failing     hold_wns       hold_tns    failing
+   slow             42.3            0.0          0         22.3            0.0          0
+   fast            273.8            0.0          0          2.2            0.0          0
+
+Hold repair added 7,297 cells. Of them, 3,614 serve logic, 2,087 flop data pins, 980 SRAM data
+inputs, 576 scan inputs and 40 SRAM addresses. The largest share, 1,625, sits in ``u_ingest_0``. Its
+cause was not analysed in this run.
+
+route-2
+=======
+
+The RTL with every timing fix (68,399 cells from synthesis, 24,782 flops) and a buffer on every port.
+The flow from a clean checkout to GDS took 2.5 minutes on 8 threads.
+
+.. code-block:: text
+
+   corner      setup_wns      setup_tns    failing     hold_wns       hold_tns    failing
+   slow             55.6            0.0          0         25.3            0.0          0
+   fast            275.0            0.0          0          5.2            0.0          0
+
+   corner slow
+     insertion delay at 24782 flops: min 346.7 mean 362.7 max 384.3, skew 37.7
+     gated flops: 23790 behind 150 gates, mean 362.5, min 347.0, max 384.3
+     largest slew at a flop clock pin, either corner: 42.0
+     flops on port paths: 2208, farthest from the mean 9.5
