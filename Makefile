@@ -94,3 +94,7 @@ signoff: synth $(FLOW_LAST) $(SIGNOFF_STAGES)
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/signoff $(BUILD)/signoff-bench $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/constraints
+
+# The README's picture is made from the routed layout's picture and committed.
+doc/layout.png: $(FLOW_RESULTS)/6_final.png
+	convert $< -resize 720x -colors 64 $@
