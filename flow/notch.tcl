@@ -3,8 +3,9 @@
 # on that edge. While routing, the die is its bounding box and the notch is covered by obstructions of
 # our own on every routing layer, flush with the notch edges, so that wires keep the spacing from the
 # edges that sign-off's checker asks for. On a pin's layer the obstruction leaves a window around the
-# pin, as wide as the spacing that a wire keeps from wide metal, through which only the pin's own wire
-# fits. The pins stay on the edge, and the L comes back before anything is written.
+# pin, as wide as the spacing that a wire keeps from wide metal, and a fence inside the block closes
+# the window to all but the pin's own track. The pins stay on the edge, and the L comes back before
+# anything is written.
 
 proc notch_gaps {from to windows} {
   set pieces {}
@@ -35,18 +36,23 @@ proc cover_notch {top_layer keepout} {
     }
   }
 
-  # pin windows by layer and edge
+  # pin windows and lanes by layer and edge
   set gap [ord::microns_to_dbu $keepout]
   set windows {}
+  set lanes {}
   foreach port [$block getBTerms] {
     foreach pin [$port getBPins] {
       foreach shape [$pin getBoxes] {
-        set layer [[$shape getTechLayer] getName]
+        set layer [$shape getTechLayer]
+        set name [$layer getName]
+        set spacing [$layer getSpacing]
         if {[$shape xMax] == $::notch_x && [$shape yMin] >= $::notch_y} {
-          dict lappend windows $layer,west [list [expr {[$shape yMin] - $gap}] [expr {[$shape yMax] + $gap}]]
+          dict lappend windows $name,west [list [expr {[$shape yMin] - $gap}] [expr {[$shape yMax] + $gap}]]
+          dict lappend lanes $name,west [list [expr {[$shape yMin] - $spacing}] [expr {[$shape yMax] + $spacing}]]
         }
         if {[$shape yMax] == $::notch_y && [$shape xMin] >= $::notch_x} {
-          dict lappend windows $layer,south [list [expr {[$shape xMin] - $gap}] [expr {[$shape xMax] + $gap}]]
+          dict lappend windows $name,south [list [expr {[$shape xMin] - $gap}] [expr {[$shape xMax] + $gap}]]
+          dict lappend lanes $name,south [list [expr {[$shape xMin] - $spacing}] [expr {[$shape xMax] + $spacing}]]
         }
       }
     }
@@ -78,6 +84,22 @@ proc cover_notch {top_layer keepout} {
       set obstruction [odb::dbObstruction_create $block $layer {*}$area]
       $obstruction setMinSpacing $gap
       lappend ::notch_obstructions $obstruction
+    }
+
+    # Inside the block, a fence as deep as the windows keeps every other wire off the pins' lanes.
+    if {$west_gap} {
+      foreach piece [notch_gaps $::notch_y [$box yMax] [dict get $lanes $name,west]] {
+        set fence [odb::dbObstruction_create $block $layer [expr {$::notch_x - $west_gap}] [lindex $piece 0] $::notch_x [lindex $piece 1]]
+        $fence setEffectiveWidth [$layer getWidth]
+        lappend ::notch_obstructions $fence
+      }
+    }
+    if {$south_gap} {
+      foreach piece [notch_gaps $::notch_x [$box xMax] [dict get $lanes $name,south]] {
+        set fence [odb::dbObstruction_create $block $layer [lindex $piece 0] [expr {$::notch_y - $south_gap}] [lindex $piece 1] $::notch_y]
+        $fence setEffectiveWidth [$layer getWidth]
+        lappend ::notch_obstructions $fence
+      }
     }
   }
 
