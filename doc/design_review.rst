@@ -56,8 +56,8 @@ R5.
      - Serious
      - The project's own plain-write models of both macros are used in every simulation and named to
        sign-off.
-     - Bench ``ordering`` (invalidation then lookup misses), ``workload`` (slot reuse), four-state run
-       after reset
+     - Bench ``ordering`` and ``table`` (invalidation then lookup misses), ``workload`` (slot reuse),
+       the four-state run after reset (``make xcheck``)
    * - 7
      - With the kit's 2 um halos on every edge the L at 53% does not hold the macros.
      - Serious
@@ -105,7 +105,8 @@ R5.
      - Serious
      - A miss's slot is released only when the block has drained and both descriptor beats were
        accepted.
-     - Bench ``backpressure``: all-miss stream with ``dsc_ready`` low, ingest stalls at eight slots
+     - Bench ``backpressure``: misses with ``dsc_ready`` low, ingest stalls with eight blocks in slots
+       and at most one waiting on each port
    * - R2
      - One reference counter cannot serve two banks that insert in the same cycle, since the hit or
        miss is known only at the bank.
@@ -117,7 +118,7 @@ R5.
      - Serious
      - The interface document makes the mapping engine invalidate the named entry and the host send
        the block again, which then misses and drains.
-     - Specification only, no port change
+     - Specification, and bench ``config``, where every hit is checked to name the stored reference
    * - R4
      - A reset in the middle of a port 0 block leaves the host presenting data ahead of the
        configuration packets that would enable the block, and port 0 hangs.
@@ -131,4 +132,5 @@ R5.
      - Moderate
      - Staging is kept per bank and port, and a full staging stalls the port. The three-cycle bound
        is stated for beats within a block.
-     - Bench ``errors``: one-beat block then a full block, drain data exact
+     - Bench ``errors``: a one-beat block at each bank phase then a full block, whose first beats wait
+       at most seven cycles, drain data exact
