@@ -143,6 +143,7 @@ module dwb_tb;
   int ingest_wait [2] = '{0, 0};
   int ingest_wait_next [2] = '{0, 0};
   int after_short_wait = -1;
+  int within_block_wait = 0;
   int slot_overruns = 0;
   int slots_worst = 0;
   int slots_used = 0;
@@ -209,8 +210,9 @@ module dwb_tb;
     if (one_bank_figure >= 0) begin
       $display("FIGURE invalidation_one_bank_per_kcycle %0d", one_bank_figure);
     end
+    $display("case beats within a block waited up to %0d cycles", within_block_wait);
     if (after_short_wait >= 0) begin
-      $display("case block after a one-beat block: its first beats waited up to %0d cycles", after_short_wait);
+      $display("case block after a short block: its first beats waited up to %0d cycles with a slot free", after_short_wait);
     end
     if (dsc_low_invalidation_figure >= 0) begin
       $display("FIGURE invalidation_descriptor_held_per_kcycle %0d", dsc_low_invalidation_figure);
@@ -280,18 +282,32 @@ module dwb_tb;
       end
     end
     packet_beats[port]++;
-    // wait of the first beats of a block that follows a one-beat block at once
-    if (after_short[port] && packet_beats[port] <= 4 && packet_kind[port] == PACKET_DATA) begin
+    if (trace && ingest_wait[port] > 0) begin
+      $display("trace %0d: port %0d beat %0d waited %0d cycles", cycle, port, packet_beats[port] - 1, ingest_wait[port]);
+    end
+    // wait of the first beats of a block that follows a short block at once
+    if (after_short[port] && packet_beats[port] <= 4 && packet_kind[port] == PACKET_DATA &&
+        scoreboard.slots_held < SLOTS) begin
       if (ingest_wait[port] > after_short_wait) begin
         after_short_wait = ingest_wait[port];
       end
-      if (ingest_wait[port] > 7 && scoreboard.slots_held < SLOTS) begin
-        fail($sformatf("port %0d: beat %0d of a block after a one-beat block waited %0d cycles with a slot free", port,
+      if (ingest_wait[port] > 7) begin
+        fail($sformatf("port %0d: beat %0d of a block after a short block waited %0d cycles with a slot free", port,
                        packet_beats[port] - 1, ingest_wait[port]));
       end
     end
+    // from the fifth beat on, a block holds its slot, and a beat waits at most three cycles for its bank
+    if (packet_kind[port] == PACKET_DATA && packet_beats[port] > 4 && packet_beats[port] <= BLOCK_BEATS) begin
+      if (ingest_wait[port] > within_block_wait) begin
+        within_block_wait = ingest_wait[port];
+      end
+      if (ingest_wait[port] > 3) begin
+        fail($sformatf("port %0d: beat %0d of tag %h waited %0d cycles within its block", port, packet_beats[port] - 1,
+                       packet_tag[port], ingest_wait[port]));
+      end
+    end
     if (last) begin
-      after_short[port] = packet_beats[port] == 1 && packet_kind[port] == PACKET_DATA;
+      after_short[port] = packet_beats[port] < BLOCK_BEATS && packet_kind[port] == PACKET_DATA;
     end else if (packet_beats[port] > 4) begin
       after_short[port] = 0;
     end
@@ -504,8 +520,10 @@ module dwb_tb;
     end
 
     // monitors
+    // port 1 waits for ENABLE without bound, which no wait check counts
     for (int port = 0; port < 2; port++) begin
-      if (take_ingest[port] || !(port == 0 ? ing0_tvalid : ing1_tvalid)) begin
+      if (take_ingest[port] || !(port == 0 ? ing0_tvalid : ing1_tvalid) ||
+          (port == 1 && (!model.enable || cycle <= model.enable_cycle + 12))) begin
         ingest_wait_next[port] = 0;
       end else begin
         ingest_wait_next[port] = ingest_wait[port] + 1;
@@ -1489,6 +1507,50 @@ module dwb_tb;
     end
     descriptor_ready.set(READY_HIGH, 100);
     wait_quiet("the held misses");
+    mixed_sources(pool);
+  endtask
+
+  // Every source at once under a slow descriptor port and random drains: hits, misses, short and long
+  // blocks on both ports, configuration reads on port 0 and invalidations, so that results of all
+  // sources wait together in changing orders.
+  task automatic mixed_sources(ref dwb_content pool [$]);
+    longint window_end;
+    int choice;
+    int length;
+    descriptor_ready.set(READY_RANDOM, 20);
+    drain_ready[0].set(READY_RANDOM, 50);
+    drain_ready[1].set(READY_RANDOM, 50);
+    ingest[0].gap_percent = 5;
+    ingest[1].gap_percent = 5;
+    window_end = cycle + 4000;
+    while (cycle < window_end) begin
+      for (int port = 0; port < 2; port++) begin
+        while (ingest[port].queue.size() < 2) begin
+          choice = random.below(20);
+          if (port == 0 && choice < 3) begin
+            send(configuration_packet(OPCODE_READ, REGISTER_CONTROL, 32'd0));
+          end else if (choice < 7) begin
+            length = 1 + random.below(8);
+            send(data_packet(port, fresh_content(), length));
+          end else if (choice == 7) begin
+            send(data_packet(port, fresh_content(), BLOCK_BEATS + 1 + random.below(4)));
+          end else if (choice < 12 && pool.size() > 4) begin
+            send(data_packet(port, pool[random.below(pool.size())]));
+          end else begin
+            pool.push_back(fresh_content());
+            send(data_packet(port, pool[pool.size() - 1]));
+          end
+        end
+      end
+      mapping_engine(20, 5);
+      @(negedge clk);
+    end
+    for (int port = 0; port < 2; port++) begin
+      ingest[port].drop_waiting();
+      ingest[port].gap_percent = 0;
+    end
+    set_readies(READY_HIGH, 100);
+    wait_quiet("the mixed sources");
   endtask
 
   // acceptance rate of a queued stream, counted after the first few acceptances
@@ -1658,6 +1720,54 @@ module dwb_tb;
     wait_quiet("the invalidation count");
   endtask
 
+  // The slot of a short block is free again once its error is taken and its staged beats are written.
+  // With seven slots held by misses that cannot drain, a short block and the full miss after it share
+  // the one free slot, so the miss is written where the short block's beats were staged. Drains then
+  // free a slot or two, and misses fill up to seven again for the next round.
+  task automatic reuse_after_short();
+    dwb_packet packet;
+    int port;
+    set_readies(READY_HIGH, 100);
+    drain_ready[0].set(READY_LOW, 0);
+    drain_ready[1].set(READY_LOW, 0);
+    for (int length = 1; length <= 6; length++) begin
+      for (int phase = 0; phase < 4; phase += 3) begin
+        while (scoreboard.slots_held < SLOTS - 1) begin
+          send(data_packet(scoreboard.slots_held % 2, fresh_content()));
+          wait_for_slots(0, "a miss to hold a slot");
+        end
+        port = (length + phase) % 2;
+        packet = data_packet(port, fresh_content(), length);
+        packet.start_phase = (phase + length) % 4;
+        send(packet);
+        send(data_packet(port, fresh_content()));
+        wait_for_slots(SLOTS, "a short block's slot to be reused");
+        drain_ready[0].set(READY_HIGH, 100);
+        drain_ready[1].set(READY_HIGH, 100);
+        while (scoreboard.slots_held >= SLOTS) begin
+          @(negedge clk);
+        end
+        drain_ready[0].set(READY_LOW, 0);
+        drain_ready[1].set(READY_LOW, 0);
+      end
+    end
+    set_readies(READY_HIGH, 100);
+    wait_quiet("slots reused after short blocks");
+  endtask
+
+  task automatic wait_for_slots(int count, string what);
+    longint start;
+    start = cycle;
+    while (scoreboard.slots_held < count || !ingest[0].idle() || !ingest[1].idle() || packet_open[0] ||
+           packet_open[1]) begin
+      @(negedge clk);
+      if (cycle - start > 3000) begin
+        fail($sformatf("time-out waiting for %s", what));
+        conclude();
+      end
+    end
+  endtask
+
   task automatic test_errors();
     int short_lengths [7] = '{1, 2, 3, 4, 5, 64, 127};
     int long_lengths [4] = '{129, 130, 160, 300};
@@ -1696,16 +1806,19 @@ module dwb_tb;
         end
       end
     end
-    for (int phase = 0; phase < 4; phase++) begin
-      packet = data_packet(0, fresh_content(), 1);
-      packet.start_phase = phase;
-      send(packet);
-      send(data_packet(0, fresh_content()));
-      packet = data_packet(0, fresh_content(), 1);
-      send(packet);
-      send(data_packet(0, fresh_content()));
+    for (int port = 0; port < 2; port++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        packet = data_packet(port, fresh_content(), 1);
+        packet.start_phase = phase;
+        send(packet);
+        send(data_packet(port, fresh_content()));
+        packet = data_packet(port, fresh_content(), 1);
+        send(packet);
+        send(data_packet(port, fresh_content()));
+      end
+      wait_quiet("one-beat blocks");
     end
-    wait_quiet("one-beat blocks");
+    reuse_after_short();
 
     // long blocks, each followed at once by a full block, with the drains held back at random
     drain_ready[0].set(READY_RANDOM, 40);
@@ -1740,12 +1853,56 @@ module dwb_tb;
     wait_quiet("the error count");
   endtask
 
+  // Results of two sources that complete close together: port 0's answer, error, miss or hit against
+  // port 1's miss or error, with last beats from 10 cycles before to 10 cycles after, first with
+  // dsc_ready high and then with it low until both wait.
+  task automatic meeting_results();
+    dwb_packet first;
+    dwb_packet second;
+    dwb_content stored;
+    stored = fresh_content();
+    send(data_packet(1, stored));
+    wait_quiet("an entry to hit");
+    for (int held = 0; held < 2; held++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int error = 0; error < 2; error++) begin
+          for (int offset = -10; offset <= 10; offset += held ? 5 : 1) begin
+            case (kind)
+              0: first = configuration_packet(OPCODE_READ, REGISTER_CONTROL, 32'd0);
+              1: first = data_packet(0, fresh_content(), 3);
+              2: first = data_packet(0, fresh_content());
+              default: first = data_packet(0, stored);
+            endcase
+            second = error ? data_packet(1, fresh_content(), 5) : data_packet(1, fresh_content());
+            first.hold_last = 1;
+            second.hold_last = 1;
+            if (held) begin
+              descriptor_ready.set(READY_LOW, 0);
+            end
+            send(first);
+            send(second);
+            release_pair(first, second, offset);
+            if (held) begin
+              settle(40);
+              descriptor_ready.set(READY_HIGH, 100);
+            end
+            wait_quiet("results that meet");
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic test_config();
     dwb_packet held;
     dwb_packet packets [4];
     dwb_content content;
+    dwb_content pool [$];
     longint start;
+    longint window_end;
     logic [31:0] stored;
+    int choice;
+    int length;
     wait_walk();
     set_readies(READY_HIGH, 100);
 
@@ -1880,6 +2037,40 @@ module dwb_tb;
     end
     descriptor_ready.set(READY_HIGH, 100);
     wait_quiet("the held answers");
+
+    // hits, misses, errors and answers mixed under a random dsc_ready, so that results of every
+    // source complete close together and wait behind each other
+    descriptor_ready.set(READY_RANDOM, 35);
+    window_end = cycle + 3000;
+    while (cycle < window_end) begin
+      for (int port = 0; port < 2; port++) begin
+        while (ingest[port].queue.size() < 2) begin
+          choice = random.below(10);
+          if (port == 0 && choice < 2) begin
+            send(configuration_packet(OPCODE_READ, choice == 0 ? REGISTER_CONTROL : REGISTER_HIT_COUNT, 32'd0));
+          end else if (port == 0 && choice == 2) begin
+            send(configuration_packet(OPCODE_WRITE, REGISTER_HIT_COUNT, 32'd0));
+          end else if (choice < 5) begin
+            length = 1 + random.below(6);
+            send(data_packet(port, fresh_content(), length));
+          end else if (choice < 7 && pool.size() > 0) begin
+            content = pool[random.below(pool.size())];
+            send(data_packet(port, content));
+          end else begin
+            content = fresh_content();
+            pool.push_back(content);
+            send(data_packet(port, content));
+          end
+        end
+      end
+      @(negedge clk);
+    end
+    for (int port = 0; port < 2; port++) begin
+      ingest[port].drop_waiting();
+    end
+    descriptor_ready.set(READY_HIGH, 100);
+    wait_quiet("the mixed results");
+    meeting_results();
   endtask
 
   task automatic test_reset();
