@@ -50,6 +50,8 @@ module dwb_ingest #(
   logic                      pin_in_packet_next;
   logic                      ready_room;
   logic                      ready_enable;
+  logic                      single_waiting;
+  logic                      single_waiting_next;
   logic [SKID_BITS-1:0]      head;
   logic                      head_valid;
   logic [255:0]              head_data;
@@ -141,13 +143,19 @@ module dwb_ingest #(
   assign pin_in_packet_next = accept ? ~tlast : pin_in_packet;
   assign ready_enable = (PORT == 0) | enable | pin_in_packet_next;
 
+  // A one-beat packet in the buffer has not yet been given its slot, so the next packet's
+  // first beat stays out of the buffer until the one-beat packet is taken.
+  assign single_waiting_next = (accept & ~pin_in_packet & tlast) | (single_waiting & ~(take & first & head_last));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       tready <= 1'b0;
       pin_in_packet <= 1'b0;
+      single_waiting <= 1'b0;
     end else begin
-      tready <= init_done & ready_room & ready_enable;
+      tready <= init_done & ready_room & ready_enable & ~single_waiting_next;
       pin_in_packet <= pin_in_packet_next;
+      single_waiting <= single_waiting_next;
     end
   end
 
