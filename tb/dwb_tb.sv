@@ -90,6 +90,15 @@ module dwb_tb;
     end
   end
 
+  // From a random start the reset leaves begin low, so the design's assertions would judge random
+  // state. They are held off until rst_n has been low for four edges, by which it has passed the
+  // three stages of the reset tree.
+  initial begin
+    $assertoff;
+    repeat (4) @(posedge clk iff rst_n === 1'b0);
+    $asserton;
+  end
+
   // bench state
   dwb_model model;
   dwb_report report;
