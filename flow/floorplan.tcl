@@ -7,7 +7,7 @@ link_design dwb
 read_sdc $::env(SDC)
 
 # outline
-set cell_area 13424.0
+set cell_area 13897.0
 set keepout_area 32780.0
 set core_margin 1.08
 set spine 18.06
