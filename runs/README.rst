@@ -56,6 +56,33 @@ cells without fill, taps, end caps and macros, and area is their area where it w
      - 0
      - 0
      - 90,193 logic, 16,009
+   * - signoff-1
+     - 23ddf7a
+     - Whole sign-off
+     - +57.0 SS
+     - 0
+     - +0.8
+     - 0
+     - 3 markers
+     - 16,009
+   * - signoff-2
+     - 704837c
+     - Sign-off, six checks
+     - +60.6 SS
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 
+   * - route-3
+     - b333bb6
+     - Routed, GDS
+     - +46.6 SS
+     - 0
+     - +5.1 FF
+     - 0
+     - 0
+     - 
 
 place-1
 =======
@@ -129,3 +156,58 @@ The flow from a clean checkout to GDS took 2.5 minutes on 8 threads.
      gated flops: 23790 behind 150 gates, mean 362.5, min 347.0, max 384.3
      largest slew at a flop clock pin, either corner: 42.0
      flops on port paths: 2208, farthest from the mean 9.5
+
+signoff-1
+=========
+
+The whole sign-off ran once on route-2, in 62 minutes on 4 cores. Twenty checks passed, among them
+slack in both modes at every corner, clocks, electrical, sdc, constrained, exceptions, equiv, rtl,
+structure, crossings, grid, placement, macros, drc and lvs.
+
+.. code-block:: text
+
+   SIGNOFF FAIL dwb (not signed off): 20 passed; failed: bench, coverage, mutants, gatesim, routing,
+   power, ir, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   fail rules/Metal_Spacing/M4: 1 ... at 232.385 102.252 um
+   fail rules/Metal_Spacing/M5: 2 ... inv_data[61] and obstruction ... at 258.348 102.028 um
+
+The bench, coverage, mutants and gate-level runs failed on the bench's first count of slots, which
+did not yet allow the block waiting in each port's input buffer, and on the design's assertions in
+the run from a random start. Power and IR drop did not run, because the configuration named the
+workload run without its seed. Three wires ended 0.03 um from the notch's edge inside the windows that
+the routing stage opens for the notch pins. The record check needs ``runs/signoff.csv``.
+
+signoff-2
+=========
+
+The routing stage now fences each notch pin's window on its layer. On that layout power, IR drop,
+routing, slack, electrical and clocks were run again and passed, and their figures were recorded in
+``runs/signoff.csv``. The workload draws 171.3 mW at the typical corner, with each SRAM at 3 mW.
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+         note: static, with ideal supplies: VDD over its 32 pin shapes on M9; VSS over its 32 pin shapes on M9
+   VDD  Worstcase IR drop: 3.38e-03 V  Percentage drop  : 0.48 %
+   VSS  Worstcase IR drop: 3.19e-03 V  Percentage drop  : 0.46 %
+
+The drop is fed at the block's own M9 pins. The chip's bumps are not known here, so the figure leaves
+out the chip's share of the 3%.
+
+route-3
+=======
+
+The last RTL fix (an ingest port took a second one-beat packet into its input buffer while the first
+still waited for a slot) raised the logic area after scan replacement to 13,897 um2, which held 54.9%
+at the start on the old outline. The outline was resized from that area to 354.132 um by 204.120 um
+with a notch of 118.044 um by 102.060 um, which holds 53% again. Timing after routing:
+
+.. code-block:: text
+
+   corner      setup_wns      setup_tns    failing     hold_wns       hold_tns    failing
+   slow             46.6            0.0          0         22.3            0.0          0
+   fast            250.7            0.0          0          5.1            0.0          0
+
+Sign-off was not run again on this layout.

@@ -20,23 +20,34 @@ runs in [runs/README.rst](runs/README.rst).
 
 ## Status
 
-The block is **not signed off**. The figures below come from commit `23ddf7a` (route-2 in
-runs/README.rst) unless the row names another run. Open items are listed in `signoff/pending`.
+The block is **not signed off**. The whole sign-off ran once, on commit `23ddf7a` (run signoff-1 in
+runs/README.rst), and passed 20 checks, among them slack in both modes at every corner, DRC and LVS.
+The checks that failed there were mended and run again: power, IR drop, routing, slack, electrical and
+clocks on commit `704837c` (signoff-2), and the bench, coverage and mutants on commit `b333bb6`. The
+gate-level runs and the record check have not been run again since, and the last layout (route-3,
+commit `b333bb6`, a resized outline) has had the flow's own timing only. Items still open stand in
+`signoff/pending`. The figures below name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func, SS | >= 0 ps | +55.6 ps (flow's report) | route-2 |
-| Hold slack, func, FF | >= 0 ps | +5.2 ps (flow's report) | route-2 |
-| Setup uncertainty, hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | |
-| Port budgets ingest, drain, mapping engine | 500, 400, 350 ps | in the SDC, through the mean clock arrival | |
-| Descriptor latency, every bank | <= 12 cycles | 10 cycles in every bank | bench, `+test=latency` |
-| Ingest rate, both ports | >= 1,995 beats per 1,000 cycles | 2,000 | bench, `+test=workload` |
-| Invalidations spread over banks | 1 per cycle | 1,000 per 1,000 cycles | bench, `+test=invalidate` |
-| Utilization at the start | 53% of the L less macros, halos and notch | 53.0% | place-1 |
+| Setup slack, func, SS, extracted | >= 0 ps | +60.6 ps | signoff-2 |
+| Hold slack, every mode and corner, extracted | >= 0 ps | +2.2 ps | signoff-2 |
+| Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes, held by sign-off's sdc check | signoff-1 |
+| Port budgets ingest, drain, mapping engine | 500, 400, 350 ps | in the SDC through the mean clock arrival, held by sign-off's sdc check | signoff-1 |
+| Descriptor latency, every bank | <= 12 cycles | 10 cycles in each of the 8 banks | bench `latency`, b333bb6 |
+| Ingest rate, both ports | >= 1,995 beats per 1,000 cycles | 2,000 | bench `workload`, b333bb6 |
+| Invalidations spread over banks, to one bank | 1 and 0.5 per cycle | 1,000 and 499 per 1,000 cycles | bench `invalidate`, b333bb6 |
+| Utilization at the start | 53% of the L less macros, halos and notch | 53% (check within one point) | route-3 |
 | SLVT share | <= 32% of cells | 1.2% in synthesis, 7.0% placed | route-2, place-1 |
-| Static IR drop per rail | <= 3% | not measured by sign-off yet | |
-| Signal routing | M1 to M7, M8 and M9 power | M2 to M7 signals, mesh on M7 to M9 | route-2 |
-| Router DRC markers | 0 | 0 | route-2 |
+| Static IR drop per rail, SRAMs at 3 mW | <= 3% | 0.48% VDD, 0.46% VSS, fed at the block's M9 pins | signoff-2 |
+| Signal routing | M1 to M7, M8 and M9 power | signals on M2 to M7, no routing violation | signoff-2 |
+| DRC, LVS | no error beyond a stock block's | pass, SRAMs as black boxes | signoff-1 |
+| Clock tree | sign-off's clocks check | passed; at SS 37.7 ps of skew and 363 ps of mean insertion delay (route-2) | signoff-2 |
+| Power of the workload, TT | (recorded) | 171.3 mW | signoff-2 |
+
+The read-compare slack of each fingerprint bank (requirement 8) is not yet reported by a script of the
+project's own. The bench prints each bank's lookup latency (`FIGURE bank<k>_latency_cycles`).
+The scan shift simulation through every chain has not been written.
 
 ## Building
 
