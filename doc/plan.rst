@@ -325,18 +325,19 @@ H/2 tall.
      - 4,691
      - Floorplan stage
    * - Logic cells after scan replacement (A)
-     - 13,424
-     - First full synthesis
+     - 13,897
+     - Synthesis of the RTL as frozen
    * - Rows left for logic, A / U
-     - 25,351
+     - 26,221
      - Floorplan stage
-   * - L-shaped outline, 348.624 um x 204.120 um less a notch of 116.208 um x 102.060 um
-     - 59,300
+   * - L-shaped outline, 354.132 um x 204.120 um less a notch of 118.044 um x 102.060 um
+     - 60,240
      - Floorplan stage
 
 The first estimate of 9,300 um2 of cells gave a box near 300 um by 204 um. The first synthesis gave
-13,424 um2, so the width grew to 348.6 um, two thirds of the growth going to the west strip and one
-third to the gap between the buffer and the fingerprint banks. The outline is fixed at RTL freeze and
+13,424 um2 and a width of 348.6 um, and the RTL as frozen 13,897 um2 and a width of 354.1 um. Two
+thirds of the growth went to the west strip and one third to the gap between the buffer and the
+fingerprint banks. The outline is fixed at RTL freeze and
 does not grow after it.
 
 Power grid
