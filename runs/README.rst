@@ -210,4 +210,8 @@ with a notch of 118.044 um by 102.060 um, which holds 53% again. Timing after ro
    slow             46.6            0.0          0         22.3            0.0          0
    fast            250.7            0.0          0          5.1            0.0          0
 
-Sign-off was not run again on this layout.
+Sign-off's slack, electrical, clocks and routing checks were run on this layout and passed. Its
+extracted figures were setup +52.2 ps at SS, +182 ps at TT and +253 ps at FF, and hold +21.4, +11.8
+and +3.0 ps. Clock latency was 353, 264 and 214 ps, skew 36.7 ps, port skew 14 ps and clock slew 33 ps
+at TT. The router and sign-off's routing check found no marker. The other checks were not run on this
+layout.

@@ -24,8 +24,9 @@ The block is **not signed off**. The whole sign-off ran once, on commit `23ddf7a
 runs/README.rst), and passed 20 checks, among them slack in both modes at every corner, DRC and LVS.
 The checks that failed there were mended and run again: power, IR drop, routing, slack, electrical and
 clocks on commit `704837c` (signoff-2), and the bench, coverage and mutants on commit `b333bb6`. The
-gate-level runs and the record check have not been run again since, and the last layout (route-3,
-commit `b333bb6`, a resized outline) has had the flow's own timing only. Items still open stand in
+gate-level runs and the record check have not been run again since. On the last layout (route-3,
+commit `b333bb6`, a resized outline) sign-off's slack, electrical, clocks and routing checks passed
+(setup +52.2 ps at SS, hold +3.0 ps at FF); the other checks were not run on it. Items still open stand in
 `signoff/pending`. The figures below name their run.
 
 | Target | Limit | Measured | Run |
