@@ -29,15 +29,20 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 PNR_RUN := laypnr -no_init -threads 8 -exit
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 
-# equivalence of the placed netlist
+# equivalence of the placed netlist, and of the routed one under make signoff
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder
 # with its inputs in in/.
-EQUIV_DIR := $(BUILD)/eqcheck
-EQUIV_RUN = $(realpath $(BUILD))/eqcheck
+EQUIV_NAME ?= eqcheck
+EQUIV_DIR := $(BUILD)/$(EQUIV_NAME)
+EQUIV_RUN = $(realpath $(BUILD))/$(EQUIV_NAME)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
-.PHONY: eqcheck eqcheck-case
+.PHONY: eqcheck eqcheck-case eqcheck-final
 eqcheck: $(EQUIV_DIR)/pass
+
+FLOW_RESULTS ?= $(BUILD)/flow
+eqcheck-final: $(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory eqcheck PLACED_NETLIST=$< EQUIV_NAME=eqcheck-final
 
 $(EQUIV_DIR)/inputs.sha256: FORCE $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call refresh_stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/netlist_copy.py,$(EQUIV_VERSION) $(SYNTH_VERSION) include $(RTL_INCLUDE))
@@ -72,7 +77,7 @@ eqcheck-case: $(EQUIV_DIR)/pass
 	  tail -n 1 broken.out; \
 	  if [ $$status -eq 1 ]; then echo "eqcheck-case: the broken netlist was found unequal"; else echo "eqcheck-case: exit $$status, expected 1"; exit 1; fi
 
-SIGNOFF_STAGES += $(if $(wildcard flow/flow.mk),eqcheck)
+SIGNOFF_STAGES += $(if $(wildcard flow/flow.mk),eqcheck eqcheck-final)
 
 clean::
-	rm -rf $(EQUIV_DIR)
+	rm -rf $(EQUIV_DIR) $(BUILD)/eqcheck-final
