@@ -143,6 +143,22 @@ check-layout-cases: $(FLOW_RESULTS)/1_floorplan.def $(FLOW_RESULTS)/3_place.def
 
 FLOORPLAN_CHECK = $(MAKE) --no-print-directory check-layout check-layout-cases
 
+# the same checks on the routed layout, run by make signoff
+.PHONY: check-final
+check-final: $(FLOW_RESULTS)/6_final.def
+	@mkdir -p $(FLOW_REPORTS); failed=""; \
+	for check in "utilization placed" "vt_share -" "cell_classes -"; do \
+	  set -- $$check; log=check_$$1_6_final; \
+	  if $(call LAYOUT_CHECK,$$1,$<,$$2,,$$log); then \
+	    grep -v '^\[\|^OpenROAD\|^Features\|license' $(FLOW_REPORTS)/$$log.log; \
+	  else \
+	    grep '^FAIL\|^Error\|failed$$' $(FLOW_REPORTS)/$$log.log | head -n 20; failed="$$failed $$1"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-final: failed:$$failed"; exit 1; fi; echo "check-final: every check passed"
+
+SIGNOFF_STAGES += check-final
+
 # layout picture
 flow-picture: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(realpath $<) PICTURE=$(realpath $(FLOW_RESULTS))/layout.png \
