@@ -1,5 +1,5 @@
 # Each step runs even when an earlier one failed, and any failure fails ci.
-CI_STEPS := ci-signoff ci-place eqcheck ci-early ci-floorplan ci-cases
+CI_STEPS := ci-signoff ci-xcheck ci-place eqcheck ci-early ci-floorplan ci-cases
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
@@ -14,6 +14,9 @@ ci:
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+
+# four-state run of the RTL, and its failing case
+ci-xcheck: xcheck xcheck-case
 
 ci-place: $(PLACED_DEF) check-placed
 
