@@ -1,0 +1,1 @@
+/^FIGURE bank5_latency_cycles /d
