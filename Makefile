@@ -42,6 +42,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include tools/ci.mk
 include tools/sim.mk
+include bank.mk
 
 # placed design checks
 # The flow's form of the functional constraints and sign-off's form of both modes are read on the
