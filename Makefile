@@ -89,10 +89,13 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
-# Runs every stage that exists so far, then the whole sign-off.
+# Runs every stage that exists so far and the project's own checks, then the whole sign-off.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 FLOW_LAST ?= $(if $(wildcard flow/flow.mk),place)
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff: synth $(FLOW_LAST) $(SIGNOFF_STAGES)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/signoff $(BUILD)/signoff-bench $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/constraints
