@@ -83,6 +83,15 @@ cells without fill, taps, end caps and macros, and area is their area where it w
      - 0
      - 0
      - 
+   * - signoff-3
+     - e17037a
+     - Whole sign-off
+     - +52.2 SS
+     - 0
+     - +3.0 FF
+     - 0
+     - 0
+     - 87,985 logic, 15,850
 
 place-1
 =======
@@ -215,3 +224,36 @@ extracted figures were setup +52.2 ps at SS, +182 ps at TT and +253 ps at FF, an
 and +3.0 ps. Clock latency was 353, 264 and 214 ps, skew 36.7 ps, port skew 14 ps and clock slew 33 ps
 at TT. The router and sign-off's routing check found no marker. The other checks were not run on this
 layout.
+
+signoff-3
+=========
+
+The whole sign-off ran on route-3's layout, unchanged from commit ``b333bb6`` to ``e17037a``, in 55
+minutes on 4 cores. Every check passed but two. The mutants stay at 25 of 30 (listed in
+``signoff/pending``), and the record check failed only because ``runs/signoff.csv`` held none of the
+bench's figures, which ``--record`` writes. The main figures lay within its 2%.
+
+.. code-block:: text
+
+   SIGNOFF FAIL dwb (not signed off): 27 passed; failed: record; open: mutants
+   setup/func/SS   pass 0.05222 ns, ing1_tlast to u_ingest_1.tready$_SDFF_PP0_/D
+   hold/func/FF    pass 0.003014 ns, u_config.next_reference_plus_one[8]$_SDFFE_PP0P_/QN to u_descriptor.skid_data[24]$_DFF_P_/SI
+   drop/VDD        pass 0.48 %, 3.36 mV at g_fp_bank[1].u_bank.u_ref_sram.u_macro
+   drop/VSS        pass 0.45229 %, 3.17 mV at g_fp_bank[1].u_bank.u_ref_sram.u_macro
+   total power     pass 170.7 mW on the run test=workload,seed=1, mode func, corner TT
+   rules           pass 0 violations
+   lines           pass 100 %, 838 of 838 covered
+   branches        pass 100 %, 310 of 310 covered
+
+DRC ran the deck on 152 of the die's 756 windows, and its 156,258 markers lie in 14 rules that stock
+blocks break too. LVS traced the GDS's metal and vias to the cells' pins, since the kit has no LVS
+deck, and took the SRAMs as black boxes. The gate-level runs passed on the synthesized and on the
+routed netlist from four start states each. Paths through the SRAMs rest on their typical-only timing
+views, so their slack is an estimate.
+
+The project's own checks ran on the same layout. The routed netlist was proved equal to the RTL with
+``scan_en`` held low. Every scan chain shifted a random stream and a flush of zeros and ones at its
+traced length (``make scan-shift``, 157 s). The routed layout holds 60.3% of the free area with logic
+and 1.6% SLVT cells. The read-compare slack of the fingerprint banks lay between 130.0 ps (bank 6, 75
+ps of SRAM clock skew) and 265.3 ps, with a lookup latency of 10 cycles in every bank
+(``make bank-report``).
