@@ -179,6 +179,12 @@ module dwb_tb;
   bit take_drain [2];
   bit gray;
 
+  // by tag: the cycle of a descriptor's first beat, of a block's first beat and of a configuration
+  // packet
+  longint descriptor_cycle [logic [63:0]];
+  longint first_beat_cycle [logic [63:0]];
+  longint configuration_cycle [logic [63:0]];
+
   function automatic logic [63:0] next_tag();
     tag_counter++;
     return {test_code, 16'(seed), 32'(tag_counter)};
@@ -274,11 +280,13 @@ module dwb_tb;
       packet_block[port] = null;
       if (port == 0 && destination) begin
         packet_kind[port] = PACKET_CONFIGURATION;
+        configuration_cycle[user] = cycle;
       end else if (port == 0 && !model.stream_enable) begin
         packet_kind[port] = PACKET_DISABLED;
         model.disabled_block(user, cycle);
       end else begin
         packet_kind[port] = PACKET_DATA;
+        first_beat_cycle[user] = cycle;
         block = new(block_counter, port, user, cycle);
         block_counter++;
         packet_block[port] = block;
@@ -562,6 +570,9 @@ module dwb_tb;
         $display("trace %0d: descriptor kind %0d data %h_%h", cycle, dsc_kind, dsc_data[95:32], dsc_data[31:0]);
       end
       scoreboard.descriptor(cycle, dsc_kind, dsc_data);
+      if (dsc_kind != KIND_MISS_FINGERPRINT) begin
+        descriptor_cycle[dsc_data[95:32]] = cycle;
+      end
     end
     if (!gray && known_high(drn0_tvalid)) begin
       scoreboard.drain_valid(0, cycle);
@@ -1902,6 +1913,49 @@ module dwb_tb;
     end
   endtask
 
+  // Four answers with dsc_ready low, then eight port 1 blocks that take every slot and complete
+  // behind them while the answers still wait, so each answer entry is older than the result of
+  // each slot. An answer whose packet was taken before a block's first beat leaves before that
+  // block's result, and the answers leave in stream order.
+  task automatic answers_before_results();
+    dwb_packet answers [4];
+    dwb_packet blocks [8];
+    longint last_answer;
+    descriptor_ready.set(READY_LOW, 0);
+    foreach (answers[index]) begin
+      answers[index] = configuration_packet(OPCODE_READ, REGISTER_NEXT_REF, 32'd0);
+      send(answers[index]);
+    end
+    settle(40);
+    foreach (blocks[index]) begin
+      blocks[index] = data_packet(1, fresh_content());
+      send(blocks[index]);
+    end
+    settle(BLOCK_BEATS * 8 + 60);
+    descriptor_ready.set(READY_HIGH, 100);
+    wait_quiet("answers held ahead of results");
+    last_answer = -1;
+    foreach (answers[index]) begin
+      if (!descriptor_cycle.exists(answers[index].tag) || !configuration_cycle.exists(answers[index].tag)) begin
+        fail($sformatf("answer for tag %h never left", answers[index].tag));
+        continue;
+      end
+      if (descriptor_cycle[answers[index].tag] <= last_answer) begin
+        fail($sformatf("answer for tag %h left out of stream order", answers[index].tag));
+      end
+      last_answer = descriptor_cycle[answers[index].tag];
+      foreach (blocks[block]) begin
+        if (first_beat_cycle.exists(blocks[block].tag) && descriptor_cycle.exists(blocks[block].tag) &&
+            configuration_cycle[answers[index].tag] < first_beat_cycle[blocks[block].tag] &&
+            descriptor_cycle[blocks[block].tag] < descriptor_cycle[answers[index].tag]) begin
+          fail($sformatf("result of tag %h left at %0d, before the answer for tag %h, whose packet was taken at %0d before the block began",
+                         blocks[block].tag, descriptor_cycle[blocks[block].tag], answers[index].tag,
+                         configuration_cycle[answers[index].tag]));
+        end
+      end
+    end
+  endtask
+
   task automatic test_config();
     dwb_packet held;
     dwb_packet packets [4];
@@ -2046,6 +2100,8 @@ module dwb_tb;
     end
     descriptor_ready.set(READY_HIGH, 100);
     wait_quiet("the held answers");
+
+    answers_before_results();
 
     // hits, misses, errors and answers mixed under a random dsc_ready, so that results of every
     // source complete close together and wait behind each other
