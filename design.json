@@ -50,6 +50,7 @@
       "+test=invalidate +seed=1",
       "+test=errors +seed=1",
       "+test=config +seed=1",
+      "+test=staging +seed=1",
       "+test=reset +seed=1",
       "+test=reset +seed=2 +verilator+rand+reset+2"
     ]

@@ -179,6 +179,11 @@ module dwb_tb;
   bit take_drain [2];
   bit gray;
 
+  // acceptance cycles of each ingest port while a test compares the ports
+  bit log_accepts = 0;
+  longint accepts_port0 [$];
+  longint accepts_port1 [$];
+
   // by tag: the cycle of a descriptor's first beat, of a block's first beat and of a configuration
   // packet
   longint descriptor_cycle [logic [63:0]];
@@ -545,6 +550,12 @@ module dwb_tb;
       end else begin
         ingest_wait_next[port] = ingest_wait[port] + 1;
       end
+    end
+    if (log_accepts && take_ingest[0]) begin
+      accepts_port0.push_back(cycle);
+    end
+    if (log_accepts && take_ingest[1]) begin
+      accepts_port1.push_back(cycle);
     end
     if (take_ingest[0]) begin
       ingest_beat(0, ing0_tdata, ing0_tuser, ing0_tlast, ing0_tdest);
@@ -1873,6 +1884,97 @@ module dwb_tb;
     wait_quiet("the error count");
   endtask
 
+  // Port 1 is port 0 without configuration, and the buffer crossbar gives requester k bank
+  // (t + k) mod 4 at cycle t. The same stream on port 1, started three cycles after port 0, meets
+  // every bank turn at the same point, so its beats must be taken exactly three cycles later. A
+  // stream has at most three blocks and its full blocks hit, so that no port waits for a slot.
+  task automatic mirrored_streams(dwb_content content, int lengths [$], int phase);
+    dwb_packet packet;
+    longint base;
+    string shape;
+    wait_quiet("idle ports before mirrored streams");
+    accepts_port0.delete();
+    accepts_port1.delete();
+    log_accepts = 1;
+    base = cycle + 4 + phase;
+    for (int port = 0; port < 2; port++) begin
+      foreach (lengths[index]) begin
+        if (lengths[index] == BLOCK_BEATS) begin
+          packet = data_packet(port, content);
+        end else begin
+          packet = data_packet(port, fresh_content(), lengths[index]);
+        end
+        if (index == 0) begin
+          packet.start_cycle = base + 3 * port;
+        end
+        send(packet);
+      end
+    end
+    wait_quiet("mirrored streams");
+    log_accepts = 0;
+    shape = "";
+    foreach (lengths[index]) begin
+      shape = {shape, $sformatf(" %0d", lengths[index])};
+    end
+    if (accepts_port0.size() != accepts_port1.size()) begin
+      fail($sformatf("mirrored streams of blocks of%s beats from phase %0d: port 0 took %0d beats, port 1 %0d", shape,
+                     phase, accepts_port0.size(), accepts_port1.size()));
+      return;
+    end
+    foreach (accepts_port0[index]) begin
+      if (accepts_port1[index] != accepts_port0[index] + 3) begin
+        fail($sformatf("mirrored streams of blocks of%s beats from phase %0d: beat %0d taken at %0d on port 0 and at %0d on port 1, expected %0d",
+                       shape, phase, index, accepts_port0[index], accepts_port1[index], accepts_port0[index] + 3));
+        return;
+      end
+    end
+  endtask
+
+  // Short blocks of one to seven beats between full blocks on both ports at once, so that each
+  // port's staging fills from every bank phase. Every full block misses and drains, so a beat lost
+  // in staging shows in the drain data. Then the ports are compared on the same streams from each
+  // phase: a full block, a short block and a full block, and two short blocks and a full block.
+  task automatic test_staging();
+    int length;
+    longint window_end;
+    dwb_content content;
+    int lengths [$];
+    start_up();
+    set_readies(READY_HIGH, 100);
+    window_end = cycle + 20000;
+    while (cycle < window_end) begin
+      for (int port = 0; port < 2; port++) begin
+        while (ingest[port].queue.size() < 2) begin
+          if (random.percent(50)) begin
+            length = 1 + random.below(7);
+            send(data_packet(port, fresh_content(), length));
+          end else begin
+            send(data_packet(port, fresh_content()));
+          end
+        end
+      end
+      @(negedge clk);
+    end
+    for (int port = 0; port < 2; port++) begin
+      ingest[port].drop_waiting();
+    end
+    wait_quiet("runs of short blocks");
+
+    content = fresh_content();
+    send(data_packet(0, content));
+    wait_quiet("the entry that the mirrored full blocks hit");
+    for (int first = 1; first <= 7; first++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        lengths = '{BLOCK_BEATS, first, BLOCK_BEATS};
+        mirrored_streams(content, lengths, phase);
+        for (int second = 1; second <= 7; second++) begin
+          lengths = '{first, second, BLOCK_BEATS};
+          mirrored_streams(content, lengths, phase);
+        end
+      end
+    end
+  endtask
+
   // Results of two sources that complete close together: port 0's answer, error, miss or hit against
   // port 1's miss or error, with last beats from 10 cycles before to 10 cycles after, first with
   // dsc_ready high and then with it low until both wait.
@@ -2385,6 +2487,10 @@ module dwb_tb;
       "config": begin
         test_code = 16'hA007;
         test_config();
+      end
+      "staging": begin
+        test_code = 16'hA00A;
+        test_staging();
       end
       "reset": begin
         test_code = 16'hA008;
