@@ -387,7 +387,10 @@ typical-only Liberty view, 240 ps with the 10% derate that sign-off applies to i
 adds about 25 ps, the 53-bit equality and the AND tree of both ways about 130 ps, the way select of
 the reference about 40 ps, the wire from the macro's pins to the registers in its channel about
 30 ps and the register's setup about 30 ps. That is about 500 ps, 550 ps with OCV on the cells,
-against 970 ps after uncertainty. Each port budget leaves between 470 ps and 620 ps inside the block,
+against 970 ps after uncertainty. The routed layout of run route-3 left 130 ps to 265 ps of slack on
+this path (``make bank-report``), less than the estimate, because each SRAM's clock arrives 44 ps to
+75 ps after that of the registers it feeds and, in the worst bank, the logic and wire from the
+macro's pins to the registers took about 520 ps. Each port budget leaves between 470 ps and 620 ps inside the block,
 so every port path ends at a register next to its pin.
 
 Size
