@@ -10,8 +10,9 @@ block has 24 SRAM macros and about 68,000 standard cells from synthesis.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows run route-3 and is made by `make doc/layout.png` from the routed layout. The notch
-at the northeast corner is left to the mapping engine.
+The picture shows run route-3, made by `make doc/layout.png` from the routed layout, with the 24 SRAMs
+and the clock tree's wires. Signal and supply wires are hidden. The notch at the northeast corner is
+left to the mapping engine.
 
 The specification is [doc/plan.rst](doc/plan.rst) (units, pipeline, floorplan, clocking, budgets) and
 [doc/interface.rst](doc/interface.rst) (ports, registers, order rules). The review of the plan and the
