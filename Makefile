@@ -44,6 +44,7 @@ include tools/ci.mk
 include tools/sim.mk
 include scan.mk
 include bank.mk
+include handoff.mk
 
 # placed design checks
 # The flow's form of the functional constraints and sign-off's form of both modes are read on the
