@@ -103,7 +103,7 @@ to M7 over the L, so the top routes nothing there.
 
 The static IR-drop limit of 3% per rail covers the whole path from the chip's bumps to the cells,
 because the drops of the chip's grid and of the block add. Fed at all its own M9 pins, with each SRAM
-taken at 3 mW, the block drops 0.48% on VDD and 0.46% on VSS while it draws 170.7 mW in the workload
+taken at 3 mW, the block drops 0.48% on VDD and 0.45% on VSS while it draws 170.7 mW in the workload
 at TT. The chip's grid may therefore drop at most 2.5% of the supply on each rail up to the block's
 M9 pins.
 

@@ -16,8 +16,9 @@ left to the mapping engine.
 
 The specification is [doc/plan.rst](doc/plan.rst) (units, pipeline, floorplan, clocking, budgets) and
 [doc/interface.rst](doc/interface.rst) (ports, registers, order rules). The review of the plan and the
-tests that cover each finding are in [doc/design_review.rst](doc/design_review.rst), and the flow's
-runs in [runs/README.rst](runs/README.rst).
+tests that cover each finding are in [doc/design_review.rst](doc/design_review.rst), the hand-off
+views that `make handoff` writes for chip integration in [doc/integration.rst](doc/integration.rst),
+and the flow's runs in [runs/README.rst](runs/README.rst).
 
 ## Status
 
