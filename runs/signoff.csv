@@ -1,6 +1,28 @@
 name,figure,value
-dwb,hold_slack_ns,0.002209
+dwb,bench_bank0_latency_cycles,10
+dwb,bench_bank1_latency_cycles,10
+dwb,bench_bank2_latency_cycles,10
+dwb,bench_bank3_latency_cycles,10
+dwb,bench_bank4_latency_cycles,10
+dwb,bench_bank5_latency_cycles,10
+dwb,bench_bank6_latency_cycles,10
+dwb,bench_bank7_latency_cycles,10
+dwb,bench_cycles,13489
+dwb,bench_descriptor_latency_cycles,10
+dwb,bench_ingest_beats_per_kcycle,2000
+dwb,bench_invalidation_descriptor_held_per_kcycle,1000
+dwb,bench_invalidation_one_bank_per_kcycle,499
+dwb,bench_invalidation_spread_per_kcycle,1000
+dwb,bench_invalidation_spread_with_ingest_per_kcycle,1000
+dwb,cell_area_um2,15849.9
+dwb,core_area_um2,71084.3
+dwb,die_area_um2,72285.4
+dwb,excepted_endpoints,0
+dwb,exceptions,2
+dwb,hold_slack_ns,0.003014
 dwb,period_ns,1
-dwb,power_mw,171.332
-dwb,setup_slack_ns,0.060634
-dwb,wire_length_um,1.10667e+06
+dwb,power_mw,170.716
+dwb,setup_slack_ns,0.05222
+dwb,synth_cells,67842
+dwb,timed_endpoints,106376
+dwb,wire_length_um,1.10371e+06
