@@ -92,6 +92,15 @@ cells without fill, taps, end caps and macros, and area is their area where it w
      - 0
      - 0
      - 87,985 logic, 15,850
+   * - signoff-4
+     - 2bf2e6f
+     - make signoff, clean checkout
+     - +52.2 SS
+     - 0
+     - +3.0 FF
+     - 0
+     - 0
+     - 87,985 logic, 15,850
 
 place-1
 =======
@@ -257,3 +266,27 @@ traced length (``make scan-shift``, 157 s). The routed layout holds 60.3% of the
 and 1.6% SLVT cells. The read-compare slack of the fingerprint banks lay between 130.0 ps (bank 6, 75
 ps of SRAM clock skew) and 265.3 ps, with a lookup latency of 10 cycles in every bank
 (``make bank-report``).
+
+signoff-4
+=========
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit ``2bf2e6f`` in 78 minutes.
+Synthesis and the flow gave the same netlist and the same routed DEF as route-3, byte for byte. The
+project's own checks passed, each with its failing cases: equivalence of the placed and the routed
+netlist, the four-state runs of the RTL and of the synthesized netlist, utilization, SLVT share and
+cell classes of the routed layout, the scan shift through all 16 chains, and the bank report. The
+whole sign-off then passed, and its figures were written to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS dwb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   all      pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   control  pass 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   lines    pass 100 % (at least 90), 838 of 838 covered
+   branches pass 100 % (at least 90), 310 of 310 covered
+
+The bench's new checks (answers held ahead of port 1's results, and the staging run with port 1
+three cycles behind port 0) caught the two mutants that signoff-3 had left, a descriptor age bit and
+port 1's local bank phase. Three survivors remain, and the testbench notes give the reason for each.
+Record was not compared in this run, because the run wrote the file. Every other figure equals
+signoff-3's, since the layout is the same.
