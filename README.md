@@ -22,37 +22,39 @@ and the flow's runs in [runs/README.rst](runs/README.rst).
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off, run signoff-3 in runs/README.rst on the
-layout of commit `b333bb6` (unchanged to `e17037a`), passed 27 checks: slack in both modes at every
-corner, clocks, electrical, power, IR drop, routing, DRC, LVS, equivalence, the gate-level runs,
-bench and coverage among them. The mutants were then 25 of 30 against a bar of 26, and the record
-check lacked the bench's figures. The bench has since caught 27 of 30. The figures below name their
-run.
+`make signoff` on a clean checkout of commit `2bf2e6f` gave **SIGNOFF PASS** (run signoff-4 in
+runs/README.rst), with every one of the project's own checks passing. Its figures are recorded in
+`runs/signoff.csv`. The hand-off views (`make handoff`) were added after that commit, from the same
+layout. The figures below come from signoff-4 unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func, SS, extracted | >= 0 ps | +52.2 ps (TT +182, FF +253) | signoff-3 |
-| Hold slack, every mode and corner, extracted | >= 0 ps | +3.0 ps at FF, +21.4 ps at SS | signoff-3 |
-| Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes, held by sign-off's sdc check | signoff-3 |
-| Port budgets ingest, drain, mapping engine | 500, 400, 350 ps | in the SDC through the mean clock arrival, held by sign-off's sdc check | signoff-3 |
-| Port register skew | <= 50 ps | 14.1 ps at SS | signoff-3 |
-| Descriptor latency, every bank | <= 12 cycles | 10 cycles in each of the 8 banks | signoff-3 bench |
-| Ingest rate, both ports | >= 1,995 beats per 1,000 cycles | 2,000 | signoff-3 bench |
-| Invalidations spread over banks, to one bank | 1 and 0.5 per cycle | 1,000 and 499 per 1,000 cycles | signoff-3 bench |
-| Read-compare slack of each fingerprint bank, SS | >= 0 ps, reported with bank latency | 130.0 ps (bank 6) to 265.3 ps, 10 cycles each | bank report on route-3 |
-| Utilization at the start | 53% of the L less macros, halos and notch | 53% (check within one point), 60.3% routed | route-3 |
-| SLVT share | <= 32% of cells | 1.6% of the routed logic cells | route-3 |
-| Static IR drop per rail, SRAMs at 3 mW | <= 3% | 0.48% VDD, 0.45% VSS, fed at the block's M9 pins | signoff-3 |
-| Signal routing | M1 to M7, M8 and M9 power | no net above M7, no routing violation | signoff-3 |
-| DRC, LVS | no error beyond a stock block's | pass, SRAMs as black boxes | signoff-3 |
-| Clock tree | sign-off's clocks check | passed, clock slew 33 ps at TT | signoff-3 |
-| Line and branch coverage | >= 90% | 100% and 100% | signoff-3 |
-| Mutants over all modules, control | >= 85%, >= 70% | 27 of 30 (90%), 19 of 20 | bench at `f09c5a6` |
-| Scan shift through every chain, routed netlist | every chain shifts | 16 chains, 24,785 flops, no mismatch | scan-shift on route-3 |
-| Power of the workload, TT | (recorded) | 170.7 mW | signoff-3 |
+| Setup slack, func, SS, extracted | >= 0 ps | +52.2 ps (TT +182, FF +253) | signoff-4 |
+| Hold slack, every mode and corner, extracted | >= 0 ps | +3.0 ps at FF, +21.4 ps at SS | signoff-4 |
+| Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes, held by sign-off's sdc check | signoff-4 |
+| Port budgets ingest, drain, mapping engine | 500, 400, 350 ps | in the SDC through the mean clock arrival, held by sign-off's sdc check | signoff-4 |
+| Port register skew | <= 50 ps | 14.1 ps at SS | signoff-4 |
+| Descriptor latency, every bank | <= 12 cycles | 10 cycles in each of the 8 banks | signoff-4 bench |
+| Ingest rate, both ports | >= 1,995 beats per 1,000 cycles | 2,000 | signoff-4 bench |
+| Invalidations spread over banks, to one bank | 1 and 0.5 per cycle | 1,000 and 499 per 1,000 cycles | signoff-4 bench |
+| Read-compare slack of each fingerprint bank, SS | >= 0 ps, reported with bank latency | 130.0 ps (bank 6) to 265.3 ps, 10 cycles each | bank report, signoff-4 |
+| Utilization at the start | 53% of the L less macros, halos and notch | 53% (check within one point), 60.3% routed | signoff-4 |
+| SLVT share | <= 32% of cells | 1.6% of the routed logic cells | signoff-4 |
+| Static IR drop per rail, SRAMs at 3 mW | <= 3% | 0.48% VDD, 0.45% VSS, fed at the block's M9 pins | signoff-4 |
+| Signal routing | M1 to M7, M8 and M9 power | no net above M7, no routing violation | signoff-4 |
+| DRC, LVS | no error beyond a stock block's | pass, SRAMs as black boxes | signoff-4 |
+| Clock tree | sign-off's clocks check | passed, clock slew 33 ps at TT | signoff-4 |
+| Line and branch coverage | >= 90% | 100% and 100% | signoff-4 |
+| Mutants over all modules, control | >= 85%, >= 70% | 27 of 30 (90%), 19 of 20 | signoff-4 |
+| Scan shift through every chain, routed netlist | every chain shifts | 16 chains, 24,785 flops, no mismatch | scan-shift, signoff-4 |
+| Power of the workload, TT | (recorded) | 170.7 mW | signoff-4 |
 
 Timing through the SRAMs rests on their typical-only views, so those paths' slack is an estimate,
-and power and IR drop take each SRAM at 3 mW.
+and power and IR drop take each SRAM at 3 mW. The kit has no SRAM layout, so DRC and LVS take the
+macros as black boxes, and sign-off's DRC deck ran on 152 of the die's 756 windows. IR drop is fed at
+the block's own M9 pins, since the chip's bumps are not known here. Hold inside the block has 3.0 ps
+to spare at FF, which the integration notes point out. Three mutants survive, for the reasons in
+[tb/README.rst](tb/README.rst). Nothing stands in `signoff/pending`.
 
 ## Building
 
