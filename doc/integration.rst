@@ -6,8 +6,8 @@ Salvadora-DWB is handed to chip integration as one flat hard block, ``dwb``, wit
 synchronous reset and no supply domain of its own. Its function, floorplan and clocking are given in
 the Salvadora-DWB plan, and what is seen at its ports in the Salvadora-DWB interface.
 
-The block is not yet signed off, as the README's status says. The views are therefore taken from the
-best routed layout, the one that sign-off judged in run signoff-3, and the figures below are from it.
+The views are taken from the routed layout that passed sign-off in run signoff-4, which
+``make signoff`` rebuilds byte for byte from a clean checkout, and the figures below are from it.
 
 Views
 =====
