@@ -101,6 +101,15 @@ cells without fill, taps, end caps and macros, and area is their area where it w
      - 0
      - 0
      - 87,985 logic, 15,850
+   * - signoff-5
+     - 4be4343
+     - make signoff, hand-off views
+     - +52.2 SS
+     - 0
+     - +3.0 FF
+     - 0
+     - 0
+     - 87,985 logic, 15,850
 
 place-1
 =======
@@ -290,3 +299,17 @@ three cycles behind port 0) caught the two mutants that signoff-3 had left, a de
 port 1's local bank phase. Three survivors remain, and the testbench notes give the reason for each.
 Record was not compared in this run, because the run wrote the file. Every other figure equals
 signoff-3's, since the layout is the same.
+
+signoff-5
+=========
+
+``make signoff`` ran again in signoff-4's checkout, moved to commit ``4be4343``, which adds the
+hand-off views and the recorded figures. No synthesis or layout stage ran again, since none of their
+inputs had changed in content. The hand-off views were written and read back (``make handoff``,
+``make handoff-check`` and its failing case), the other own checks passed again, and the whole
+sign-off passed in 68 minutes with the record check comparing every figure with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS dwb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

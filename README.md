@@ -22,10 +22,11 @@ and the flow's runs in [runs/README.rst](runs/README.rst).
 
 ## Status
 
-`make signoff` on a clean checkout of commit `2bf2e6f` gave **SIGNOFF PASS** (run signoff-4 in
-runs/README.rst), with every one of the project's own checks passing. Its figures are recorded in
-`runs/signoff.csv`. The hand-off views (`make handoff`) were added after that commit, from the same
-layout. The figures below come from signoff-4 unless the row names another run.
+The block is signed off. `make signoff` on a clean checkout of commit `2bf2e6f` gave **SIGNOFF
+PASS** (run signoff-4 in runs/README.rst), with every one of the project's own checks passing, and
+its figures are recorded in `runs/signoff.csv`. On commit `4be4343`, which adds the hand-off views
+for chip integration, `make signoff` passed again with the record check holding every figure
+(signoff-5). The layout is the same in both. The figures below come from signoff-4.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
