@@ -297,6 +297,20 @@ whole sign-off then passed, and its figures were written to ``runs/signoff.csv``
 The bench's new checks (answers held ahead of port 1's results, and the staging run with port 1
 three cycles behind port 0) caught the two mutants that signoff-3 had left, a descriptor age bit and
 port 1's local bank phase. Three survivors remain, and the testbench notes give the reason for each.
+The bank report of the same run, at SS in functional mode with the extracted parasitics:
+
+.. code-block:: text
+
+   bank  slack_ps  sram_clock_skew_ps  start                    latency_cycles
+   0        243.8                54.2  tag rd_out[106]          10
+   1        200.6                67.4  tag rd_out[97]           10
+   2        265.3                59.6  tag rd_out[82]           10
+   3        166.4                50.3  tag rd_out[38]           10
+   4        195.7                44.1  reference rd_out[0]      10
+   5        235.1                53.3  tag rd_out[93]           10
+   6        130.0                74.9  reference rd_out[0]      10
+   7        225.3                57.3  tag rd_out[37]           10
+
 Record was not compared in this run, because the run wrote the file. Every other figure equals
 signoff-3's, since the layout is the same.
 
