@@ -97,3 +97,12 @@ min = 1995
 [[goal]]
 figure = "bench_max_descriptor_latency_cycles"
 max = 12
+
+# Outline, fixed at RTL freeze: an L in a bounding box of 354.132 um by 204.120 um
+# (72,285.4 um2), with the northeast notch of 118.044 um by 102.060 um left to the
+# mapping engine. It gives 53% utilization of the area left by macros, halos and
+# the notch to the logic of the RTL as frozen. die_area_um2 counts the bounding
+# box, and the outline doesn't grow.
+[[goal]]
+figure = "die_area_um2"
+max = 72286
