@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 set corners {slow SS fast FF}
 source $flow_dir/load.tcl
 source $flow_dir/settings.tcl
+source $flow_dir/../tools/layout_steps.tcl
 source $flow_dir/../scripts/clock_report.tcl
 source $flow_dir/../scripts/timing_report.tcl
 read_db $::env(RESULTS)/3_place.odb
@@ -33,7 +34,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram_*" *] {
 }
 detailed_placement
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew
 report_cts -out_file $reports/4_cts_tree.rpt
 source $flow_dir/scan_reorder.tcl
 
@@ -44,7 +45,7 @@ estimate_parasitics -placement
 clock_report $reports/4_cts_clock_before_repair.rpt [dict keys $corners]
 
 # A port meets its block's logic through a buffer of its own, which later repairs keep.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement
 
@@ -56,7 +57,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 hold_endpoints_report $reports/4_cts_hold_endpoints.rpt [dict keys $corners] $hold_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold_misses $hold_margin
 added_cells_report $reports/4_cts_hold_cells.rpt $before
 detailed_placement
 check_placement

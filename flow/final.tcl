@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 set corners {slow SS fast FF}
 source $flow_dir/load.tcl
 source $flow_dir/settings.tcl
+source $flow_dir/../tools/layout_steps.tcl
 source $flow_dir/../scripts/clock_report.tcl
 source $flow_dir/../scripts/timing_report.tcl
 source $flow_dir/notch.tcl
@@ -25,7 +26,7 @@ write_verilog -remove_cells [concat $fill_cells $tap_cell] $::env(RESULTS)/6_fin
 
 # reports on extracted wires, after the writes, since extraction drops the router's patches
 report_wire_length -detailed_route -summary > $reports/6_final_length.rpt
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 write_spef $::env(RESULTS)/6_final.spef
 clock_report $reports/6_final_clock.rpt [dict keys $corners]
 timing_summary $reports/6_final_timing.rpt [dict keys $corners]

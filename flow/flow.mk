@@ -11,6 +11,7 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= $(FUNC_SDC)
 FLOW_SDC_FILES := $(FLOW_SDC) constraints/dwb_interfaces.sdc
 FLOW_COMMON := flow/load.tcl flow/settings.tcl
+FLOW_STEPS := tools/layout_steps.tcl
 
 FLOW_ENV = env -u SIGNOFF_MODE PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) \
   RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORTS)
@@ -52,7 +53,7 @@ $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.
 FLOW_REPORTING := scripts/clock_report.tcl scripts/timing_report.tcl
 
 $(FLOW_RESULTS)/4_cts.sha256: FORCE $(FLOW_RESULTS)/3_place.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_REPORTING) flow/cts.tcl flow/scan_reorder.tcl,$(PNR_RUN) $(PNR_VERSION))
+	$(call refresh_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/cts.tcl flow/scan_reorder.tcl,$(PNR_RUN) $(PNR_VERSION))
 
 $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.def &: $(FLOW_RESULTS)/4_cts.sha256
 	$(call FLOW_STAGE,cts,4_cts)
@@ -62,7 +63,7 @@ $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.def &: $(FLOW_RESULTS)/4_cts.sha
 	cat $(FLOW_REPORTS)/4_cts_timing.rpt
 
 $(FLOW_RESULTS)/5_route.sha256: FORCE $(FLOW_RESULTS)/4_cts.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_REPORTING) flow/route.tcl flow/notch.tcl,$(PNR_RUN) $(PNR_VERSION))
+	$(call refresh_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/route.tcl flow/notch.tcl,$(PNR_RUN) $(PNR_VERSION))
 
 $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def &: $(FLOW_RESULTS)/5_route.sha256
 	$(call FLOW_STAGE,route,5_route)
@@ -72,7 +73,7 @@ $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def &: $(FLOW_RESULTS)/5_rou
 	cat $(FLOW_REPORTS)/5_route_timing.rpt
 
 $(FLOW_RESULTS)/6_final.sha256: FORCE $(FLOW_RESULTS)/5_route.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_REPORTING) flow/final.tcl flow/notch.tcl,$(PNR_RUN) $(PNR_VERSION))
+	$(call refresh_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/final.tcl flow/notch.tcl,$(PNR_RUN) $(PNR_VERSION))
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v &: $(FLOW_RESULTS)/6_final.sha256
 	$(call FLOW_STAGE,final,6_final)

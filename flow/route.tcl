@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 set corners {slow SS fast FF}
 source $flow_dir/load.tcl
 source $flow_dir/settings.tcl
+source $flow_dir/../tools/layout_steps.tcl
 source $flow_dir/../scripts/clock_report.tcl
 source $flow_dir/../scripts/timing_report.tcl
 source $flow_dir/notch.tcl
@@ -24,24 +25,21 @@ foreach inst [$block getInsts] {
 }
 global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -few_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_setup_on_global_route $setup_margin
+repair_hold_misses $hold_margin
 detailed_placement
 global_route -verbose
 report_wire_length -global_route -summary > $reports/5_route_global_length.rpt
 
 # detailed route
-detailed_route -output_drc $reports/5_route_drc.rpt -top_routing_layer $top_routing_layer
+route_detailed $reports/5_route_drc.rpt $top_routing_layer
 set antennas [check_antennas -report_file $reports/5_route_antennas.rpt]
 if {$antennas > 0} {
   error "$antennas nets break the antenna rules, and the kit has no diode cell to repair them"
 }
 
 # timing on extracted wires
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -repair_args {-few_cells} -hold_args {-hold_missed_only} \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -top_routing_layer $top_routing_layer]
+repair_on_extracted_wires $setup_margin $hold_margin $platform/rcx_patterns.rules $top_routing_layer
 
 added_cells_report $reports/5_route_added_cells.rpt $before
 extend_notch_pins
@@ -55,7 +53,7 @@ write_def $::env(RESULTS)/5_route.def
 
 # reports
 report_wire_length -detailed_route -summary > $reports/5_route_length.rpt
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 clock_report $reports/5_route_clock.rpt [dict keys $corners]
 timing_summary $reports/5_route_timing.rpt [dict keys $corners]
 report_checks -path_delay max -scene slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/5_route_paths.rpt
