@@ -1,5 +1,5 @@
 # Each step runs even when an earlier one failed, and any failure fails ci.
-CI_STEPS := ci-signoff ci-xcheck ci-place eqcheck ci-early ci-floorplan ci-cases
+CI_STEPS := ci-signoff ci-xcheck ci-bench ci-place eqcheck ci-early ci-floorplan ci-cases
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
@@ -17,6 +17,9 @@ ci-signoff:
 
 # four-state run of the RTL, and its failing case
 ci-xcheck: xcheck xcheck-case
+
+# internal bench on the RTL, and the faulty RTL that the benches must catch
+ci-bench: bench-internal bench-cases
 
 ci-place: $(PLACED_DEF) check-placed
 
