@@ -42,6 +42,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include tools/ci.mk
 include tools/sim.mk
+include tools/bench.mk
 include scan.mk
 include bank.mk
 include handoff.mk

@@ -256,6 +256,9 @@ A block counts as drained once its last beat has been read from the buffer into 
 output pipeline, which holds at most nine beats (seven read entries and the two-entry buffer at the
 pin). Those beats can still wait for ``tready`` after the slot has gone to a new block.
 
+Whatever its outcome, a slot is released only after the last staged write of its block, so that a new
+block never meets beats of the old one still on their way into the buffer.
+
 Errors
 ======
 
@@ -362,6 +365,11 @@ After ``rst_n`` rises, each bank writes all 256 rows of its SRAMs to zero, which
 still name a live block, no data block is accepted until a configuration write has set ``NEXT_REF``
 and ``ENABLE``. The SRAM contents are unknown at power-up and after scan shift, so a reset is needed
 before functional traffic.
+
+Outside a reset and the table walk, an SRAM is selected only in a cycle in which it is read or written
+for a request, because an idle read costs power. The buffer's SRAMs are written for staged beats and
+read for drained beats. A table bank's SRAMs are read once for each lookup and invalidation, and
+written for each lookup and for each invalidation that clears a way.
 
 Timing
 ======

@@ -2240,6 +2240,57 @@ module dwb_tb;
     meeting_results();
   endtask
 
+  // counters across the carry into their high halves, from counts that the internal bench deposits
+  task automatic deposit_count(logic [15:0] high, logic [15:0] low);
+    for (int counter = 0; counter < 4; counter++) begin
+      deposit_value[counter] = {high, low};
+      scoreboard.counter_base[counter] = {high, low} - 32'(model.counter_value(counter));
+    end
+    deposit_pending = 1;
+    while (deposit_pending) begin
+      @(negedge clk);
+    end
+    $display("case counters deposited at %h", {high, low});
+  endtask
+
+  task automatic read_counters(string what);
+    for (int address = REGISTER_HIT_COUNT; address <= REGISTER_HIT_COUNT + 3; address++) begin
+      send(configuration_packet(OPCODE_READ, 8'(address), 32'd0));
+    end
+    wait_quiet(what);
+  endtask
+
+  // Each step adds one hit, one miss, one error and one invalidation, so every counter crosses
+  // the carry at the second step.
+  task automatic test_carry();
+    dwb_content content;
+    logic [15:0] highs [2] = '{16'h7FFF, 16'hFFFF};
+    if (!internal_bench) begin
+      fail("test carry deposits counts, which only the internal bench can do");
+      return;
+    end
+    start_up();
+    set_readies(READY_HIGH, 100);
+    content = fresh_content();
+    send(data_packet(0, content));
+    wait_quiet("the first entry");
+    foreach (highs[round]) begin
+      settle(COUNTER_WINDOW);
+      deposit_count(highs[round], 16'hFFFE);
+      read_counters("counter reads after the deposit");
+      for (int step = 0; step < 3; step++) begin
+        send(data_packet(step % 2, content));
+        content = fresh_content();
+        send(data_packet(1 - step % 2, content));
+        send(data_packet(0, fresh_content(), 3));
+        invalidate_noise();
+        wait_quiet("one event of each counter");
+        settle(COUNTER_WINDOW);
+        read_counters($sformatf("counter reads after step %0d", step));
+      end
+    end
+  endtask
+
   task automatic test_reset();
     dwb_packet packet;
     dwb_packet first_after [2];
@@ -2491,6 +2542,10 @@ module dwb_tb;
       "staging": begin
         test_code = 16'hA00A;
         test_staging();
+      end
+      "carry": begin
+        test_code = 16'hA00B;
+        test_carry();
       end
       "reset": begin
         test_code = 16'hA008;

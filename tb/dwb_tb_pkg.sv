@@ -11,6 +11,12 @@ package dwb_tb_pkg;
   localparam int READY_RANDOM = 2;
   localparam int READY_TOGGLE = 3;
 
+  // Counter deposits. Only the internal bench can force registers, so the bench sets
+  // deposit_pending and that bench forces the counters and clears it.
+  bit internal_bench = 0;
+  bit deposit_pending = 0;
+  logic [3:0][31:0] deposit_value;
+
   class dwb_random;
     logic [63:0] state;
 
@@ -422,6 +428,9 @@ package dwb_tb_pkg;
     logic [31:0] tag_value [logic [63:0]];
     logic [95:0] observed_misses [$];
 
+    // deposited count less the model's events, by counter
+    logic [31:0] counter_base [4];
+
     function new(dwb_model reference_model, dwb_report reporter);
       model = reference_model;
       report = reporter;
@@ -463,6 +472,9 @@ package dwb_tb_pkg;
       dsc_ready_low_cycle = -1;
       accept_cycles.delete();
       observed_misses.delete();
+      foreach (counter_base[counter]) begin
+        counter_base[counter] = 32'd0;
+      end
     endfunction
 
     function void collect();
@@ -759,7 +771,7 @@ package dwb_tb_pkg;
       end
       if (item.counter >= 0) begin
         model.counter_range(item.counter, item.read_cycle, now, low, high);
-        return data[31:0] >= low && data[31:0] <= high;
+        return data[31:0] - counter_base[item.counter] >= low && data[31:0] - counter_base[item.counter] <= high;
       end
       return item.value == data[31:0];
     endfunction
@@ -778,7 +790,8 @@ package dwb_tb_pkg;
         if (item.counter >= 0) begin
           model.counter_range(item.counter, item.read_cycle, now, low, high);
           report.fail($sformatf("descriptor %s, expected %s with a value from %0d to %0d",
-                                show(kind, data), item.describe(), low, high));
+                                show(kind, data), item.describe(), low + counter_base[item.counter],
+                                high + counter_base[item.counter]));
         end else begin
           report.fail($sformatf("descriptor %s, expected %s", show(kind, data), item.describe()));
         end
