@@ -15,10 +15,11 @@ set reports $::env(REPORTS)
 set block [ord::get_db_block]
 
 # Each SRAM clock pin leaves the clock net for a buffer of its own beside the pin, which joins the
-# flops' tree as one of its branches, so that the builder balances the SRAM with the flops and gives
-# it no tree of its own. dont_touch keeps the buffer through the build. SRAMs hung on the finished
-# tree instead came 60 ps early to 80 ps late against the flops that feed them, because above the
-# clock gates the tree has few nets near the banks.
+# flops' tree as one of its branches, so that the builder balances the SRAM with the flops.
+# dont_touch keeps the buffer through the build. SRAMs hung on the finished tree instead came 60 ps
+# early to 80 ps late against the flops that feed them, because above the clock gates the tree has
+# few nets near the banks. After the build each buffer moves up the tree (sram_clock.tcl).
+set sram_clock_buffer_names {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram_*" *] {
   set sram [sta::sta_to_db_inst $cell]
   set name [$sram getName]
@@ -31,16 +32,19 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram_*" *] {
   set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $name/clk] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name $buffer_name]
   set_dont_touch $buffer
+  lappend sram_clock_buffer_names [get_full_name $buffer]
 }
 detailed_placement
 
 build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew
 report_cts -out_file $reports/4_cts_tree.rpt
-source $flow_dir/scan_reorder.tcl
 
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+estimate_parasitics -placement
+source $flow_dir/scan_reorder.tcl
+source $flow_dir/sram_clock.tcl
 estimate_parasitics -placement
 clock_report $reports/4_cts_clock_before_repair.rpt [dict keys $corners]
 

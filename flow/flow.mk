@@ -53,7 +53,7 @@ $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.
 FLOW_REPORTING := scripts/clock_report.tcl scripts/timing_report.tcl
 
 $(FLOW_RESULTS)/4_cts.sha256: FORCE $(FLOW_RESULTS)/3_place.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/cts.tcl flow/scan_reorder.tcl,$(PNR_RUN) $(PNR_VERSION))
+	$(call refresh_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/cts.tcl flow/scan_reorder.tcl flow/sram_clock.tcl,$(PNR_RUN) $(PNR_VERSION))
 
 $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.def &: $(FLOW_RESULTS)/4_cts.sha256
 	$(call FLOW_STAGE,cts,4_cts)

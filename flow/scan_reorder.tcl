@@ -1,6 +1,6 @@
-# Each chain keeps its flops, and the flops on one leaf of the clock tree follow each other, in the
-# order in which the chain first reaches the leaf. A link within a leaf meets hold, so shift hold
-# repair is left with the links between leaves.
+# Each chain keeps its flops, and the flops on one leaf of the clock tree follow each other. A link
+# within a leaf meets hold. From each leaf the chain goes on to the nearest leaf that the clock reaches
+# no later at FF, unless that costs a detour, so that few links between leaves need hold buffers.
 set block [ord::get_db_block]
 
 proc chain_load {net} {
@@ -60,7 +60,46 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach flop $flops {
     dict lappend leaves [[$flop findITerm CLK] getNet] $flop
   }
-  set order [concat {*}[dict values $leaves]]
+  set places {}
+  dict for {leaf members} $leaves {
+    set xs {}
+    set ys {}
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set arrival [lindex [pin_latency "[[lindex $members 0] getName]/CLK" fast] 0]
+    set unit [$block getDbUnitsPerMicron]
+    dict set places $leaf [list [expr {[mean $xs] / $unit}] [expr {[mean $ys] / $unit}] $arrival]
+  }
+  set leaf [lindex [dict keys $leaves] 0]
+  set left [lrange [dict keys $leaves] 1 end]
+  set order [dict get $leaves $leaf]
+  while {[llength $left]} {
+    lassign [dict get $places $leaf] x y arrival
+    set nearest ""
+    set nearest_no_later ""
+    foreach candidate $left {
+      lassign [dict get $places $candidate] candidate_x candidate_y candidate_arrival
+      set distance [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $candidate
+        set nearest_distance $distance
+      }
+      if {$candidate_arrival <= $arrival + $scan_leaf_tolerance
+          && ($nearest_no_later eq "" || $distance < $no_later_distance)} {
+        set nearest_no_later $candidate
+        set no_later_distance $distance
+      }
+    }
+    set leaf $nearest
+    if {$nearest_no_later ne "" && $no_later_distance <= $nearest_distance + $scan_leaf_detour} {
+      set leaf $nearest_no_later
+    }
+    set left [lsearch -all -inline -not -exact $left $leaf]
+    set order [concat $order [dict get $leaves $leaf]]
+  }
 
   foreach flop $flops {
     [$flop findITerm SI] disconnect

@@ -30,12 +30,24 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
+# A scan link may go to a leaf that the clock reaches this much later at FF, and the chain takes a
+# detour of this length to avoid a later leaf.
+set scan_leaf_tolerance 2
+set scan_leaf_detour 30
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+# An SRAM clock moves ahead to give its inputs this reserve over the hold margin at FF, and leaves
+# them this much setup slack at SS. Taps lie within reach of its buffer, and each um of wire to them
+# is taken at the given delay.
+set sram_hold_reserve 10
+set sram_setup_reserve 80
+set sram_tap_reach 50
+set sram_tap_wire_delay 0.1
 set port_buffer BUFx2_ASAP7_75t_R
 set setup_margin 0
-# Hold repair pads only the ends that miss this margin, by it. Sign-off's extraction read hold
-# 4 ps worse than the flow's at the fast corner.
-set hold_margin 5
+# Hold repair pads only the ends that miss this margin, by it. Sign-off's extraction reads hold about
+# 5 ps worse than the flow's at FF, and a top's flat timing reads hold inside a block 4 to 6 ps worse
+# than the block alone, so the margin covers both.
+set hold_margin 10
 
 # routing
 # A wire keeps 0.072 um from wide metal on M4 and M5, and the router takes an obstruction for wide
