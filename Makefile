@@ -45,6 +45,7 @@ include tools/sim.mk
 include tools/bench.mk
 include scan.mk
 include bank.mk
+include hold.mk
 include handoff.mk
 
 # placed design checks
