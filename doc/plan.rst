@@ -252,8 +252,10 @@ Clocking, reset and scan
 
 The block has one clock, ``clk``, and no asynchronous domain, so it has no synchronizer. Functional
 mode runs at 1.0 GHz with ``scan_en`` = 0, and scan shift at 100 MHz with ``scan_en`` = 1. One tree
-from ``clk`` reaches every register and the SRAM clock pins, which are balanced with the registers
-that feed them.
+from ``clk`` reaches every register and the SRAM clock pins. Each SRAM's clock is taken from an
+earlier net of the tree than its registers', because every SRAM input needs 50 ps of hold. The SRAM
+then clocks ahead by what its inputs lack in hold at FF, within their setup slack at SS, and its read
+paths gain the same time.
 
 ``rst_n`` is synchronous, because ASAP7's scan flops have no asynchronous reset. It is registered at
 the west edge next to the clock pin and fanned out through two more register stages, one leaf for
@@ -387,10 +389,10 @@ typical-only Liberty view, 240 ps with the 10% derate that sign-off applies to i
 adds about 25 ps, the 53-bit equality and the AND tree of both ways about 130 ps, the way select of
 the reference about 40 ps, the wire from the macro's pins to the registers in its channel about
 30 ps and the register's setup about 30 ps. That is about 500 ps, 550 ps with OCV on the cells,
-against 970 ps after uncertainty. The routed layout of run route-3 left 130 ps to 265 ps of slack on
-this path (``make bank-report``), less than the estimate, because each SRAM's clock arrives 44 ps to
-75 ps after that of the registers it feeds and, in the worst bank, the logic and wire from the
-macro's pins to the registers took about 520 ps. Each port budget leaves between 470 ps and 620 ps inside the block,
+against 970 ps after uncertainty. The routed layout of run route-4 leaves 146 ps to 285 ps of slack on
+this path (``make bank-report``), less than the estimate, because in the worst bank the logic and
+wire from the macro's pins to the registers take about 545 ps and its SRAM clock arrives 41 ps after
+the capturing register's, with the derates. Each port budget leaves between 470 ps and 620 ps inside the block,
 so every port path ends at a register next to its pin.
 
 Size
@@ -401,6 +403,41 @@ synthesis. The first full synthesis at the slow corner gave 66,028 standard cell
 24,051 of them flops, and 76,602 logic cells after scan replacement and placement, apart from 10,863
 taps and end caps. One bank with its queue and pipeline is about 4,100 cells, so four banks would
 come to about 60,000 cells but only 16 macros. Eight banks are kept, because they alone give the 24
-macros of the plan and the eight-bank invalidation rate. The placed count is 1.47 times the estimate of
-52,000 and under the ceiling of 104,000 cells in the limits. Most of the excess is the write staging
-and the read buffers of the 256-bit buffer paths.
+macros of the plan and the eight-bank invalidation rate. Most of the excess over the estimate of 52,000 is
+the write staging and the read buffers of the 256-bit buffer paths.
+
+The signed-off layout (run route-4) has 85,590 logic cells besides the taps, end caps and fill, 1.65
+times the estimate. By origin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Origin
+     - Cells
+     - Share
+   * - Synthesis
+     - 67,065
+     - 78.4%
+   * - Scan enable tree
+     - 1,676
+     - 2.0%
+   * - Port buffers
+     - 1,565
+     - 1.8%
+   * - Clock tree
+     - 1,464
+     - 1.7%
+   * - Hold repair
+     - 4,759
+     - 5.6%
+   * - Other repair
+     - 9,061
+     - 10.6%
+
+Synthesis gave 67,842 cells, under the limits' ceiling of 104,000 on the synthesized size, and
+repair removed or rebuilt 777 of them. Scan replacement swaps each flop
+in place and adds only the scan enable tree. Other repair is mostly rebuffering of long nets (8,268
+cells). Of the hold cells, 2,934 pad the paths from the input ports, whose minimum delay is 0 against
+a clock latency of about 210 ps at FF, and the rest pad scan links, SRAM inputs and short paths
+(``make hold-report``).

@@ -110,6 +110,42 @@ cells without fill, taps, end caps and macros, and area is their area where it w
      - 0
      - 0
      - 87,985 logic, 15,850
+   * - route-4a
+     - 0e4e70c, SRAM step only, hold margin 5 ps
+     - Routed, GDS
+     - +52.9 SS
+     - 0
+     - +5.2 FF
+     - 0
+     - 0
+     - 3,985 repair cells in the flow's count
+   * - route-4b
+     - 0e4e70c, hold margin 5 ps
+     - Routed, GDS
+     - +48.4 SS (sign-off)
+     - 0
+     - +2.6 FF (sign-off)
+     - 0
+     - 0
+     - 3,798 repair cells in the flow's count
+   * - route-4c
+     - route-4b, taps above the leaves only
+     - Routed, GDS
+     - +57.5 SS
+     - 0
+     - +5.1 FF
+     - 0
+     - 0
+     - 4,217 repair cells in the flow's count
+   * - route-4
+     - 0e4e70c
+     - Routed, GDS
+     - +49.3 SS (sign-off)
+     - 0
+     - +5.1 FF (sign-off)
+     - 0
+     - 0
+     - 85,590 logic
 
 place-1
 =======
@@ -327,3 +363,137 @@ sign-off passed in 68 minutes with the record check comparing every figure with 
 
    PASS  record       29 of 29 items passed, 0 s
    SIGNOFF PASS dwb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+route-4
+=======
+
+Hold repair had added 7,254 cells to the layout of signoff-4, 8.2% of its 87,985 logic cells, and
+left 3.0 ps of hold slack at FF. ``make hold-report`` sorts the hold cells of a final layout by the
+cause of the paths that they pad, and times the layout with them removed to give each class's slack
+before repair. On signoff-4's layout (commit ``d129ebb``, rebuilt byte for byte):
+
+.. code-block:: text
+
+   class                                   cells  endpoints  before FF  before SS  with FF  with SS
+   port minimum delay, inputs               2979       1394      -37.6      -46.0      8.3     49.6
+   SRAM clock lateness                      3680       1702      -35.5       22.3      8.7     97.8
+   scan links                                506        462      -11.3       -5.3      6.7     37.5
+   short register-to-register in one unit     35         35        2.8       38.0     14.2     62.6
+   other                                      54         54        3.5       35.4     16.1     60.2
+
+The SRAM class was the largest. Each SRAM input needs 50 ps of hold in the macro's Liberty, against
+about 5 ps for a flop, and the SRAM clocks came 6 ps early to 17 ps late at FF against the registers
+that feed them. The tree builder had also given each SRAM's own clock buffer a root buffer of its
+own, one more stage between the tree and the SRAM. The bank report's clock skew of 44 to 75 ps is
+the SRAM's late arrival against its capturing register's early one, with both derates in it.
+
+Three changes went into the flow. After the tree is built, ``flow/sram_clock.tcl`` takes out the
+extra root buffer under each SRAM buffer and hangs the buffer on the tree net within 50 um that moves
+the SRAM's clock ahead by what its inputs lack in hold at FF, or by half the difference between its
+input and read setup slack where that is more, while the inputs keep 80 ps of setup slack at SS.
+Fifteen of the 24 SRAMs moved (``4_cts_sram_clock.rpt``). The scan reorder now goes on from each clock
+leaf to the nearest leaf that the clock reaches no later at FF, unless that costs a detour of more
+than 30 um, so that fewer links between leaves need hold cells. The hold margin of the repair went
+from 5 to 10 ps, because sign-off's extraction reads hold about 5 ps worse at FF than the flow's, and
+a top's flat timing reads hold inside a block 4 to 6 ps worse than the block alone (``signoff help
+closing``).
+
+The changes were judged one at a time on routed layouts, by the flow's count of the cells that hold
+repair added (which leaves out those that the setup repair pads) and its timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Run
+     - Repair cells
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Note
+   * - signoff-4's layout
+     - 6,964
+     - +46.6
+     - +5.1
+     - flow's figures
+   * - route-4a, SRAM step
+     - 3,985
+     - +52.9
+     - +5.2
+     - SRAM inputs 1,793 to 203 cells, skew at SS 35 to 61 ps
+   * - route-4b, and scan order
+     - 3,798
+     - +50.7
+     - +5.0
+     - scan links 524 to 378 cells, wire 1.111 to 1.097 m
+   * - route-4c, taps above the leaves
+     - 4,217
+     - +57.5
+     - +5.1
+     - skew at SS 53 ps, but fewer SRAMs could move
+   * - route-4, hold margin 10 ps
+     - 4,734
+     - +49.5
+     - +10.1
+     - kept
+
+Route-4c left the leaf nets out of the taps, since an SRAM buffer on a leaf delays that leaf's flops
+(the skew at SS rose from 35 to 61 ps). It gained setup, but four more SRAMs found no tap and hold needed
+419 more cells, so taps on leaves stayed. Route-4b gave 2.6 ps of hold at FF in sign-off's timing,
+less than before, which led to the wider margin of route-4. The classes on route-4:
+
+.. code-block:: text
+
+   class                                   cells  endpoints  before FF  before SS  with FF  with SS
+   port minimum delay, inputs               2934       1395      -33.3      -46.2     16.6     52.1
+   SRAM clock lateness                       573        418       -4.3       71.2     11.9    101.1
+   scan links                                802        773       -9.6        4.0      8.1     39.0
+   short register-to-register in one unit    304        312       -0.1       23.2     11.3     48.6
+   other                                     146        189        2.4       37.6     15.5     62.6
+
+Every SRAM clock now arrives 3 to 33 ps ahead of its feeding registers at FF. The 573 SRAM cells
+are on fingerprint banks 2, 3 and 5, which found no tap early enough within reach, and on buffer
+bank 3 and bank 6's tag SRAM, whose taps gave less than their inputs needed. Scan links, one-unit paths and the rest grew with the wider margin,
+which pads every end within 10 ps. The port class is the specification's minimum input delay of 0
+against a clock latency of about 210 ps at FF, with 5% derate on each side, and is left as it is.
+Placing port registers at their ports would shorten those paths and add hold. The kit's delay cells
+(HB1xp67 to HB4xp67) would pad the same paths with fewer cells, but the flow bars every thin cell.
+
+Sign-off's timing and power (``signoff run --only slack,power`` on each layout) and the bank report,
+before and after:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - signoff-4's layout
+     - route-4
+   * - Setup, func, SS and FF (ps)
+     - +52.2, +253.0
+     - +49.3, +252.7
+   * - Setup, shift, SS and FF (ps)
+     - +5,465.7, +5,711.3
+     - +5,461.6, +5,713.6
+   * - Hold, func and shift, SS and FF (ps)
+     - +21.4, +3.0
+     - +28.0, +5.1
+   * - Hold cells
+     - 7,254
+     - 4,759
+   * - Logic cells
+     - 87,985
+     - 85,590
+   * - Power of the workload, TT (mW)
+     - 170.7
+     - 170.2
+   * - Read-compare slack, worst bank (ps)
+     - 130.0, bank 6
+     - 145.7, bank 3
+   * - Bank report's SRAM clock skew (ps)
+     - 44.1 to 74.9
+     - -8.4 to 46.5
+
+Setup at SS lost 2.9 ps on a port path (``ing1_tlast`` into ``u_ingest_1``), which no change touched.
+The read-compare slack rose in the banks whose SRAMs moved (bank 6 from 130.0 to 216.3 ps) and fell
+in banks 2 and 3, whose SRAMs kept their taps. Route-4 is kept, since it has the fewer cells, the
+wider hold slack and the better worst bank.
