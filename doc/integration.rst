@@ -7,7 +7,11 @@ synchronous reset and no supply domain of its own. Its function, floorplan and c
 the Salvadora-DWB plan, and what is seen at its ports in the Salvadora-DWB interface.
 
 The views are taken from the routed layout that passed sign-off in run signoff-4, which
-``make signoff`` rebuilds byte for byte from a clean checkout, and the figures below are from it.
+``make signoff`` rebuilds byte for byte from a clean checkout, and the figures below are from it. The
+figures that depend on the layout beyond the views themselves (the mean clock arrival and the hold at
+each port group) are written by ``make handoff`` to ``build/handoff/dwb_ports.rpt``, which names the
+DEF and SPEF that it timed by their sha256. Those given here come from the DEF whose sha256 begins
+``b102ad320a51800e``.
 
 Views
 =====
@@ -35,13 +39,26 @@ by OpenROAD in a session of its own, from the DEF and the SPEF of the final stag
    * - ``dwb_func.sdc``, ``dwb_shift.sdc``
      - The constraints of both modes as sign-off reads them, written back by the timer, so that
        case analysis, derates and the reference pin of every port delay are resolved
+   * - ``dwb_pins.csv``
+     - Every signal port with its edge, layer and the centre of its pin in um, edge by edge in the
+       order of ``flow/pin_order.txt``
    * - ``dwb_SS.lib``, ``dwb_TT.lib``, ``dwb_FF.lib``
      - Timing models of functional mode by ``write_timing_model``, one corner per session, from the
        functional constraints without their driving cells
+   * - ``dwb_shift_SS.lib``, ``dwb_shift_TT.lib``, ``dwb_shift_FF.lib``
+     - Timing models of scan shift, written in the same way from the shift constraints with
+       ``scan_en`` left free
 
 A model is written with one corner loaded, because with several the fast model takes the slow
 clock-to-output and hides hold misses at the top. The driving cells are left out because the model
 would count the clock port's driver into every arc, and the top drives the ports with its own cells.
+
+``make handoff-check`` reads every view back. It holds the abstract's outline, pins, supplies and
+obstructions to the DEF, and every model's pins and arcs to the layout, with each fast model's
+clock-to-output shorter than the slow one's. The shift models must have setup and hold at every
+``scan_in`` and at ``scan_en``, and an arc to every ``scan_out``. Each row of the pin table must
+follow ``flow/pin_order.txt`` and match the pin's layer and centre in the DEF and in the abstract,
+and the pins must advance along each edge in the table's order.
 
 Outline and pins
 ================
@@ -53,7 +70,8 @@ kit's technology file has no overlap layer. The notch carries no obstruction on 
 mapping engine can be placed and routed there once the top allows it inside the block's box.
 
 Signal pins are 0.084 um deep on the outer edges and 0.3 um deep on the notch edges. The order of the
-ports along each edge is kept in ``flow/pin_order.txt``.
+ports along each edge is kept in ``flow/pin_order.txt``, from south to north and from west to east,
+and ``dwb_pins.csv`` gives each pin's place in that order.
 
 .. list-table::
    :header-rows: 1
@@ -111,10 +129,27 @@ Clock and reset
 ===============
 
 ``clk`` enters on the west edge on M4 and drives one tree inside the block, with no clock output and
-no other clock domain. The models give its insertion delay as clock tree paths, and sign-off
-measured a clock latency of 353 ps at SS, 264 ps at TT and 214 ps at FF. Every port budget counts
-from the mean clock arrival at the block's registers, so the top's tree should reach ``clk`` earlier
-than its own registers by about that latency.
+no other clock domain. The models give its insertion delay as clock tree paths. Every port budget
+counts from the mean clock arrival at the block's registers, so the top's tree should reach ``clk``
+earlier than its own registers by that latency, which is the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Corner
+     - Mean clock arrival from the ``clk`` pin (ps)
+   * - SS
+     - 342.6
+   * - TT
+     - 256.4
+   * - FF
+     - 208.3
+
+The arrival is taken midway between the early and late arrival of every register, with 5% OCV, and
+with ``clk`` driven by an ideal edge as in the models. The block's own constraints drive ``clk``
+through ``BUFx4_ASAP7_75t_R``, which makes the arrival 11 ps later at SS (354.0 ps), so the
+latency that sign-off reports is larger by about that much.
 
 ``rst_n`` is active low and synchronous, and must stay low for at least 8 cycles. The block registers
 it next to its pin and fans it out through two more register stages, so it is timed like a data
@@ -142,6 +177,17 @@ contents are unknown after shift, so functional traffic needs a reset first.
    * - 15
      - 1,535
      - Inverted
+
+In scan shift the top must give the block the following:
+
+* ``clk`` at 100 MHz, the 10,000 ps period of the shift constraints.
+* ``scan_in`` within 4,000 ps of the clock edge, and a capture of ``scan_out`` that allows 4,000 ps,
+  both counted from the mean clock arrival as in functional mode. Every other port has the same
+  budget in shift.
+* ``scan_en`` settled at 1 at every scan flop and clock gate before the first shift edge. The shift
+  models give its setup at the pin (Timing models).
+* A reset of at least 8 cycles with ``scan_en`` at 0 before functional traffic, since the SRAMs and
+  the functional state of the registers are unknown after shift.
 
 Port budgets
 ============
@@ -177,9 +223,77 @@ time including its wire. Every input is driven by ``BUFx4_ASAP7_75t_R`` and ever
      - 500
      - 4,000
 
-The minimum input and output delays are 0 ps in both modes, so hold at the ports is judged against
-the same mean clock arrival. The period is 1,000 ps in functional mode and 10,000 ps in shift, with
-30 ps of setup and 10 ps of hold uncertainty in both.
+The period is 1,000 ps in functional mode and 10,000 ps in shift, with 30 ps of setup and 10 ps of
+hold uncertainty in both.
+
+Hold at the ports
+-----------------
+
+The minimum input and output delays are 0 ps against the mean clock arrival at every port, in both
+modes. The top therefore owes the block a hold of 0 ps against that arrival at every port group. An
+input must not change before the block's mean clock arrival, and no register of the top may need an
+output of the block held past it. At the ``clk`` pin that is the latency under Clock and reset.
+
+The layout needs less. The table gives, in ps after the clock edge at the ``clk`` pin, how long the
+worst input of each group must be held and how soon the first output of each group can change. Both
+include the block's OCV and its 10 ps of hold uncertainty. Shift mode gives the same figures for
+every group, because its models are written with ``scan_en`` free and so time the capture paths as
+well. It adds ``scan_en``, which must be held 53.0 ps at SS, 27.4 ps at TT and 24.0 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 14 14 14
+
+   * - Ports
+     - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``ing0_*``, ``ing1_*`` inputs
+     - Held until
+     - 267.3
+     - 212.9
+     - 183.2
+   * - ``ing0_tready``, ``ing1_tready``
+     - Changes from
+     - 470.4
+     - 340.6
+     - 266.5
+   * - ``drn0_tready``, ``drn1_tready``
+     - Held until
+     - 245.8
+     - 197.8
+     - 173.8
+   * - ``drn0_*``, ``drn1_*`` outputs
+     - Changes from
+     - 450.1
+     - 326.6
+     - 257.3
+   * - ``inv_valid``, ``inv_data``, ``dsc_ready``
+     - Held until
+     - 247.6
+     - 202.0
+     - 175.4
+   * - ``inv_ready``, ``dsc_*`` outputs
+     - Changes from
+     - 513.6
+     - 366.3
+     - 282.8
+   * - ``rst_n``
+     - Held until
+     - 249.2
+     - 202.9
+     - 175.9
+   * - ``scan_in``
+     - Held until
+     - 272.6
+     - 215.4
+     - 185.0
+   * - ``scan_out``
+     - Changes from
+     - 451.9
+     - 328.3
+     - 257.2
 
 Timing models
 =============
@@ -213,6 +327,44 @@ inputs that may arrive after the clock edge at the pin, because the tree delays 
      - -133 to 22
      - 122 to 161
 
+The shift models are written from the shift constraints with ``scan_en`` free, because the timer
+passes no clock through a clock gate whose test enable is held at 1. A model written with
+``scan_en`` held at 1 had arcs at only 22 of its 1,569 pins. Each shift model therefore holds every
+arc of the functional model at its corner, equal to within 0.01 ps, and adds the setup and hold of
+``scan_en`` at every scan flop and clock gate. Its figures at the scan ports follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Corner
+     - ``scan_in`` setup (ps)
+     - ``scan_in`` hold (ps)
+     - ``scan_en`` setup (ps)
+     - ``scan_en`` hold (ps)
+     - ``scan_out`` clock to output (ps)
+   * - SS
+     - -189 to -145
+     - 195 to 239
+     - 371 to 418
+     - -20 to 6
+     - 507 to 617
+   * - TT
+     - -154 to -127
+     - 155 to 188
+     - 305 to 314
+     - -14 to -11
+     - 366 to 442
+   * - FF
+     - -133 to -114
+     - 136 to 161
+     - 250 to 258
+     - -9 to -9
+     - 285 to 348
+
+At the top, ``scan_en`` must be left free where the shift model times it, since the arcs of a pin
+held constant are not timed.
+
 What the views leave out
 ========================
 
@@ -222,8 +374,10 @@ What the views leave out
   SRAM, because every port path starts or ends at a register next to its pin.
 * The models carry no OCV derate. A model at FF written with every derate at 1.0 came out
   identical, so the top applies its own derate to the block's arcs.
-* The models are of functional mode. ``scan_en`` is held at 0 there and has no arc, so scan shift at
-  the top is timed with the netlist, the SPEF and ``dwb_shift.sdc``.
+* The functional models hold ``scan_en`` at 0 and have no arc at it. The shift models do not tell
+  shift paths from capture paths, because ``scan_en`` is free in them.
+* The port hold figures and the mean clock arrival are timed without a driving cell, as the models
+  are, and a driver at the top adds its own delay on the way to each pin.
 * The models have no power data, and list VDD and VSS as plain pins without arcs.
 * The SPEF is from the flow's single-corner extraction, not from sign-off's. All three models use it.
 * The abstract gives no antenna figures for the block's pins.

@@ -16,7 +16,15 @@ if {[info exists ::env(LIBERTY)]} {
   if {[dict size $corners] != 1} {
     error "a timing model needs a session with one corner, not $::env(PROCESSES)"
   }
-  write_timing_model -scene $process -library_name dwb_$process -cell_name dwb $::env(LIBERTY)
+  if {[info exists ::env(PORTS)]} {
+    source $scripts_dir/handoff_ports.tcl
+    set groups {ingest ing* drain drn* mapping {inv_* dsc_*} reset rst_n scan {scan_in* scan_out*}}
+    if {$::env(SIGNOFF_MODE) eq "shift"} {
+      lappend groups enable scan_en
+    }
+    port_report $::env(PORTS) $::env(SIGNOFF_MODE) $process $groups
+  }
+  write_timing_model -scene $process -library_name [file rootname [file tail $::env(LIBERTY)]] -cell_name dwb $::env(LIBERTY)
 } else {
   write_sdc -no_timestamp $::env(CONSTRAINTS)
 }
