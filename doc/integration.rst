@@ -6,12 +6,13 @@ Salvadora-DWB is handed to chip integration as one flat hard block, ``dwb``, wit
 synchronous reset and no supply domain of its own. Its function, floorplan and clocking are given in
 the Salvadora-DWB plan, and what is seen at its ports in the Salvadora-DWB interface.
 
-The views are taken from the routed layout that passed sign-off in run signoff-4, which
-``make signoff`` rebuilds byte for byte from a clean checkout, and the figures below are from it. The
+The views are taken from the routed layout that passed sign-off in run release-1, the run of
+release 1.0, which ``make signoff`` rebuilds byte for byte from a clean checkout, and the figures
+below are from it. The
 figures that depend on the layout beyond the views themselves (the mean clock arrival and the hold at
 each port group) are written by ``make handoff`` to ``build/handoff/dwb_ports.rpt``, which names the
 DEF and SPEF that it timed by their sha256. Those given here come from the DEF whose sha256 begins
-``b102ad320a51800e``.
+``a901ea09f62930be``.
 
 Views
 =====
@@ -140,16 +141,16 @@ earlier than its own registers by that latency, which is the same in both modes.
    * - Corner
      - Mean clock arrival from the ``clk`` pin (ps)
    * - SS
-     - 342.6
+     - 343.6
    * - TT
-     - 256.4
+     - 257.3
    * - FF
-     - 208.3
+     - 209.1
 
 The arrival is taken midway between the early and late arrival of every register, with 5% OCV, and
 with ``clk`` driven by an ideal edge as in the models. The block's own constraints drive ``clk``
-through ``BUFx4_ASAP7_75t_R``, which makes the arrival 11 ps later at SS (354.0 ps), so the
-latency that sign-off reports is larger by about that much.
+through ``BUFx4_ASAP7_75t_R``, which made the arrival 11 ps later at SS on the layout of run
+signoff-4, so the latency that sign-off reports is larger by about that much.
 
 ``rst_n`` is active low and synchronous, and must stay low for at least 8 cycles. The block registers
 it next to its pin and fans it out through two more register stages, so it is timed like a data
@@ -238,7 +239,7 @@ The layout needs less. The table gives, in ps after the clock edge at the ``clk`
 worst input of each group must be held and how soon the first output of each group can change. Both
 include the block's OCV and its 10 ps of hold uncertainty. Shift mode gives the same figures for
 every group, because its models are written with ``scan_en`` free and so time the capture paths as
-well. It adds ``scan_en``, which must be held 53.0 ps at SS, 27.4 ps at TT and 24.0 ps at FF.
+well. It adds ``scan_en``, which must be held 64.3 ps at SS, 39.2 ps at TT and 35.7 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -251,49 +252,49 @@ well. It adds ``scan_en``, which must be held 53.0 ps at SS, 27.4 ps at TT and 2
      - FF (ps)
    * - ``ing0_*``, ``ing1_*`` inputs
      - Held until
-     - 267.3
-     - 212.9
-     - 183.2
+     - 268.3
+     - 212.8
+     - 180.4
    * - ``ing0_tready``, ``ing1_tready``
      - Changes from
-     - 470.4
-     - 340.6
-     - 266.5
+     - 468.6
+     - 339.9
+     - 266.4
    * - ``drn0_tready``, ``drn1_tready``
      - Held until
-     - 245.8
-     - 197.8
-     - 173.8
+     - 222.6
+     - 187.2
+     - 168.0
    * - ``drn0_*``, ``drn1_*`` outputs
      - Changes from
-     - 450.1
-     - 326.6
-     - 257.3
+     - 448.7
+     - 325.3
+     - 256.1
    * - ``inv_valid``, ``inv_data``, ``dsc_ready``
      - Held until
-     - 247.6
-     - 202.0
-     - 175.4
+     - 244.9
+     - 200.8
+     - 173.6
    * - ``inv_ready``, ``dsc_*`` outputs
      - Changes from
-     - 513.6
-     - 366.3
-     - 282.8
+     - 507.1
+     - 362.1
+     - 279.9
    * - ``rst_n``
      - Held until
-     - 249.2
-     - 202.9
+     - 249.7
+     - 203.1
      - 175.9
    * - ``scan_in``
      - Held until
-     - 272.6
-     - 215.4
-     - 185.0
+     - 269.8
+     - 213.3
+     - 182.2
    * - ``scan_out``
      - Changes from
-     - 451.9
-     - 328.3
-     - 257.2
+     - 510.3
+     - 377.0
+     - 300.0
 
 Timing models
 =============
@@ -312,20 +313,20 @@ inputs that may arrive after the clock edge at the pin, because the tree delays 
      - Setup (ps)
      - Hold (ps)
    * - SS
-     - 315 to 382
-     - 507 to 805
-     - -189 to 108
-     - 157 to 239
+     - 270 to 388
+     - 512 to 805
+     - -188 to 98
+     - 121 to 236
    * - TT
-     - 235 to 287
-     - 366 to 571
-     - -154 to 55
-     - 133 to 188
+     - 206 to 289
+     - 368 to 589
+     - -153 to 38
+     - 115 to 186
    * - FF
-     - 188 to 237
-     - 285 to 447
-     - -133 to 22
-     - 122 to 161
+     - 171 to 237
+     - 288 to 462
+     - -131 to 8
+     - 114 to 159
 
 The shift models are written from the shift constraints with ``scan_en`` free, because the timer
 passes no clock through a clock gate whose test enable is held at 1. A model written with
@@ -344,23 +345,23 @@ arc of the functional model at its corner, equal to within 0.01 ps, and adds the
      - ``scan_en`` hold (ps)
      - ``scan_out`` clock to output (ps)
    * - SS
-     - -189 to -145
-     - 195 to 239
-     - 371 to 418
-     - -20 to 6
-     - 507 to 617
+     - -188 to -78
+     - 121 to 236
+     - 360 to 407
+     - -8 to 18
+     - 560 to 663
    * - TT
-     - -154 to -127
-     - 155 to 188
-     - 305 to 314
-     - -14 to -11
-     - 366 to 442
+     - -153 to -85
+     - 115 to 186
+     - 295 to 304
+     - -3 to 2
+     - 411 to 484
    * - FF
-     - -133 to -114
-     - 136 to 161
-     - 250 to 258
-     - -9 to -9
-     - 285 to 348
+     - -131 to -91
+     - 114 to 159
+     - 241 to 249
+     - 3 to 3
+     - 327 to 394
 
 At the top, ``scan_en`` must be left free where the shift model times it, since the arcs of a pin
 held constant are not timed.

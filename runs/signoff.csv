@@ -14,15 +14,15 @@ dwb,bench_invalidation_descriptor_held_per_kcycle,1000
 dwb,bench_invalidation_one_bank_per_kcycle,499
 dwb,bench_invalidation_spread_per_kcycle,1000
 dwb,bench_invalidation_spread_with_ingest_per_kcycle,1000
-dwb,cell_area_um2,15849.9
+dwb,cell_area_um2,15604.2
 dwb,core_area_um2,71084.3
 dwb,die_area_um2,72285.4
 dwb,excepted_endpoints,0
 dwb,exceptions,2
-dwb,hold_slack_ns,0.003014
+dwb,hold_slack_ns,0.005065
 dwb,period_ns,1
-dwb,power_mw,170.716
-dwb,setup_slack_ns,0.05222
+dwb,power_mw,170.246
+dwb,setup_slack_ns,0.049258
 dwb,synth_cells,67842
 dwb,timed_endpoints,106376
-dwb,wire_length_um,1.10371e+06
+dwb,wire_length_um,1.09598e+06
