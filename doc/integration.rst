@@ -382,5 +382,6 @@ What the views leave out
 * The models have no power data, and list VDD and VSS as plain pins without arcs.
 * The SPEF is from the flow's single-corner extraction, not from sign-off's. All three models use it.
 * The abstract gives no antenna figures for the block's pins.
-* The block's own hold margin at FF is 3.0 ps at sign-off. Flat timing at the top that sees the
-  block's tree differently can show hold misses inside the block that the models cannot.
+* The block's own hold margin at FF is 5.1 ps at sign-off (run release-1). Flat timing at the top,
+  which sees the block's tree with the top's own wiring, can read hold inside the block a few ps
+  worse than the block alone, and the models cannot show that.

@@ -406,8 +406,8 @@ come to about 60,000 cells but only 16 macros. Eight banks are kept, because the
 macros of the plan and the eight-bank invalidation rate. Most of the excess over the estimate of 52,000 is
 the write staging and the read buffers of the 256-bit buffer paths.
 
-The signed-off layout (run route-4) has 85,590 logic cells besides the taps, end caps and fill, 1.65
-times the estimate. By origin:
+The layout of run route-4, signed off in run release-1, has 85,590 logic cells besides the taps,
+end caps and fill, 1.65 times the estimate. By origin:
 
 .. list-table::
    :header-rows: 1

@@ -146,6 +146,24 @@ cells without fill, taps, end caps and macros, and area is their area where it w
      - 0
      - 0
      - 85,590 logic
+   * - signoff-6
+     - fad7e3a
+     - make signoff --record, clean checkout
+     - +49.3 SS
+     - 0
+     - +5.1 FF
+     - 0
+     - 0
+     - 85,590 logic, 15,604
+   * - release-1
+     - c382965
+     - make signoff --release, clean checkout
+     - +49.3 SS
+     - 0
+     - +5.1 FF
+     - 0
+     - 0
+     - 85,590 logic, 15,604
 
 place-1
 =======
@@ -497,3 +515,52 @@ Setup at SS lost 2.9 ps on a port path (``ing1_tlast`` into ``u_ingest_1``), whi
 The read-compare slack rose in the banks whose SRAMs moved (bank 6 from 130.0 to 216.3 ps) and fell
 in banks 2 and 3, whose SRAMs kept their taps. Route-4 is kept, since it has the fewer cells, the
 wider hold slack and the better worst bank.
+
+signoff-6
+=========
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit ``fad7e3a``, which has the
+flow of route-4, the internal bench, the hold cell report and the new hand-off views. Synthesis and
+the flow gave the netlist and the routed DEF of route-4 byte for byte. A first attempt that asked for
+``--record`` and ``--release`` together stopped before any check with ``SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own``, after the project's own checks had
+passed, so the record was written in this run of its own, on the same build, in 36 minutes.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  goals        3 of 3 items passed
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dwb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures moved with the layout: setup at SS from +52.2 to +49.3 ps, hold at FF from +3.0 to +5.1 ps,
+cell area from 15,850 to 15,604 um2, wire from 1.104 to 1.096 m and power from 170.7 to 170.2 mW. The
+outline goal holds at 72,285 um2.
+
+release-1
+=========
+
+The release run of release 1.0. A clean clone of ``fad7e3a`` built every stage from synthesis to the
+routed GDS and ran every one of the project's own checks, each with its failing cases. It was then
+moved to ``c382965``, which renews only ``runs/signoff.csv`` from signoff-6 and the integration notes,
+and ``make signoff SIGNOFF_FLAGS=--release`` ran there, with no stage run again since no input had
+changed in content. The layout is route-4's, byte for byte. The whole sign-off under the release
+bars took 38 minutes, and ``make handoff`` and ``make handoff-check`` then passed on the same build.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       29 of 29 items passed
+   SIGNOFF PASS dwb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: synth_cells=67842 die_area_um2=72285 cell_area_um2=15604 power_mw=170.25
+            setup_slack_ns=0.049258 hold_slack_ns=0.005065
+   handoff-check: passed
+
+Setup is +49.3 ps at SS, +181 ps at TT and +253 ps at FF, and hold is +5.1 ps at FF, +16.9 ps at TT
+and +28.0 ps at SS, the same in both modes. IR drop is 0.48% on VDD and 0.45% on VSS, and the port
+registers lie within 13.0 ps of the mean clock arrival. The bank report gives 145.7 ps (bank 3) to
+284.5 ps of read-compare slack with a latency of 10 cycles in every bank.

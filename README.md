@@ -10,9 +10,9 @@ block has 24 SRAM macros and about 68,000 standard cells from synthesis.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows run route-3, made by `make doc/layout.png` from the routed layout, with the 24 SRAMs
-and the clock tree's wires. Signal and supply wires are hidden. The notch at the northeast corner is
-left to the mapping engine.
+The picture shows run route-4, the layout of release 1.0, made by `make doc/layout.png` from the
+routed layout, with the 24 SRAMs and the clock tree's wires. Signal and supply wires are hidden. The
+notch at the northeast corner is left to the mapping engine.
 
 The specification is [doc/plan.rst](doc/plan.rst) (units, pipeline, floorplan, clocking, budgets) and
 [doc/interface.rst](doc/interface.rst) (ports, registers, order rules). The review of the plan and the
@@ -22,53 +22,87 @@ and the flow's runs in [runs/README.rst](runs/README.rst).
 
 ## Status
 
-The block is signed off. `make signoff` on a clean checkout of commit `2bf2e6f` gave **SIGNOFF
-PASS** (run signoff-4 in runs/README.rst), with every one of the project's own checks passing, and
-its figures are recorded in `runs/signoff.csv`. On commit `4be4343`, which adds the hand-off views
-for chip integration, `make signoff` passed again with the record check holding every figure
-(signoff-5). The layout is the same in both. The figures below come from signoff-4.
+**Release 1.0.** The release run, release-1 in [runs/README.rst](runs/README.rst), built commit
+`c382965` and gave **SIGNOFF PASS** under the sign-off command's release bars (`--release`), with
+nothing open and the record check holding every figure. It ran in a clean clone that built every
+stage from synthesis to the routed GDS at `fad7e3a` and was then moved to `c382965`, which renews only
+`runs/signoff.csv` and the integration notes, so no stage ran again. Every one of the project's own
+checks passed in it. Its figures were
+recorded by run signoff-6, `make signoff` with `--record` on a clean checkout of `fad7e3a`, which has
+the same design, flow and layout. The hand-off views were written and read back on the release run's
+build (`make handoff`, `make handoff-check` and its failing case). This commit changes only
+documents and records against `c382965`, so `make signoff` rebuilds release 1.0 from it. A later
+change comes as an ECO on the frozen database, with any RTL or test change as a patch in `eco/`, or
+as a new release with its own record.
+
+The signed-off layout is the flat block in the frozen L outline of 354.132 um by 204.120 um with its
+northeast notch, with every mode (functional, scan shift) timed at SS, TT and FF on extracted
+parasitics. The views for chip integration are the GDS, the scan-inserted routed netlist, its SPEF,
+the constraints of both modes, a LEF abstract, timing models of functional mode and of scan shift at
+SS, TT and FF, and the pin table in pin order. [doc/integration.rst](doc/integration.rst) gives what
+they cover and what the top owes the block.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func, SS, extracted | >= 0 ps | +52.2 ps (TT +182, FF +253) | signoff-4 |
-| Hold slack, every mode and corner, extracted | >= 0 ps | +3.0 ps at FF, +21.4 ps at SS | signoff-4 |
-| Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes, held by sign-off's sdc check | signoff-4 |
-| Port budgets ingest, drain, mapping engine | 500, 400, 350 ps | in the SDC through the mean clock arrival, held by sign-off's sdc check | signoff-4 |
-| Port register skew | <= 50 ps | 14.1 ps at SS | signoff-4 |
-| Descriptor latency, every bank | <= 12 cycles | 10 cycles in each of the 8 banks | signoff-4 bench |
-| Ingest rate, both ports | >= 1,995 beats per 1,000 cycles | 2,000 | signoff-4 bench |
-| Invalidations spread over banks, to one bank | 1 and 0.5 per cycle | 1,000 and 499 per 1,000 cycles | signoff-4 bench |
-| Read-compare slack of each fingerprint bank, SS | >= 0 ps, reported with bank latency | 130.0 ps (bank 6) to 265.3 ps, 10 cycles each | bank report, signoff-4 |
-| Utilization at the start | 53% of the L less macros, halos and notch | 53% (check within one point), 60.3% routed | signoff-4 |
-| SLVT share | <= 32% of cells | 1.6% of the routed logic cells | signoff-4 |
-| Static IR drop per rail, SRAMs at 3 mW | <= 3% | 0.48% VDD, 0.45% VSS, fed at the block's M9 pins | signoff-4 |
-| Signal routing | M1 to M7, M8 and M9 power | no net above M7, no routing violation | signoff-4 |
-| DRC, LVS | no error beyond a stock block's | pass, SRAMs as black boxes | signoff-4 |
-| Clock tree | sign-off's clocks check | passed, clock slew 33 ps at TT | signoff-4 |
-| Line and branch coverage | >= 90% | 100% and 100% | signoff-4 |
-| Mutants over all modules, control | >= 85%, >= 70% | 27 of 30 (90%), 19 of 20 | signoff-4 |
-| Scan shift through every chain, routed netlist | every chain shifts | 16 chains, 24,785 flops, no mismatch | scan-shift, signoff-4 |
-| Power of the workload, TT | (recorded) | 170.7 mW | signoff-4 |
+| Setup slack, func, SS, extracted | >= 0 ps | +49.3 ps (TT +181, FF +253) | release-1 |
+| Hold slack, every mode and corner, extracted | >= 0 ps | +5.1 ps at FF, +28.0 ps at SS, +16.9 ps at TT | release-1 |
+| Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes, held by sign-off's sdc check | release-1 |
+| Port budgets ingest, drain, mapping engine | 500, 400, 350 ps | in the SDC through the mean clock arrival, held by sign-off's sdc check | release-1 |
+| Port register skew | <= 50 ps | 13.0 ps at SS | release-1 |
+| Descriptor latency, every bank | <= 12 cycles | 10 cycles in each of the 8 banks | release-1 bench |
+| Ingest rate, both ports | >= 1,995 beats per 1,000 cycles | 2,000 | release-1 bench |
+| Invalidations spread over banks, to one bank | 1 and 0.5 per cycle | 1,000 and 499 per 1,000 cycles | release-1 bench |
+| Read-compare slack of each fingerprint bank, SS | >= 0 ps, reported with bank latency | 145.7 ps (bank 3) to 284.5 ps, 10 cycles each | bank report, release-1 |
+| Outline | the frozen L, <= 72,286 um2 | 72,285.4 um2 | release-1 |
+| Utilization at the start | 53% of the L less macros, halos and notch | 53% (check within one point), 59.4% routed | release-1 |
+| SLVT share | <= 32% of cells | 1.6% of the routed logic cells | release-1 |
+| Static IR drop per rail, SRAMs at 3 mW | <= 3% | 0.48% VDD, 0.45% VSS, fed at the block's M9 pins | release-1 |
+| Signal routing | M1 to M7, M8 and M9 power | no net above M7, no routing violation | release-1 |
+| DRC, LVS | no error beyond a stock block's | pass, SRAMs as black boxes | release-1 |
+| Clock tree | sign-off's clocks check | passed, clock slew 33.8 ps at TT | release-1 |
+| Line and branch coverage | >= 90% | 100% and 100% | release-1 |
+| Mutants over all modules, control | >= 85%, >= 70% | 27 of 30 (90%), 19 of 20 | release-1 |
+| Scan shift through every chain, routed netlist | every chain shifts | 16 chains, 24,785 flops, no mismatch | scan-shift, release-1 |
+| Power of the workload, TT | (recorded) | 170.2 mW | release-1 |
+| Cells | (recorded) | 67,842 from synthesis, 85,590 logic cells routed | release-1 |
 
-Timing through the SRAMs rests on their typical-only views, so those paths' slack is an estimate,
-and power and IR drop take each SRAM at 3 mW. The kit has no SRAM layout, so DRC and LVS take the
-macros as black boxes, and sign-off's DRC deck ran on 152 of the die's 756 windows. IR drop is fed at
-the block's own M9 pins, since the chip's bumps are not known here. Hold inside the block has 3.0 ps
-to spare at FF, which the integration notes point out. Three mutants survive, for the reasons in
-[tb/README.rst](tb/README.rst). Nothing stands in `signoff/pending`.
+### What stays open or rests on an estimate
+
+- Paths through the SRAMs rest on the kit's typical-only SRAM views, which every corner takes with
+  twice the derate, so their slack, among them the read-compare paths, is an estimate. Power and IR
+  drop take each SRAM at 3 mW for the same reason. The kit has no other SRAM view.
+- The kit has no SRAM layout, so DRC and LVS take the SRAMs as black boxes at their LEF pins, and
+  sign-off's DRC deck ran on 152 of the die's 756 windows, as the command draws them.
+- IR drop is fed at the block's own M9 pins, because the chip's bumps are not known here. The top's
+  drop adds to the block's.
+- LEF cannot draw an L, so the abstract's SIZE is the bounding box, with the notch left free of
+  obstructions for the mapping engine.
+- The timing models carry no OCV derate and no power data, and list VDD and VSS as plain pins. The
+  shift models leave `scan_en` free, so they do not tell shift paths from capture paths.
+- Four mutants that sign-off draws survive its mutants check (three over all modules and one in
+  control logic), because its bench may not reach inside the design. The internal bench on the RTL
+  catches each of them in CI (`make bench-cases`), as [tb/README.rst](tb/README.rst) says.
+- Hold at FF has 5.1 ps to spare. The integration notes say what the top's flat timing must allow.
+- Of the 4,759 hold cells, 2,934 pad paths from the input ports, whose minimum delay of 0 the
+  specification fixes (run route-4).
+
+Nothing stands in `signoff/pending` or `tb/pending`.
 
 ## Building
 
 `make ci` is the test command, and `.ci/run` runs it. It runs the sign-off command's `lock`, `design`,
-`bench`, `coverage` and `mutants` checks, the four-state run of the RTL, synthesis and the layout flow
+`bench`, `coverage` and `mutants` checks, the four-state run of the RTL, the internal bench and the
+faulty RTL cases that it must catch, synthesis and the layout flow
 through placement, the equivalence check of the placed netlist against the RTL, sign-off's early run
 on the placed layout, the layout checks and the failing cases of the project's own checks.
 
 `make signoff` rebuilds every result from a clean checkout to a routed GDS, runs the project's own
 checks on it and then the whole sign-off. The own checks are the equivalence of the routed netlist,
-the four-state runs of the RTL and the synthesized netlist, the scan shift simulation through every
-chain (`make scan-shift`), the fingerprint banks' report (`make bank-report`) and utilization, SLVT
-share and cell classes of the routed layout (`make check-final`), each with its failing cases.
+the four-state runs of the RTL and the synthesized netlist, the internal bench, the scan shift
+simulation through every chain (`make scan-shift`), the fingerprint banks' report
+(`make bank-report`), the hold cells by cause (`make hold-report`), utilization, SLVT share and cell
+classes of the routed layout (`make check-final`) and the hand-off views (`make handoff`,
+`make handoff-check`), each with its failing cases.
 `make model` runs the protocol models, outside CI.
 
 The project needs the installed sign-off command `signoff`, OpenROAD, KLayout, Verilator and the ASAP7
