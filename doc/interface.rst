@@ -8,6 +8,9 @@ misses is inserted into the table and drained to the flash back end. A block tha
 and the mapping engine receives a candidate reference instead. This document gives what is seen at
 the ports, fully enough to verify the block from it. Cycle numbers count rising edges of ``clk``.
 
+This document describes release 1.1, in which the four event counters are writable. Release 1.0
+differs only there; `Release 1.0`_ gives its behaviour for integrators who hold its views.
+
 Ports
 =====
 
@@ -293,9 +296,11 @@ carries data only.
      - Tag, returned in the answer
 
 Every packet is answered by one descriptor. A good one returns kind 3 with the register's value after
-the operation. An unknown opcode or address, a write to a read-only register and a packet of more than
-one beat return kind 4 with code 3, and the packet has no effect. Port 0 holds a packet while the
-answer queue (two entries) is full.
+the operation. An unknown opcode or address and a packet of more than one beat return kind 4 with
+code 3, and the packet has no effect. An answer is outstanding from the edge at which port 0 takes
+its packet until its descriptor is accepted. Port 0 holds a packet while two answers are
+outstanding, as seen one cycle earlier, and in the cycle after it has taken the last beat of a
+configuration packet or of a discarded block.
 
 .. list-table::
    :header-rows: 1
@@ -318,30 +323,32 @@ answer queue (two entries) is full.
      - Reference of the next lookup
    * - 0x02
      - ``HIT_COUNT``
-     - ro
+     - rw
      - 0
      - Hits, counted when the result is complete
    * - 0x03
      - ``MISS_COUNT``
-     - ro
+     - rw
      - 0
      - Misses, counted when the result is complete
    * - 0x04
      - ``ERROR_COUNT``
-     - ro
+     - rw
      - 0
      - Error descriptors of all codes, counted when the error is found
    * - 0x05
      - ``INVALIDATION_COUNT``
-     - ro
+     - rw
      - 0
      - Invalidations accepted at ``inv_``
 
-Counters are 32 bits wide and wrap. A read returns the count of events up to a few cycles before its
-answer, so a read that closely follows traffic may not yet include the last events.
+Counters are 32 bits wide and wrap at 2^32. A write loads the write value into the counter, and its
+answer returns the written value. A read returns the count of events up to a few cycles before its
+answer, so a read that closely follows traffic may not yet include the last events. `Counter timing`_
+gives the exact cycles.
 
 A packet takes effect in stream order with port 0's blocks. Port 0 holds the first beat of the
-next packet for four cycles after a configuration packet, so that the next block sees a new
+next data block for four cycles after a configuration packet, so that the block sees a new
 ``ENABLE``. Relative to port 1's blocks the order is
 free within four cycles.
 
@@ -349,6 +356,64 @@ While ``ENABLE`` is 0, port 0 takes each data block and discards it through ``tl
 error descriptor with code 2 through the answer queue, and port 1 holds ``tready`` low. ``ENABLE`` is
 sampled at a block's first beat. This keeps configuration packets able to reach the registers behind
 a block that the host had started before a reset.
+
+Counter timing
+--------------
+
+A configuration packet whose last beat is accepted at port 0 at edge ``A`` takes effect at edge
+``A + 4`` when port 0 does not hold it (see `Configuration`_). Each cycle of hold moves the edge one
+later. Each event has a
+counting edge ``E``, at which its counter takes it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Counter
+     - Event
+     - Counting edge ``E``
+   * - ``HIT_COUNT``, ``MISS_COUNT``
+     - A lookup whose result completes at edge ``R``: ``R = T + 8`` for a block whose last beat is
+       accepted at edge ``T`` when its bank is idle, later behind other operations on the bank
+     - ``R + 1``
+   * - ``ERROR_COUNT``
+     - A block of the wrong length, found at its short last beat or at beat 127 without ``tlast``,
+       accepted at edge ``T``; a data block discarded while ``ENABLE`` is 0, whose last beat is
+       accepted at edge ``T``
+     - ``T + 2``
+   * - ``ERROR_COUNT``
+     - A bad configuration packet (unknown opcode or address, or more than one beat) that takes
+       effect at edge ``B``
+     - ``B``
+   * - ``INVALIDATION_COUNT``
+     - An invalidation accepted at ``inv_`` at edge ``I``
+     - ``I + 1``
+
+Edges counted from an accepting edge assume that the port passes the beat on at once. Where the
+port holds it (staging full, no slot, a configuration hold or two outstanding answers), they move
+later by the hold.
+
+A read that takes effect at edge ``W`` returns every event of its counter with ``E <= W - 2`` and no
+other. A write that takes effect at edge ``W`` replaces exactly those events: the counter holds the
+write value plus every later event of its counter, those with ``E >= W - 1``, and an event with
+``E = W - 1`` is counted on top of the written value although the answer does not show it yet. No
+event is lost or counted twice across a write, and a read or a write in the same place see the same
+events. For a write accepted at edge ``A`` and not held (``W = A + 4``), an event counts on top of the
+written value when:
+
+* an invalidation is accepted at ``I >= A + 2``;
+* a lookup's result completes at ``R >= A + 2``, which with an idle bank is a last beat at
+  ``T >= A - 6``;
+* a length error is found, or a discarded block's last beat is accepted, at ``T >= A + 1``;
+* a bad configuration packet takes effect after the write; packets take effect in stream order, at
+  least two edges apart.
+
+Release 1.0
+-----------
+
+In release 1.0 the four counters are read-only. A write to addresses 0x02 to 0x05 returns kind 4
+with code 3 and has no effect, and the counters count from 0 after reset and wrap at 2^32. Reads,
+``CONTROL``, ``NEXT_REF``, the counting edges and every other answer are the same as above.
 
 Reset and initialization
 ========================
