@@ -1,10 +1,13 @@
 # internal bench and faulty RTL in Poppy
 # dwb_tb_internal holds the bench and the checks that reach inside the RTL, so it runs on the RTL
-# only. It runs every run of design.json and the counter carry run, each of which must pass.
+# only. It runs every run of design.json, the counter carry run and the runs that sign-off's limit of
+# twelve keeps out of design.json, each of which must pass.
 BENCH_CASE_DIR := $(BUILD)/bench-cases
 BENCH_SOURCES := model/dwb_model_pkg.sv tb/dwb_tb_pkg.sv tb/dwb_tb.sv tb/dwb_tb_internal.sv
 BENCH_MEMORIES := sim/fakeram_256x128.v sim/fakeram_256x64.v
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))') +test=carry,+seed=1
+BENCH_EXTRA_RUNS := +test=carry +seed=1,+test=backpressure +seed=2
+BENCH_RUNS := $(shell python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  runs += [run for run in sys.argv[1].split(",") if run not in runs]; print(" ".join(run.replace(" ", ",") for run in runs))' '$(BENCH_EXTRA_RUNS)')
 
 # A run that hangs or floods its log is cut off and fails.
 POPPY_BENCH := timeout 300 prlimit --fsize=50000000 poppy sim --threads 1 --timescale 1ns/1ps
@@ -30,11 +33,15 @@ bench-internal:
 	done
 
 # faulty RTL: case, bench top, run, and the message that the run must fail with
-# The two variants without an internal check run the bench that sign-off runs.
-BENCH_CASES := counter_carry_bit staging_release_early buffer_select_held table_select_held answer_age port1_bank_phase
+# Every case in tests/cases runs, since a patched copy of the project brings cases of its own. The
+# variants without an internal check run the bench that sign-off runs.
+BENCH_CASES := $(patsubst tests/cases/bench_%.sed,%,$(sort $(wildcard tests/cases/bench_*.sed)))
 
 counter_carry_bit.run := dwb_tb_internal +test=carry +seed=1
 counter_carry_bit.fails := descriptor kind 3 data [0-9a-f_]*, expected answer tag [0-9a-f]* counter 2 read at
+
+counter_write_increment.run := dwb_tb +test=counters +seed=1
+counter_write_increment.fails := descriptor kind 3 data [0-9a-f_]*, expected answer tag [0-9a-f]* counter 3 read at
 
 staging_release_early.run := dwb_tb_internal +test=errors +seed=1
 staging_release_early.fails := slot [0-7] released with [0-9]* staged writes not yet made
