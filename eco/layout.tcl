@@ -4,6 +4,7 @@ set corners {slow SS fast FF}
 source $flow_dir/load.tcl
 source $flow_dir/settings.tcl
 source $eco_dir/../tools/layout_steps.tcl
+source $eco_dir/../tools/eco_steps.tcl
 source $eco_dir/../scripts/clock_report.tcl
 source $eco_dir/../scripts/timing_report.tcl
 source $flow_dir/notch.tcl
@@ -58,10 +59,7 @@ check_placement
 hold_everything_else $start_cells [changed_nets $new_cells [dict get $touched repair]]
 estimate_parasitics -placement
 repair_design
-set_effort high
-repair_timing -setup -setup_margin $setup_margin
-repair_hold_misses $hold_margin
-set_effort normal
+repair_changed_logic $setup_margin $hold_margin
 set new_cells [new_instances $start_cells]
 detailed_placement
 check_placement
