@@ -25,6 +25,13 @@ SHARED_SDC := constraints/dwb_interfaces.sdc
 PLACED_NETLIST ?= $(BUILD)/flow/3_place.v
 PLACED_DEF ?= $(BUILD)/flow/3_place.def
 
+# final layout, which the own checks read
+# An ECO names its own layout's files here, so that the same rules check both layouts.
+FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
+FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
+
 # content stamps
 # A stage depends on a stamp that holds the sha256 of its inputs and of its settings. The stamp is
 # replaced only when that text changes, so a stage reruns when its inputs change in content, never

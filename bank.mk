@@ -2,9 +2,9 @@
 # The read-compare slack of each bank on the final layout, at SS in functional mode, joined with the
 # bench's latency figure for that bank.
 BANK_DIR := $(BUILD)/bank
-BANK_BENCH := $(BUILD)/signoff-bench
+BANK_BENCH ?= $(BUILD)/signoff-bench
 BANK_TIMING_RUN ?= timeout 1800 openroad -no_init -threads 4 -exit
-BANK_LAYOUT := $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.spef
+BANK_LAYOUT := $(FINAL_DEF) $(FINAL_SPEF)
 BANK_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 
 # Usage: $(call bank_timing,SDC,FOLDER)
@@ -12,7 +12,7 @@ define bank_timing
 @mkdir -p $(2)
 @rm -f $(2)/bank_timing.tsv
 start=$$(date +%s); \
-SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(FLOW_RESULTS)/6_final.spef \
+SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) \
   SDC=$(1) TIMING=$(2)/bank_timing.tsv PATHS=$(2)/bank_paths.rpt \
   $(BANK_TIMING_RUN) scripts/bank_report.tcl > $(2)/bank_timing.log 2>&1 \
   || { grep -v '^\[INFO\|^\[WARNING' $(2)/bank_timing.log | tail -n 20; echo "FAIL bank timing: the timer stopped, see $(2)/bank_timing.log"; exit 1; }; \

@@ -4,8 +4,8 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_RUN ?= timeout 1800 openroad -no_init -threads 4 -exit
-HANDOFF_DEF := $(FLOW_RESULTS)/6_final.def
-HANDOFF_SPEF := $(FLOW_RESULTS)/6_final.spef
+HANDOFF_DEF := $(FINAL_DEF)
+HANDOFF_SPEF := $(FINAL_SPEF)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODEL_SDC := constraints/dwb_model.sdc
 HANDOFF_SHIFT_MODEL_SDC := constraints/dwb_shift_model.sdc
@@ -34,13 +34,13 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_PORTS)
 	@for view in $(HANDOFF_VIEWS); do printf '%-20s %8d KB\n' $$(basename $$view) $$(( $$(stat -c %s $$view) / 1024 )); done
 	@grep -h '^layout\|: mean clock arrival' $(HANDOFF_PORTS)
 
-$(HANDOFF_DIR)/dwb.gds: $(FLOW_RESULTS)/6_final.gds
+$(HANDOFF_DIR)/dwb.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The flow writes its netlist without fill and taps. Any such cell, or a decap, that still stands in
 # it is taken out here, since none has a signal pin.
-$(HANDOFF_DIR)/dwb.v: $(FLOW_RESULTS)/6_final.v
+$(HANDOFF_DIR)/dwb.v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
 	grep -Ev '^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$' $< > $@.new || true
 	if grep -Eq '^ *(FILLER|TAPCELL|DECAP)' $@.new; then echo "FAIL handoff: fill, tap or decap cells with connections in $<"; exit 1; fi

@@ -1,9 +1,12 @@
 # hold cells of the final layout
 # Each hold cell is counted by the cause of the paths that it pads, with the slack of those paths
 # before repair, in functional mode as the flow times it (scan_en free), at FF and SS.
-# HOLD_FLOW may name another run's flow results, which are then only read.
+# HOLD_FLOW may name another run's flow results, which are then only read, and HOLD_DEF and HOLD_SPEF
+# a later layout of that run, such as an ECO's.
 HOLD_DIR := $(BUILD)/hold
 HOLD_FLOW ?= $(FLOW_RESULTS)
+HOLD_DEF ?= $(HOLD_FLOW)/6_final.def
+HOLD_SPEF ?= $(HOLD_FLOW)/6_final.spef
 HOLD_NETLIST ?= $(SYNTH_NETLIST)
 HOLD_TIMING_RUN ?= timeout 3600 openroad -no_init -threads 4 -exit
 HOLD_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -11,7 +14,7 @@ HOLD_FLOW_FILES = $(HOLD_FLOW)/4_cts.def $(HOLD_FLOW)/4_cts.log $(HOLD_FLOW)/5_r
   $(HOLD_FLOW)/reports/4_cts_hold_cells.rpt $(HOLD_FLOW)/reports/5_route_added_cells.rpt
 
 # Usage: $(call hold_timing,SPEF,FOLDER)
-hold_timing_run = env -u SIGNOFF_MODE PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(HOLD_FLOW)/6_final.def SPEF=$(1) SDC=$(FUNC_SDC) \
+hold_timing_run = env -u SIGNOFF_MODE PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(HOLD_DEF) SPEF=$(1) SDC=$(FUNC_SDC) \
   OUTPUT=$(2) $(HOLD_TIMING_RUN) scripts/hold_cells.tcl > $(2)/hold_timing.log 2>&1
 
 define hold_timing
@@ -24,14 +27,14 @@ echo "hold timing: $$(( $$(date +%s) - start )) s"
 endef
 
 # Usage: $(call hold_join,TABLES,REPORT)
-hold_join = python3 scripts/hold_cells.py report --timing $(1) --flow $(HOLD_FLOW) --layout $(HOLD_FLOW)/6_final.def \
+hold_join = python3 scripts/hold_cells.py report --timing $(1) --flow $(HOLD_FLOW) --layout $(HOLD_DEF) \
   --netlist $(HOLD_NETLIST) --liberty $(HOLD_LIBERTY) --output $(2)
 
 .PHONY: hold-report hold-report-case
 
-$(HOLD_DIR)/timing/endpoints.tsv: $(HOLD_FLOW)/6_final.def $(HOLD_FLOW)/6_final.spef $(FUNC_SDC) $(SHARED_SDC) \
+$(HOLD_DIR)/timing/endpoints.tsv: $(HOLD_DEF) $(HOLD_SPEF) $(FUNC_SDC) $(SHARED_SDC) \
     $(FLOW_COMMON) scripts/hold_cells.tcl scripts/hold_cells.py scripts/clock_report.tcl
-	$(call hold_timing,$(HOLD_FLOW)/6_final.spef,$(HOLD_DIR)/timing)
+	$(call hold_timing,$(HOLD_SPEF),$(HOLD_DIR)/timing)
 
 hold-report: $(HOLD_DIR)/timing/endpoints.tsv $(HOLD_NETLIST) $(HOLD_FLOW_FILES)
 	@$(call hold_join,$(HOLD_DIR)/timing,$(HOLD_DIR)/hold_cells.rpt)

@@ -1,6 +1,6 @@
 # scan shift simulation
 SCAN_DIR := $(BUILD)/scan
-SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_RUN ?= $(SCAN_DIR)/final
 SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9]*\).*/\1/p' flow/settings.tcl)
 SCAN_BENCH := sim/dwb_scan_tb.sv

@@ -144,12 +144,12 @@ check-layout-cases: $(FLOW_RESULTS)/1_floorplan.def $(FLOW_RESULTS)/3_place.def
 
 FLOORPLAN_CHECK = $(MAKE) --no-print-directory check-layout check-layout-cases
 
-# the same checks on the routed layout, run by make signoff
+# the same checks on the final layout, run by make signoff
 .PHONY: check-final
-check-final: $(FLOW_RESULTS)/6_final.def
+check-final: $(FINAL_DEF)
 	@mkdir -p $(FLOW_REPORTS); failed=""; \
 	for check in "utilization placed" "vt_share -" "cell_classes -"; do \
-	  set -- $$check; log=check_$$1_6_final; \
+	  set -- $$check; log=check_$$1_$(basename $(notdir $(FINAL_DEF))); \
 	  if $(call LAYOUT_CHECK,$$1,$<,$$2,,$$log); then \
 	    grep -v '^\[\|^OpenROAD\|^Features\|license' $(FLOW_REPORTS)/$$log.log; \
 	  else \
