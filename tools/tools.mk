@@ -41,7 +41,7 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 eqcheck: $(EQUIV_DIR)/pass
 
 FLOW_RESULTS ?= $(BUILD)/flow
-eqcheck-final: $(FLOW_RESULTS)/6_final.v
+eqcheck-final: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory eqcheck PLACED_NETLIST=$< EQUIV_NAME=eqcheck-final
 
 $(EQUIV_DIR)/inputs.sha256: FORCE $(PLACED_NETLIST) $(SYNTH_NETLIST)
@@ -78,6 +78,9 @@ eqcheck-case: $(EQUIV_DIR)/pass
 	  if [ $$status -eq 1 ]; then echo "eqcheck-case: the broken netlist was found unequal"; else echo "eqcheck-case: exit $$status, expected 1"; exit 1; fi
 
 SIGNOFF_STAGES += $(if $(wildcard flow/flow.mk),eqcheck eqcheck-final)
+
+# checks of the placed netlist, which an ECO on the final database does not have
+PLACED_CHECKS += eqcheck
 
 clean::
 	rm -rf $(EQUIV_DIR) $(BUILD)/eqcheck-final
