@@ -91,19 +91,30 @@ FLOW_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 $(FLOW_RESULTS)/6_final_gds.sha256: FORCE $(FLOW_RESULTS)/6_final.def
 	$(call refresh_stamp,$(FLOW_RESULTS)/6_final.def scripts/gds_merge.py $(FLOW_LEFS) $(FLOW_CELL_GDS),$(GDS_VERSION))
 
+# Usage: $(call merge_gds,DEF,GDS)
+define merge_gds
+$(GDS_RUN) -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS)" -rd cells="$(FLOW_CELL_GDS)" \
+  -rd design=$(1) -rd out=$(2) -r scripts/gds_merge.py > $(2:.gds=_gds.log) 2>&1 \
+  || { tail -n 20 $(2:.gds=_gds.log); exit 1; }
+grep -h '^no layout\|^wrote' $(2:.gds=_gds.log)
+endef
+
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final_gds.sha256
-	$(GDS_RUN) -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FLOW_LEFS)" -rd cells="$(FLOW_CELL_GDS)" \
-	  -rd design=$(FLOW_RESULTS)/6_final.def -rd out=$@ -r scripts/gds_merge.py > $(FLOW_RESULTS)/6_final_gds.log 2>&1 \
-	  || { tail -n 20 $(FLOW_RESULTS)/6_final_gds.log; exit 1; }
-	grep -h '^no layout\|^wrote' $(FLOW_RESULTS)/6_final_gds.log
+	$(call merge_gds,$(FLOW_RESULTS)/6_final.def,$@)
 
 # picture of the routed layout, at a resolution in um a pixel that keeps the file small
 FINAL_PICTURE_RESOLUTION ?= 0.5
+
+# Usage: $(call final_picture,DEF,PICTURE)
+define final_picture
+QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(realpath $(1)) PICTURE=$(realpath $(dir $(2)))/$(notdir $(2)) \
+  PICTURE_RESOLUTION=$(FINAL_PICTURE_RESOLUTION) $(PICTURE_RUN) scripts/picture.tcl > $(2:.png=_picture.log) 2>&1 \
+  || { tail -n 20 $(2:.png=_picture.log); exit 1; }
+@echo "picture: $(2), $$(( $$(stat -c %s $(2)) / 1024 )) KB"
+endef
+
 $(FLOW_RESULTS)/6_final.png: $(FLOW_RESULTS)/6_final.def scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(realpath $(FLOW_RESULTS))/6_final.def PICTURE=$(realpath $(FLOW_RESULTS))/6_final.png \
-	  PICTURE_RESOLUTION=$(FINAL_PICTURE_RESOLUTION) $(PICTURE_RUN) scripts/picture.tcl > $(FLOW_RESULTS)/6_final_picture.log 2>&1 \
-	  || { tail -n 20 $(FLOW_RESULTS)/6_final_picture.log; exit 1; }
-	@echo "picture: $@, $$(( $$(stat -c %s $@) / 1024 )) KB"
+	$(call final_picture,$<,$@)
 
 # layout checks
 # Each check reads a DEF in a fresh session and prints a FAIL line for each fault. Each must also
