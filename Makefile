@@ -54,6 +54,7 @@ include scan.mk
 include bank.mk
 include hold.mk
 include handoff.mk
+include eco.mk
 
 # placed design checks
 # The flow's form of the functional constraints and sign-off's form of both modes are read on the
