@@ -90,7 +90,7 @@ check-constraint-cases: $(SYNTH_NETLIST)
 	  echo "$$case: fails as it must ($$(grep '^FAIL' $(BUILD)/constraints/$$name.log | head -n 1))"; \
 	done
 
-.PHONY: model bench signoff clean
+.PHONY: model bench signoff signoff-dwb signoff-dwb-eco1 clean
 
 model:
 	@if [ -f model/Makefile ]; then $(MAKE) -C model; \
@@ -100,16 +100,38 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
-# Runs every stage that exists so far and the project's own checks, then the whole sign-off.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Runs every stage that exists so far and the project's own checks, then the ECO and the same
+# checks on it, then the whole sign-off of both configurations side by side. SIGNOFF_FLAGS goes to
+# both, and --record renews runs/signoff.csv. signoff-dwb and signoff-dwb-eco1 run one alone.
 FLOW_LAST ?= $(if $(wildcard flow/flow.mk),place)
-SIGNOFF_JOBS ?= 4
+RELEASE_STAGES = synth $(FLOW_LAST) $(SIGNOFF_STAGES)
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-signoff: synth $(FLOW_LAST) $(SIGNOFF_STAGES)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Usage: $(call signoff_run,CONFIG)
+signoff_run = ( signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
+  | tee $(BUILD)/signoff-$(basename $(notdir $(1))).log | sed -u 's/^/$(basename $(notdir $(1))): /' )
+
+# With --record the two runs go one after the other, so that they never write runs/signoff.csv at
+# the same time.
+signoff: $(RELEASE_STAGES) eco-checks
+	@$(call signoff_run,$(SIGNOFF_CONFIG)) & release=$$!; \
+	if [ -n "$(filter --record,$(SIGNOFF_FLAGS))" ]; then wait $$release && release_status=0 || release_status=$$?; fi; \
+	$(call signoff_run,$(ECO_SIGNOFF_CONFIG)) & eco=$$!; \
+	[ -n "$${release_status}" ] || { wait $$release && release_status=0 || release_status=$$?; }; \
+	wait $$eco && eco_status=0 || eco_status=$$?; \
+	echo "signoff: $(SIGNOFF_CONFIG) exit $$release_status, $(ECO_SIGNOFF_CONFIG) exit $$eco_status"; \
+	[ $$release_status -eq 0 ] && [ $$eco_status -eq 0 ]
+
+signoff-dwb: $(RELEASE_STAGES)
+	@$(call signoff_run,$(SIGNOFF_CONFIG))
+
+signoff-dwb-eco1: eco-checks
+	@$(call signoff_run,$(ECO_SIGNOFF_CONFIG))
 
 clean::
-	rm -rf $(BUILD)/synth $(BUILD)/signoff $(BUILD)/signoff-bench $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/constraints
+	rm -rf $(BUILD)/synth $(BUILD)/signoff $(BUILD)/signoff-bench $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/constraints \
+	  $(BUILD)/signoff-*.log
 
 # The README's picture is made from the routed layout's picture and committed.
 doc/layout.png: $(FLOW_RESULTS)/6_final.png
