@@ -1,5 +1,5 @@
 # Each step runs even when an earlier one failed, and any failure fails ci.
-CI_STEPS := ci-signoff ci-xcheck ci-bench ci-place eqcheck ci-early ci-floorplan ci-cases
+CI_STEPS := ci-signoff ci-xcheck ci-bench ci-eco-bench ci-place eqcheck ci-early ci-floorplan ci-cases
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
@@ -20,6 +20,16 @@ ci-xcheck: xcheck xcheck-case
 
 # internal bench on the RTL, and the faulty RTL that the benches must catch
 ci-bench: bench-internal bench-cases
+
+# the ECO's bench through sign-off, and the internal bench and the faulty RTL cases, on the patched copy
+# The internal bench runs in Poppy on one thread beside sign-off's bench, which keeps CI inside its
+# 20 minutes.
+ci-eco-bench: eco-source
+	@$(ECO_MAKE) bench-internal bench-cases > $(ECO_DIR)/internal-bench.log 2>&1 & internal=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO_BENCH) && status=0 || status=$$?; \
+	wait $$internal && internal_status=0 || internal_status=$$?; \
+	cat $(ECO_DIR)/internal-bench.log; \
+	[ $$status -eq 0 ] && [ $$internal_status -eq 0 ]
 
 ci-place: $(PLACED_DEF) check-placed
 
