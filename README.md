@@ -92,18 +92,27 @@ Nothing stands in `signoff/pending` or `tb/pending`.
 
 `make ci` is the test command, and `.ci/run` runs it. It runs the sign-off command's `lock`, `design`,
 `bench`, `coverage` and `mutants` checks, the four-state run of the RTL, the internal bench and the
-faulty RTL cases that it must catch, synthesis and the layout flow
-through placement, the equivalence check of the placed netlist against the RTL, sign-off's early run
-on the placed layout, the layout checks and the failing cases of the project's own checks.
+faulty RTL cases that it must catch, the ECO's bench through sign-off and its internal bench on the
+patched copy, synthesis and the layout flow through placement, the equivalence check of the placed
+netlist against the RTL, sign-off's early run on the placed layout, the layout checks and the failing
+cases of the project's own checks.
 
-`make signoff` rebuilds every result from a clean checkout to a routed GDS, runs the project's own
-checks on it and then the whole sign-off. The own checks are the equivalence of the routed netlist,
-the four-state runs of the RTL and the synthesized netlist, the internal bench, the scan shift
-simulation through every chain (`make scan-shift`), the fingerprint banks' report
-(`make bank-report`), the hold cells by cause (`make hold-report`), utilization, SLVT share and cell
-classes of the routed layout (`make check-final`) and the hand-off views (`make handoff`,
-`make handoff-check`), each with its failing cases.
-`make model` runs the protocol models, outside CI.
+`make signoff` rebuilds every result of release 1.0 from a clean checkout to a routed GDS and runs the
+project's own checks on it. The own checks are the equivalence of the routed netlist, the four-state
+runs of the RTL and the synthesized netlist, the internal bench, the scan shift simulation through
+every chain (`make scan-shift`), the fingerprint banks' report (`make bank-report`), the hold cells by
+cause (`make hold-report`), utilization, SLVT share and cell classes of the routed layout
+(`make check-final`) and the hand-off views (`make handoff`, `make handoff-check`), each with its
+failing cases. It then builds the ECO of release 1.1 and runs the same checks on it
+(`make eco-checks`), and at last the whole sign-off of `signoff/dwb.toml` and `signoff/dwb_eco1.toml`
+side by side, on six cores each. It fails if either fails, and `make signoff-dwb` or
+`make signoff-dwb-eco1` runs one alone. `make model` runs the protocol models, outside CI.
+
+The ECO leaves the RTL and scripts of release 1.0 as they are, so `make` still builds its database
+byte for byte. Every RTL, model and test change of the ECO is one patch, `eco/counters.patch`, which
+`make eco-source` applies to a copy of the project in `build/eco/src` and which must apply exactly.
+The copy is synthesized into `build/eco/build/synth/dwb.synth.v`, and `eco/layout.tcl` makes the ECO
+layout in `build/eco/layout` from release 1.0's routed database (`make eco-layout`).
 
 The project needs the installed sign-off command `signoff`, OpenROAD, KLayout, Verilator and the ASAP7
 platform in `$FLOW_HOME`, besides the synthesis, layout, simulation and equivalence tools named in
