@@ -20,6 +20,7 @@ ORIGINS = [
     ("clock", "clock tree"),
     ("hold", "hold"),
     ("repair", "other repair"),
+    ("eco", "ECO cones"),
 ]
 FLOW_NAMES = [
     ("hold", re.compile(r"^hold\d+$")),
@@ -27,6 +28,7 @@ FLOW_NAMES = [
     ("clock", re.compile(r"^(clkbuf_|clock_)")),
     ("scan", re.compile(r"^scan_enable_buffer_|_output$")),
     ("repair", re.compile(r"^(rebuffer|remap|load_slew|split|wire|max_cap|max_length|clone)\d+$")),
+    ("eco", re.compile(r"^eco\d+_")),
 ]
 HOLD_INSERTED = re.compile(r"RSZ-0032\] Inserted (\d+) hold buffers")
 ADDED_CELLS = re.compile(r"^added cells: (\d+)$")
@@ -509,7 +511,9 @@ def report(arguments):
     logic = sum(origins.values())
     synthesis_cells = len(synthesized) - macros
     lines.append(f"logic cells of the final layout by origin ({macros} SRAM macros aside)")
-    rows = [[title, origins[key], f"{100.0 * origins[key] / logic:.1f}%"] for key, title in ORIGINS]
+    # an ECO's own row only where an ECO added cells
+    rows = [[title, origins[key], f"{100.0 * origins[key] / logic:.1f}%"] for key, title in ORIGINS
+            if key != "eco" or origins[key]]
     rows.append(["all", logic, "100.0%"])
     lines += table(["origin", "cells", "share"], rows)
     lines += ["", "other repair by name: " + ", ".join(f"{name} {count}" for name, count in
