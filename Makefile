@@ -102,32 +102,37 @@ bench:
 
 # Runs every stage that exists so far and the project's own checks, then the ECO and the same
 # checks on it, then the whole sign-off of both configurations side by side. SIGNOFF_FLAGS goes to
-# both, and --record renews runs/signoff.csv. signoff-dwb and signoff-dwb-eco1 run one alone.
+# both, unless SIGNOFF_FLAGS_DWB or SIGNOFF_FLAGS_ECO names one's own, and --record renews
+# runs/signoff.csv. signoff-dwb and signoff-dwb-eco1 run one alone.
 FLOW_LAST ?= $(if $(wildcard flow/flow.mk),place)
 RELEASE_STAGES = synth $(FLOW_LAST) $(SIGNOFF_STAGES)
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS_DWB ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_ECO ?= $(SIGNOFF_FLAGS)
 
-# Usage: $(call signoff_run,CONFIG)
-signoff_run = ( signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
+# Usage: $(call signoff_run,CONFIG,FLAGS)
+signoff_run = ( signoff run $(1) -j $(SIGNOFF_JOBS) $(2) 2>&1 \
   | tee $(BUILD)/signoff-$(basename $(notdir $(1))).log | sed -u 's/^/$(basename $(notdir $(1))): /' )
 
-# With --record the two runs go one after the other, so that they never write runs/signoff.csv at
-# the same time.
+# When both record, the two runs go one after the other, so that they never write
+# runs/signoff.csv at the same time.
 signoff: $(RELEASE_STAGES) eco-checks
-	@$(call signoff_run,$(SIGNOFF_CONFIG)) & release=$$!; \
-	if [ -n "$(filter --record,$(SIGNOFF_FLAGS))" ]; then wait $$release && release_status=0 || release_status=$$?; fi; \
-	$(call signoff_run,$(ECO_SIGNOFF_CONFIG)) & eco=$$!; \
+	@$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_DWB)) & release=$$!; \
+	if [ -n "$(filter --record,$(SIGNOFF_FLAGS_DWB))" ] && [ -n "$(filter --record,$(SIGNOFF_FLAGS_ECO))" ]; then \
+	  wait $$release && release_status=0 || release_status=$$?; \
+	fi; \
+	$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_ECO)) & eco=$$!; \
 	[ -n "$${release_status}" ] || { wait $$release && release_status=0 || release_status=$$?; }; \
 	wait $$eco && eco_status=0 || eco_status=$$?; \
 	echo "signoff: $(SIGNOFF_CONFIG) exit $$release_status, $(ECO_SIGNOFF_CONFIG) exit $$eco_status"; \
 	[ $$release_status -eq 0 ] && [ $$eco_status -eq 0 ]
 
 signoff-dwb: $(RELEASE_STAGES)
-	@$(call signoff_run,$(SIGNOFF_CONFIG))
+	@$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_DWB))
 
 signoff-dwb-eco1: eco-checks
-	@$(call signoff_run,$(ECO_SIGNOFF_CONFIG))
+	@$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_ECO))
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/signoff $(BUILD)/signoff-bench $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/constraints \
