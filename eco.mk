@@ -94,11 +94,12 @@ eco-layout: $(ECO_FINAL_DEF) $(ECO_FINAL_SPEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_
 # own checks on the ECO
 # Release 1.0's checks run in the patched copy on the ECO layout, less the equivalence of the placed
 # netlist, which the ECO does not have. The hold report reads release 1.0's flow for the cells of its
-# stages, and the bank report the ECO's bench.
+# stages and both synthesized netlists for the cells' origin, and the bank report the ECO's bench.
 ECO_CHECKS = $(filter-out $(PLACED_CHECKS),$(SIGNOFF_STAGES))
 ECO_CHECK_FILES = FINAL_DEF=$(abspath $(ECO_FINAL_DEF)) FINAL_SPEF=$(abspath $(ECO_FINAL_SPEF)) \
   FINAL_NETLIST=$(abspath $(ECO_FINAL_NETLIST)) FINAL_GDS=$(abspath $(ECO_FINAL_GDS)) \
   HOLD_FLOW=$(abspath $(FLOW_RESULTS)) HOLD_DEF=$(abspath $(ECO_FINAL_DEF)) HOLD_SPEF=$(abspath $(ECO_FINAL_SPEF)) \
+  'HOLD_NETLIST=$(abspath $(SYNTH_NETLIST)) $(abspath $(ECO_SYNTH_NETLIST))' \
   BANK_BENCH=$(abspath $(ECO_BENCH))
 
 $(ECO_BENCH)/report.json: $(ECO_DIR)/patch.log $(ECO_SIGNOFF_CONFIG)

@@ -479,7 +479,10 @@ def report(arguments):
         lines.append("")
 
     # cells by origin
-    synthesized = synthesis_names(arguments.netlist)
+    start_cells = synthesis_names(arguments.netlist[0])
+    synthesized = set(start_cells)
+    for netlist in arguments.netlist[1:]:
+        synthesized |= synthesis_names(netlist)
     origins = {key: 0 for key, _ in ORIGINS}
     repairs = {}
     macros = 0
@@ -509,7 +512,7 @@ def report(arguments):
     if origins["hold"] != len(cells):
         raise Failure(f"{origins['hold']} cells named hold<N>, but {len(cells)} hold cells timed")
     logic = sum(origins.values())
-    synthesis_cells = len(synthesized) - macros
+    synthesis_cells = len(start_cells) - macros
     lines.append(f"logic cells of the final layout by origin ({macros} SRAM macros aside)")
     # an ECO's own row only where an ECO added cells
     rows = [[title, origins[key], f"{100.0 * origins[key] / logic:.1f}%"] for key, title in ORIGINS
@@ -539,7 +542,8 @@ def main():
     rpt.add_argument("--timing", required=True)
     rpt.add_argument("--flow", required=True)
     rpt.add_argument("--layout", required=True)
-    rpt.add_argument("--netlist", required=True)
+    rpt.add_argument("--netlist", required=True, nargs="+",
+                     help="synthesized netlist of the layout's start, then any whose cells an ECO brought in")
     rpt.add_argument("--liberty", nargs="+", required=True)
     rpt.add_argument("--worst", type=int, default=5)
     rpt.add_argument("--output", required=True)
