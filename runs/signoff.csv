@@ -26,3 +26,30 @@ dwb,setup_slack_ns,0.049258
 dwb,synth_cells,67842
 dwb,timed_endpoints,106376
 dwb,wire_length_um,1.09598e+06
+dwb-eco1,bench_bank0_latency_cycles,10
+dwb-eco1,bench_bank1_latency_cycles,10
+dwb-eco1,bench_bank2_latency_cycles,10
+dwb-eco1,bench_bank3_latency_cycles,10
+dwb-eco1,bench_bank4_latency_cycles,10
+dwb-eco1,bench_bank5_latency_cycles,10
+dwb-eco1,bench_bank6_latency_cycles,10
+dwb-eco1,bench_bank7_latency_cycles,10
+dwb-eco1,bench_cycles,13489
+dwb-eco1,bench_descriptor_latency_cycles,10
+dwb-eco1,bench_ingest_beats_per_kcycle,2000
+dwb-eco1,bench_invalidation_descriptor_held_per_kcycle,1000
+dwb-eco1,bench_invalidation_one_bank_per_kcycle,499
+dwb-eco1,bench_invalidation_spread_per_kcycle,1000
+dwb-eco1,bench_invalidation_spread_with_ingest_per_kcycle,1000
+dwb-eco1,cell_area_um2,15631.2
+dwb-eco1,core_area_um2,71084.3
+dwb-eco1,die_area_um2,72285.4
+dwb-eco1,excepted_endpoints,0
+dwb-eco1,exceptions,2
+dwb-eco1,hold_slack_ns,0.005087
+dwb-eco1,period_ns,1
+dwb-eco1,power_mw,170.25
+dwb-eco1,setup_slack_ns,0.048722
+dwb-eco1,synth_cells,68573
+dwb-eco1,timed_endpoints,106380
+dwb-eco1,wire_length_um,1.09869e+06
