@@ -138,6 +138,6 @@ clean::
 	rm -rf $(BUILD)/synth $(BUILD)/signoff $(BUILD)/signoff-bench $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/constraints \
 	  $(BUILD)/signoff-*.log
 
-# The README's picture is made from the routed layout's picture and committed.
-doc/layout.png: $(FLOW_RESULTS)/6_final.png
+# The README's picture is made from the picture of the latest release's routed layout and committed.
+doc/layout.png: $(ECO_FINAL_PICTURE)
 	convert $< -resize 720x -colors 64 $@

@@ -6,13 +6,30 @@ Salvadora-DWB is handed to chip integration as one flat hard block, ``dwb``, wit
 synchronous reset and no supply domain of its own. Its function, floorplan and clocking are given in
 the Salvadora-DWB plan, and what is seen at its ports in the Salvadora-DWB interface.
 
-The views are taken from the routed layout that passed sign-off in run release-1, the run of
-release 1.0, which ``make signoff`` rebuilds byte for byte from a clean checkout, and the figures
-below are from it. The
+The views of release 1.1 are taken from the routed layout of its ECO, which passed sign-off in run
+release-2, and the figures below are from it. ``make signoff`` rebuilds that layout from a clean
+checkout by the ECO on release 1.0's routed database, which it rebuilds byte for byte first. The
 figures that depend on the layout beyond the views themselves (the mean clock arrival and the hold at
-each port group) are written by ``make handoff`` to ``build/handoff/dwb_ports.rpt``, which names the
-DEF and SPEF that it timed by their sha256. Those given here come from the DEF whose sha256 begins
-``a901ea09f62930be``.
+each port group) are written by ``make handoff`` to ``dwb_ports.rpt`` beside the views, which names
+the DEF and SPEF that it timed by their sha256. Those given here come from the ECO's DEF, whose
+sha256 begins ``ca39eae0db754c53``. Release 1.0's differ from them by 0.3 ps at most, and its own
+report gives them.
+
+Release 1.1
+===========
+
+Release 1.1 changes the block's function in one place: the four event counters (``HIT_COUNT``,
+``MISS_COUNT``, ``ERROR_COUNT`` and ``INVALIDATION_COUNT``, addresses 0x02 to 0x05) are writable
+(Salvadora-DWB interface, Configuration and Counter timing). A write to them, which release 1.0
+answered with kind 4 and code 3, now loads the counter and answers with kind 3. Software that relied
+on the error must change. Nothing else in the register map changes.
+
+The ports, the pins and their order, the outline, the abstract, the power grid and the clock tree
+are those of release 1.0, and the ECO moved no cell of it. It added 643 cells and removed 396 in the
+configuration unit, and one scan flop joins chain 7 (Scan). The views of both releases are built by
+``make signoff``: release 1.0's by ``make handoff`` into ``build/handoff/``, and release 1.1's by
+``make eco-checks`` into ``build/eco/build/handoff/``. An integrator who holds release 1.0's views
+keeps its behaviour, which the interface still describes.
 
 Views
 =====
@@ -122,7 +139,7 @@ to M7 over the L, so the top routes nothing there.
 
 The static IR-drop limit of 3% per rail covers the whole path from the chip's bumps to the cells,
 because the drops of the chip's grid and of the block add. Fed at all its own M9 pins, with each SRAM
-taken at 3 mW, the block drops 0.48% on VDD and 0.45% on VSS while it draws 170.7 mW in the workload
+taken at 3 mW, the block drops 0.48% on VDD and 0.45% on VSS while it draws 170.3 mW in the workload
 at TT. The chip's grid may therefore drop at most 2.5% of the supply on each rail up to the block's
 M9 pins.
 
@@ -145,7 +162,7 @@ earlier than its own registers by that latency, which is the same in both modes.
    * - TT
      - 257.3
    * - FF
-     - 209.1
+     - 209.2
 
 The arrival is taken midway between the early and late arrival of every register, with 5% OCV, and
 with ``clk`` driven by an ideal edge as in the models. The block's own constraints drive ``clk``
@@ -172,12 +189,18 @@ contents are unknown after shift, so functional traffic needs a reset first.
    * - Chains
      - Flops per chain
      - Value at ``scan_out`` after the chain's length
-   * - 0 to 14
+   * - 0 to 6, 8 to 14
      - 1,550
      - As shifted in
+   * - 7
+     - 1,551
+     - Inverted
    * - 15
      - 1,535
      - Inverted
+
+In release 1.0 chain 7 held 1,550 flops and gave its data as shifted in. Release 1.1 puts its new
+register, ``u_config.second_counter_write``, on chain 7 just ahead of ``u_config.second_bad``.
 
 In scan shift the top must give the block the following:
 
@@ -274,12 +297,12 @@ well. It adds ``scan_en``, which must be held 64.3 ps at SS, 39.2 ps at TT and 3
      - Held until
      - 244.9
      - 200.8
-     - 173.6
+     - 173.7
    * - ``inv_ready``, ``dsc_*`` outputs
      - Changes from
-     - 507.1
-     - 362.1
-     - 279.9
+     - 507.4
+     - 362.3
+     - 280.0
    * - ``rst_n``
      - Held until
      - 249.7
@@ -292,7 +315,7 @@ well. It adds ``scan_en``, which must be held 64.3 ps at SS, 39.2 ps at TT and 3
      - 182.2
    * - ``scan_out``
      - Changes from
-     - 510.3
+     - 510.4
      - 377.0
      - 300.0
 
@@ -382,6 +405,6 @@ What the views leave out
 * The models have no power data, and list VDD and VSS as plain pins without arcs.
 * The SPEF is from the flow's single-corner extraction, not from sign-off's. All three models use it.
 * The abstract gives no antenna figures for the block's pins.
-* The block's own hold margin at FF is 5.1 ps at sign-off (run release-1). Flat timing at the top,
+* The block's own hold margin at FF is 5.1 ps at sign-off (run release-2). Flat timing at the top,
   which sees the block's tree with the top's own wiring, can read hold inside the block a few ps
   worse than the block alone, and the models cannot show that.

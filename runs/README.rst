@@ -164,6 +164,51 @@ cells without fill, taps, end caps and macros, and area is their area where it w
      - 0
      - 0
      - 85,590 logic, 15,604
+   * - eco-1
+     - before 86c0d80, written value muxed ahead of the adder
+     - ECO routed on release 1.0
+     - -16.0 SS
+     - -60.7
+     - +10.1 FF
+     - 0
+     - 0
+     - 577 added, 404 removed
+   * - eco-2
+     - before 86c0d80, mean placement
+     - ECO routed on release 1.0
+     - -35.9 SS
+     - -71.3
+     - +10.1 FF
+     - 0
+     - 0
+     - 652 added, 396 removed
+   * - eco-3
+     - 86c0d80
+     - ECO routed on release 1.0
+     - +49.5 SS
+     - 0
+     - +10.1 FF
+     - 0
+     - 0
+     - 643 added, 396 removed
+   * - signoff-7
+     - cf88b0e
+     - make signoff, --record for dwb-eco1, clean clone
+     - +48.7 SS (dwb-eco1), +49.3 (dwb)
+     - 0
+     - +5.1 FF, both
+     - 0
+     - 0
+     - 85,837 logic, 15,631 (dwb-eco1)
+   * - release-2
+     - 228a368
+     - make signoff --release, both configurations
+     - +48.7 SS (dwb-eco1), +49.3 (dwb)
+     - 0
+     - +5.1 FF, both
+     - 0
+     - 0
+     - 85,837 logic, 15,631 (dwb-eco1)
 
 place-1
 =======
@@ -564,3 +609,175 @@ Setup is +49.3 ps at SS, +181 ps at TT and +253 ps at FF, and hold is +5.1 ps at
 and +28.0 ps at SS, the same in both modes. IR drop is 0.48% on VDD and 0.45% on VSS, and the port
 registers lie within 13.0 ps of the mean clock arrival. The bank report gives 145.7 ps (bank 3) to
 284.5 ps of read-compare slack with a latency of 10 cycles in every bank.
+
+Release 1.1 ECO
+===============
+
+Release 1.1 makes the four event counters writable as a functional ECO on release 1.0's routed
+database. The patch changes the next state of 198 registers: the 196 registers of the four counters,
+the decode register ``first_bad`` and one new register, ``second_counter_write``. The ECO script
+synthesizes the patched RTL, gives those registers the cones of the patched netlist, removes the gates
+that are left dead, places the new cells with every cell of the release locked, repairs the changed
+nets only, routes them and fills.
+
+The estimate of the cells added was made from the netlists before the first ECO layout run. The
+changed registers' cones in the patched netlist held 575 gates beyond the signals that the routed
+database already has, with one new register. Repair on those nets was taken at 5% of that, for an
+estimate of 600 cells and a goal of at most 1,200 cells added. The estimate was made before the first
+run, but written into this record only after the runs below.
+
+eco-1
+-----
+
+The first patch put the written value through a multiplexer ahead of each counter's low adder. The
+layout met hold but missed setup at SS by 16.0 ps on 7 endpoints, all low count registers:
+
+.. code-block:: text
+
+   u_config.second_valid$_SDFF_PP0_/QN   528.1
+   eco1__074134_/Y (INVx2, fanout 17)    742.9
+   eco1__106143_/CON (FAx1)              876.8
+   ... 11 AND2 of the incrementer ...
+   u_config.count_low[30]$_SDFF_PP0_/D  1327.1   slack -16.0
+
+The select of the written value came from ``second_valid`` through a decode of fanout 17 into the
+adder's operand, so the whole carry chain waited for it. The RTL now adds the increment to the written
+value in an adder of its own and selects after both adders, so the select stays off the carry chain.
+
+eco-2
+-----
+
+With the second adder the cones grew to 638 gates, and setup at SS missed by 35.9 ps on 6 low count
+registers, now from ``hit_increment`` through the carry chain. Each new cell had been put at the mean
+of the cells of the release that it connects to, so a chain of new gates sat in one spot, and
+legalization spread 137 of them up to 8 um. The script now spreads each new cell by rounds of
+averaging over all its neighbours, new ones included (nets of more than 16 pins left out), before
+legalization, and repairs at high effort, which places the new logic again.
+
+eco-3
+-----
+
+Setup at SS is +49.5 ps, on the same ``ing1_tlast`` port path as release 1.0, and no new path is below
+it. Hold at FF is +10.1 ps in the flow's report. Release 1.0's final report reads +49.5 ps and +10.1 ps
+on the same corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Release 1.0
+     - eco-3
+   * - Cells added, removed, resized, moved
+     - (start)
+     - 643, 396, 0, 0
+   * - Setup WNS at SS, flow's report (ps)
+     - +49.5
+     - +49.5
+   * - Hold WNS at FF, flow's report (ps)
+     - +10.1
+     - +10.1
+   * - Nets rerouted, sign-off's frozen check
+     - (start)
+     - 1,445
+
+The 643 cells are the 638 gates of the patched cones, the new register and 4 buffers of the repair.
+The equivalence check proved the ECO netlist equal to the patched RTL. The frozen check found no cell
+of the release moved, the added register as the only change of the clock tree, and the 396 removed
+gates as the only change of the placement.
+
+signoff-7
+---------
+
+``make signoff`` with ``--record`` for ``dwb-eco1`` alone ran in a clean clone, beside a plain run of
+``dwb`` whose figures stand in the record from signoff-6. The clone built every stage of release 1.0
+from an empty folder at ``f8214a0`` (synthesis and the flow to GDS in 2 minutes 47 seconds, the same
+routed DEF as release 1.0, sha256 ``a901ea09f62930be``), and was moved to ``cf88b0e`` for the run. A
+first attempt on ``16bf85f`` stopped in the ECO's hold report on a cell of release 1.0
+(``no origin for cell '_070555_'``), because the patched netlist numbers its gates anew. The report
+now takes the cells' origin from both synthesized netlists. The second attempt built the ECO (the
+same DEF as eco-3, sha256 ``ca39eae0db754c53``), ran the own checks on both layouts and the two
+sign-offs side by side on six cores each, in 52 minutes. Memory stayed above 7 GB free of 47.
+
+.. code-block:: text
+
+   dwb: SIGNOFF PASS dwb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   dwb_eco1: PASS  frozen       7 of 7 items passed
+   dwb_eco1: PASS  slack        36 of 36 items passed
+   dwb_eco1: PASS  mutants      2 of 2 items passed
+   dwb_eco1: PASS  goals        5 of 5 items passed
+   dwb_eco1: N/A   record       27 figures were written to runs/signoff.csv, not compared
+   dwb_eco1: SIGNOFF PASS dwb-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found no change of ports, pins, pin order or outline, and only the changes that its
+except list names in the clock tree (the added register) and the placement (the 396 removed gates).
+Its figures are 643 cells added, 396 removed, 0 resized, 0 moved and 1,445 nets rerouted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure, sign-off
+     - dwb (release 1.0)
+     - dwb-eco1 (release 1.1)
+   * - Setup at SS, TT, FF (ps)
+     - +49.3, +181.0, +252.7
+     - +48.7, +181.0, +251.6
+   * - Hold at FF, TT, SS (ps)
+     - +5.1, +16.9, +28.0
+     - +5.1, +16.9, +28.0
+   * - Worst setup path at SS
+     - ``ing1_tlast`` to ``u_ingest_1.tready``
+     - the same
+   * - Port register skew at SS (ps)
+     - 13.0
+     - 13.0
+   * - Logic cells routed, cell area (um2)
+     - 85,590, 15,604
+     - 85,837, 15,631
+   * - Power at TT (mW)
+     - 170.2
+     - 170.3
+   * - Mutants over all modules, control
+     - 27 of 30, 19 of 20
+     - 28 of 30, 20 of 20
+   * - Registers
+     - 24,785
+     - 24,786
+
+Setup at SS lost 0.6 ps on a port path that the ECO did not change, and the cause was not analysed.
+Of release 1.0's surviving mutants, the counter's high half is now caught by the errors run, which
+writes a counter short of its carry through the ports. The staging busy flag and a buffer SRAM's
+select still survive, and the internal bench catches both. Sign-off set aside the third, a table
+SRAM's write held high, in the ECO's draw.
+
+The ECO's own checks all passed: the equivalence of its routed netlist with the patched RTL, the
+four-state runs of the patched RTL and its synthesized netlist, the internal bench and its seven
+faulty RTL cases, the scan shift through 16 chains of 24,786 flops (chain 7 now holds 1,551 and
+inverts), the bank report (145.7 ps in bank 3 to 284.5 ps, 10 cycles in each bank), the hold report
+(4,759 hold cells, none added by the ECO), utilization 59.5% and SLVT 1.7%, and the hand-off views
+with their read-back check.
+
+release-2
+---------
+
+The release run of release 1.1. The clone of signoff-7 was moved to ``228a368``, which adds only the
+record of ``dwb-eco1`` to ``runs/signoff.csv``, and ``make signoff SIGNOFF_FLAGS=--release`` ran
+there. No stage of either layout ran again, since no input had changed in content, and the own
+checks of both layouts, among them ``make handoff-check`` on the views of both releases, passed
+again. The two sign-offs ran side by side under the release bars, and the whole run took 45 minutes.
+
+.. code-block:: text
+
+   dwb: PASS  record       29 of 29 items passed
+   dwb: SIGNOFF PASS dwb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   dwb_eco1: PASS  frozen       7 of 7 items passed
+   dwb_eco1: PASS  goals        5 of 5 items passed
+   dwb_eco1: PASS  record       29 of 29 items passed
+   dwb_eco1: SIGNOFF PASS dwb-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: signoff/dwb.toml exit 0, signoff/dwb_eco1.toml exit 0
+
+Every figure equals signoff-7's: for release 1.1, setup +48.7 ps at SS and +251.6 ps at FF, hold
++28.0 ps at SS and +5.1 ps at FF, 643 cells added, 396 removed, none resized or moved, and 1,445 nets
+rerouted.
+

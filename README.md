@@ -10,9 +10,9 @@ block has 24 SRAM macros and about 68,000 standard cells from synthesis.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows run route-4, the layout of release 1.0, made by `make doc/layout.png` from the
-routed layout, with the 24 SRAMs and the clock tree's wires. Signal and supply wires are hidden. The
-notch at the northeast corner is left to the mapping engine.
+The picture shows the layout of release 1.1, the ECO on release 1.0's layout (run route-4), made by
+`make doc/layout.png` from the ECO's routed layout, with the 24 SRAMs and the clock tree's wires.
+Signal and supply wires are hidden. The notch at the northeast corner is left to the mapping engine.
 
 The specification is [doc/plan.rst](doc/plan.rst) (units, pipeline, floorplan, clocking, budgets) and
 [doc/interface.rst](doc/interface.rst) (ports, registers, order rules). The review of the plan and the
@@ -22,49 +22,61 @@ and the flow's runs in [runs/README.rst](runs/README.rst).
 
 ## Status
 
-**Release 1.0.** The release run, release-1 in [runs/README.rst](runs/README.rst), built commit
-`c382965` and gave **SIGNOFF PASS** under the sign-off command's release bars (`--release`), with
-nothing open and the record check holding every figure. It ran in a clean clone that built every
-stage from synthesis to the routed GDS at `fad7e3a` and was then moved to `c382965`, which renews only
-`runs/signoff.csv` and the integration notes, so no stage ran again. Every one of the project's own
-checks passed in it. Its figures were
-recorded by run signoff-6, `make signoff` with `--record` on a clean checkout of `fad7e3a`, which has
-the same design, flow and layout. The hand-off views were written and read back on the release run's
-build (`make handoff`, `make handoff-check` and its failing case). This commit changes only
-documents and records against `c382965`, so `make signoff` rebuilds release 1.0 from it. A later
-change comes as an ECO on the frozen database, with any RTL or test change as a patch in `eco/`, or
-as a new release with its own record.
+**Release 1.1.** The release run, release-2 in [runs/README.rst](runs/README.rst), built commit
+`228a368` and gave **SIGNOFF PASS** under the sign-off command's release bars (`--release`) for both
+configurations: `dwb`, release 1.0, and `dwb-eco1`, release 1.1. Release 1.1 makes the four event
+counters writable (addresses 0x02 to 0x05) as a functional ECO on release 1.0's routed database. The
+ECO synthesizes the patched RTL, gives the 198 registers whose next state the patch changes their
+new cones, adds one scan flop, removes the 396 gates left dead, places the 643 new cells with every
+cell of release 1.0 locked, repairs and routes only the changed nets and fills. It moved no cell of
+release 1.0 and kept its ports, pins, outline and clock tree, which gained only the new flop as a
+sink. Release 1.0 is still rebuilt byte for
+byte and signed off by the same `make signoff`, which builds release 1.0, then the ECO, runs the
+project's own checks on both layouts and the whole sign-off of both configurations side by side.
+The release run ran in a clean clone that built every stage from an empty folder, and every one of
+the project's own checks passed on both layouts in it. The ECO's figures were recorded by run
+signoff-7 on the same build, and the hand-off views of both releases were written and read back
+there (`make handoff`, `make eco-checks`). This commit changes only documents, records and the make
+rule of the README's picture against `228a368`, so `make signoff` rebuilds both releases from it.
 
 The signed-off layout is the flat block in the frozen L outline of 354.132 um by 204.120 um with its
 northeast notch, with every mode (functional, scan shift) timed at SS, TT and FF on extracted
 parasitics. The views for chip integration are the GDS, the scan-inserted routed netlist, its SPEF,
 the constraints of both modes, a LEF abstract, timing models of functional mode and of scan shift at
 SS, TT and FF, and the pin table in pin order. [doc/integration.rst](doc/integration.rst) gives what
-they cover and what the top owes the block.
+they cover, what changed in release 1.1 and what the top owes the block.
+
+Release 1.1's figures, from sign-off of `dwb-eco1`:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func, SS, extracted | >= 0 ps | +49.3 ps (TT +181, FF +253) | release-1 |
-| Hold slack, every mode and corner, extracted | >= 0 ps | +5.1 ps at FF, +28.0 ps at SS, +16.9 ps at TT | release-1 |
-| Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes, held by sign-off's sdc check | release-1 |
-| Port budgets ingest, drain, mapping engine | 500, 400, 350 ps | in the SDC through the mean clock arrival, held by sign-off's sdc check | release-1 |
-| Port register skew | <= 50 ps | 13.0 ps at SS | release-1 |
-| Descriptor latency, every bank | <= 12 cycles | 10 cycles in each of the 8 banks | release-1 bench |
-| Ingest rate, both ports | >= 1,995 beats per 1,000 cycles | 2,000 | release-1 bench |
-| Invalidations spread over banks, to one bank | 1 and 0.5 per cycle | 1,000 and 499 per 1,000 cycles | release-1 bench |
-| Read-compare slack of each fingerprint bank, SS | >= 0 ps, reported with bank latency | 145.7 ps (bank 3) to 284.5 ps, 10 cycles each | bank report, release-1 |
-| Outline | the frozen L, <= 72,286 um2 | 72,285.4 um2 | release-1 |
-| Utilization at the start | 53% of the L less macros, halos and notch | 53% (check within one point), 59.4% routed | release-1 |
-| SLVT share | <= 32% of cells | 1.6% of the routed logic cells | release-1 |
-| Static IR drop per rail, SRAMs at 3 mW | <= 3% | 0.48% VDD, 0.45% VSS, fed at the block's M9 pins | release-1 |
-| Signal routing | M1 to M7, M8 and M9 power | no net above M7, no routing violation | release-1 |
-| DRC, LVS | no error beyond a stock block's | pass, SRAMs as black boxes | release-1 |
-| Clock tree | sign-off's clocks check | passed, clock slew 33.8 ps at TT | release-1 |
-| Line and branch coverage | >= 90% | 100% and 100% | release-1 |
-| Mutants over all modules, control | >= 85%, >= 70% | 27 of 30 (90%), 19 of 20 | release-1 |
-| Scan shift through every chain, routed netlist | every chain shifts | 16 chains, 24,785 flops, no mismatch | scan-shift, release-1 |
-| Power of the workload, TT | (recorded) | 170.2 mW | release-1 |
-| Cells | (recorded) | 67,842 from synthesis, 85,590 logic cells routed | release-1 |
+| Setup slack, func, SS, extracted | >= 0 ps | +48.7 ps (TT +181, FF +252) | release-2 |
+| Hold slack, every mode and corner, extracted | >= 0 ps | +5.1 ps at FF, +28.0 ps at SS, +16.9 ps at TT | release-2 |
+| Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes, held by sign-off's sdc check | release-2 |
+| Port budgets ingest, drain, mapping engine | 500, 400, 350 ps | in the SDC through the mean clock arrival, held by sign-off's sdc check | release-2 |
+| Port register skew | <= 50 ps | 13.0 ps at SS | release-2 |
+| Descriptor latency, every bank | <= 12 cycles | 10 cycles in each of the 8 banks | release-2 bench |
+| Ingest rate, both ports | >= 1,995 beats per 1,000 cycles | 2,000 | release-2 bench |
+| Invalidations spread over banks, to one bank | 1 and 0.5 per cycle | 1,000 and 499 per 1,000 cycles | release-2 bench |
+| Read-compare slack of each fingerprint bank, SS | >= 0 ps, reported with bank latency | 145.7 ps (bank 3) to 284.5 ps, 10 cycles each | bank report, release-2 |
+| Outline | the frozen L, <= 72,286 um2 | 72,285.4 um2 | release-2 |
+| Utilization at the start | 53% of the L less macros, halos and notch | 53% (release 1.0's floorplan), 59.5% routed | release-2 |
+| SLVT share | <= 32% of cells | 1.7% of the routed logic cells | release-2 |
+| Static IR drop per rail, SRAMs at 3 mW | <= 3% | 0.48% VDD, 0.45% VSS, fed at the block's M9 pins | release-2 |
+| Signal routing | M1 to M7, M8 and M9 power | no net above M7, no routing violation | release-2 |
+| DRC, LVS | no error beyond a stock block's | pass, SRAMs as black boxes | release-2 |
+| Clock tree | sign-off's clocks check | passed, clock slew 33.8 ps at TT | release-2 |
+| Line and branch coverage | >= 90% | 100% and 100% | release-2 |
+| Mutants over all modules, control | >= 85%, >= 70% | 28 of 30 (93%), 20 of 20 | release-2 |
+| Scan shift through every chain, routed netlist | every chain shifts | 16 chains, 24,786 flops, no mismatch | scan-shift, release-2 |
+| ECO: cells of release 1.0 moved | 0 (goal of `dwb-eco1`) | 0 | release-2 |
+| ECO: cells added | <= 1,200, twice the estimate of 600 | 643 (396 removed, 0 resized, 1,445 nets rerouted) | release-2 |
+| Power of the workload, TT | (recorded) | 170.3 mW | release-2 |
+| Cells | (recorded) | 68,573 from synthesis of the patched RTL, 85,837 logic cells routed | release-2 |
+
+Release 1.0's figures, from sign-off of `dwb` in the same run, are those of its own release run,
+release-1: setup +49.3 ps at SS, hold +5.1 ps at FF, 85,590 logic cells, mutants 27 of 30 and 19 of
+20. [runs/README.rst](runs/README.rst) gives both.
 
 ### What stays open or rests on an estimate
 
@@ -79,10 +91,18 @@ they cover and what the top owes the block.
   obstructions for the mapping engine.
 - The timing models carry no OCV derate and no power data, and list VDD and VSS as plain pins. The
   shift models leave `scan_en` free, so they do not tell shift paths from capture paths.
-- Four mutants that sign-off draws survive its mutants check (three over all modules and one in
-  control logic), because its bench may not reach inside the design. The internal bench on the RTL
-  catches each of them in CI (`make bench-cases`), as [tb/README.rst](tb/README.rst) says.
-- Hold at FF has 5.1 ps to spare. The integration notes say what the top's flat timing must allow.
+- On release 1.1 two mutants that sign-off draws survive its mutants check, both over all modules:
+  the staging busy flag on a slot release and a buffer SRAM's select held high. Sign-off set aside a
+  third in control logic, a table SRAM's write held high. Its bench may not reach inside the design,
+  and the internal bench on the RTL catches each of them in CI (`make bench-cases`), as
+  [tb/README.rst](tb/README.rst) says. Of release 1.0's four survivors, the counter's high half is
+  now caught through the ports by the errors run, which writes each counter short of its carry.
+  Release 1.0's own run keeps its four survivors, each caught by the internal bench.
+- Hold at FF has 5.1 ps to spare in both releases. The integration notes say what the top's flat
+  timing must allow.
+- Setup at SS reads 48.7 ps in release 1.1 against 49.3 ps in release 1.0 on the same path
+  (`ing1_tlast` into `u_ingest_1`), which the ECO did not change. The ECO rerouted 1,445 nets, and
+  the cause of the 0.6 ps was not analysed.
 - Of the 4,759 hold cells, 2,934 pad paths from the input ports, whose minimum delay of 0 the
   specification fixes (run route-4).
 
