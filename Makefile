@@ -16,6 +16,18 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 RTL_INCLUDE :=
 endif
 
+# clock period of a grade, in ps
+# Empty for the 1.0 GHz grade of releases 1.0 and 1.1, whose functional SDC then takes 1000. A grade's
+# build sets it on make's command line; it then goes to synthesis, layout and the checks through the
+# environment and into the stamps of the stages, so a build folder never mixes two periods.
+ifeq ($(origin PERIOD_PS),command line)
+export PERIOD_PS
+else
+PERIOD_PS :=
+unexport PERIOD_PS
+endif
+GRADE_SETTINGS := $(if $(PERIOD_PS),period $(PERIOD_PS) ps)
+
 # constraints
 FUNC_SDC := constraints/dwb_func.sdc
 SHIFT_SDC := constraints/dwb_shift.sdc
@@ -55,6 +67,7 @@ include bank.mk
 include hold.mk
 include handoff.mk
 include eco.mk
+include grade.mk
 
 # placed design checks
 # The flow's form of the functional constraints and sign-off's form of both modes are read on the

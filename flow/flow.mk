@@ -30,21 +30,21 @@ final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6
 FLOW_LAST ?= final
 
 $(FLOW_RESULTS)/1_floorplan.sha256: FORCE $(FLOW_NETLIST)
-	$(call refresh_stamp,$(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/pin_order.txt flow/scan_replace.tcl,$(PNR_RUN) $(PNR_VERSION))
+	$(call refresh_stamp,$(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/pin_order.txt flow/scan_replace.tcl,$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS))
 
 $(FLOW_RESULTS)/1_floorplan.odb $(FLOW_RESULTS)/1_floorplan.def &: $(FLOW_RESULTS)/1_floorplan.sha256
 	$(call FLOW_STAGE,floorplan,1_floorplan)
 	grep -h '^outline\|^west strip\|^core \|^taps placed\|^pins placed\|^scan replacement\|^logic cell area' $(FLOW_RESULTS)/1_floorplan.log
 
 $(FLOW_RESULTS)/2_power.sha256: FORCE $(FLOW_RESULTS)/1_floorplan.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/1_floorplan.odb $(FLOW_COMMON) flow/power.tcl,$(PNR_RUN) $(PNR_VERSION))
+	$(call refresh_stamp,$(FLOW_RESULTS)/1_floorplan.odb $(FLOW_COMMON) flow/power.tcl,$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS))
 
 $(FLOW_RESULTS)/2_power.odb $(FLOW_RESULTS)/2_power.def &: $(FLOW_RESULTS)/2_power.sha256
 	$(call FLOW_STAGE,power,2_power)
 	grep -h 'PSM-0040\|PSM-00' $(FLOW_RESULTS)/2_power.log
 
 $(FLOW_RESULTS)/3_place.sha256: FORCE $(FLOW_RESULTS)/2_power.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/2_power.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(PNR_RUN) $(PNR_VERSION))
+	$(call refresh_stamp,$(FLOW_RESULTS)/2_power.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS))
 
 $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v &: $(FLOW_RESULTS)/3_place.sha256
 	$(call FLOW_STAGE,place,3_place)
@@ -53,7 +53,7 @@ $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.
 FLOW_REPORTING := scripts/clock_report.tcl scripts/timing_report.tcl
 
 $(FLOW_RESULTS)/4_cts.sha256: FORCE $(FLOW_RESULTS)/3_place.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/cts.tcl flow/scan_reorder.tcl flow/sram_clock.tcl,$(PNR_RUN) $(PNR_VERSION))
+	$(call refresh_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/cts.tcl flow/scan_reorder.tcl flow/sram_clock.tcl,$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS))
 
 $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.def &: $(FLOW_RESULTS)/4_cts.sha256
 	$(call FLOW_STAGE,cts,4_cts)
@@ -63,7 +63,7 @@ $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.def &: $(FLOW_RESULTS)/4_cts.sha
 	cat $(FLOW_REPORTS)/4_cts_timing.rpt
 
 $(FLOW_RESULTS)/5_route.sha256: FORCE $(FLOW_RESULTS)/4_cts.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/route.tcl flow/notch.tcl,$(PNR_RUN) $(PNR_VERSION))
+	$(call refresh_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/route.tcl flow/notch.tcl,$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS))
 
 $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def &: $(FLOW_RESULTS)/5_route.sha256
 	$(call FLOW_STAGE,route,5_route)
@@ -73,7 +73,7 @@ $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def &: $(FLOW_RESULTS)/5_rou
 	cat $(FLOW_REPORTS)/5_route_timing.rpt
 
 $(FLOW_RESULTS)/6_final.sha256: FORCE $(FLOW_RESULTS)/5_route.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/final.tcl flow/notch.tcl,$(PNR_RUN) $(PNR_VERSION))
+	$(call refresh_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/final.tcl flow/notch.tcl,$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS))
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v &: $(FLOW_RESULTS)/6_final.sha256
 	$(call FLOW_STAGE,final,6_final)

@@ -16,6 +16,8 @@ def main():
     parser.add_argument("design")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--period-ns", type=float,
+                        help="period and target of the first clock, for a grade of another speed")
     arguments = parser.parse_args()
 
     design = json.loads(Path(arguments.design).read_text())
@@ -39,6 +41,14 @@ def main():
                 table[key] = [moved(path) for path in value]
             elif value is not None:
                 table[key] = moved(value)
+
+    if arguments.period_ns is not None:
+        clocks = design.get("clocks") or []
+        if len(clocks) != 1:
+            print(f"FAIL design copy: --period-ns needs exactly one clock, the design names {len(clocks)}")
+            sys.exit(1)
+        clocks[0]["period_ns"] = arguments.period_ns
+        clocks[0]["target_ns"] = arguments.period_ns
 
     if missing:
         print(f"FAIL design copy: {len(missing)} named files are not in {folder}: {' '.join(missing)}")
