@@ -12,7 +12,7 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call refresh_stamp,$(RTL_FILES) $(FUNC_SDC) $(SHARED_SDC) tools/synth.tcl,$(SYNTH_VERSION) include $(RTL_INCLUDE))
+	$(call refresh_stamp,$(RTL_FILES) $(FUNC_SDC) $(SHARED_SDC) tools/synth.tcl,$(SYNTH_VERSION) include $(RTL_INCLUDE) $(GRADE_SETTINGS))
 
 # The flow's form of the functional SDC leaves scan_en free, so SIGNOFF_MODE must not leak in.
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
