@@ -38,8 +38,22 @@ proc chain_end {net port} {
   return ""
 }
 
+# true when the buffers from this input on drive nothing but the way to the port
+proc port_path_only {pin port} {
+  set net [[[$pin getInst] findITerm Y] getNet]
+  set loads [lsearch -all -inline -not -exact [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : ""}}] ""]
+  if {[$port getNet] eq $net} {
+    return [expr {[llength $loads] == 0}]
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  return [port_path_only [lindex $loads 0] $port]
+}
+
 set links_between 0
 set links_within 0
+set ports_moved 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set flops {}
@@ -109,6 +123,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
+  # A buffer on the way to the port that also drives logic stays with that logic, and the port alone
+  # moves to the new end of the chain.
+  if {$tail ne $port && ![port_path_only $tail $port]} {
+    set tail $port
+    incr ports_moved
+  }
   $tail disconnect
   $tail connect $previous
   incr links_between [expr {[dict size $leaves] - 1}]
@@ -130,4 +150,4 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
-puts "scan chains reordered by clock leaf: $links_within links within a leaf, $links_between between leaves, $removed buffers removed"
+puts "scan chains reordered by clock leaf: $links_within links within a leaf, $links_between between leaves, $removed buffers removed, $ports_moved ports moved off shared buffers"
