@@ -103,7 +103,7 @@ check-constraint-cases: $(SYNTH_NETLIST)
 	  echo "$$case: fails as it must ($$(grep '^FAIL' $(BUILD)/constraints/$$name.log | head -n 1))"; \
 	done
 
-.PHONY: model bench signoff signoff-dwb signoff-dwb-eco1 clean
+.PHONY: model bench signoff signoff-dwb signoff-dwb-eco1 signoff-dwb-1100mhz clean
 
 model:
 	@if [ -f model/Makefile ]; then $(MAKE) -C model; \
@@ -113,39 +113,54 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
-# Runs every stage that exists so far and the project's own checks, then the ECO and the same
-# checks on it, then the whole sign-off of both configurations side by side. SIGNOFF_FLAGS goes to
-# both, unless SIGNOFF_FLAGS_DWB or SIGNOFF_FLAGS_ECO names one's own, and --record renews
-# runs/signoff.csv. signoff-dwb and signoff-dwb-eco1 run one alone.
+# Runs every stage that exists so far and the project's own checks, then the ECO of release 1.1 and
+# the grade of release 1.2 and the same checks on each, then the whole sign-off of the three
+# configurations side by side on five threads each. SIGNOFF_FLAGS goes to all three, unless
+# SIGNOFF_FLAGS_DWB, SIGNOFF_FLAGS_ECO or SIGNOFF_FLAGS_GRADE names one's own, and --record renews
+# runs/signoff.csv. signoff-dwb, signoff-dwb-eco1 and signoff-dwb-1100mhz run one alone.
 FLOW_LAST ?= $(if $(wildcard flow/flow.mk),place)
 RELEASE_STAGES = synth $(FLOW_LAST) $(SIGNOFF_STAGES)
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 5
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_DWB ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_ECO ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_GRADE ?= $(SIGNOFF_FLAGS)
 
 # Usage: $(call signoff_run,CONFIG,FLAGS)
 signoff_run = ( signoff run $(1) -j $(SIGNOFF_JOBS) $(2) 2>&1 \
   | tee $(BUILD)/signoff-$(basename $(notdir $(1))).log | sed -u 's/^/$(basename $(notdir $(1))): /' )
 
-# When both record, the two runs go one after the other, so that they never write
-# runs/signoff.csv at the same time.
-signoff: $(RELEASE_STAGES) eco-checks
-	@$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_DWB)) & release=$$!; \
-	if [ -n "$(filter --record,$(SIGNOFF_FLAGS_DWB))" ] && [ -n "$(filter --record,$(SIGNOFF_FLAGS_ECO))" ]; then \
-	  wait $$release && release_status=0 || release_status=$$?; \
-	fi; \
-	$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_ECO)) & eco=$$!; \
-	[ -n "$${release_status}" ] || { wait $$release && release_status=0 || release_status=$$?; }; \
-	wait $$eco && eco_status=0 || eco_status=$$?; \
-	echo "signoff: $(SIGNOFF_CONFIG) exit $$release_status, $(ECO_SIGNOFF_CONFIG) exit $$eco_status"; \
-	[ $$release_status -eq 0 ] && [ $$eco_status -eq 0 ]
+# Runs that record go one after another, so that no two write runs/signoff.csv at the same time. Each
+# run leaves its exit status beside its log.
+signoff: $(RELEASE_STAGES) eco-checks grade-checks
+	@rm -f $(BUILD)/signoff-*.status; recording=""; \
+	start_signoff() { \
+	  local name=$$(basename $$1 .toml); \
+	  if [[ " $$2 " == *" --record "* && -n "$$recording" ]]; then wait $$recording || true; fi; \
+	  { signoff run $$1 -j $(SIGNOFF_JOBS) $$2 2>&1 | tee $(BUILD)/signoff-$$name.log | sed -u "s/^/$$name: /" \
+	    && status=0 || status=$$?; echo $$status > $(BUILD)/signoff-$$name.status; } & \
+	  if [[ " $$2 " == *" --record "* ]]; then recording=$$!; fi; \
+	}; \
+	start_signoff $(SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_DWB)"; \
+	start_signoff $(ECO_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_ECO)"; \
+	start_signoff $(GRADE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_GRADE)"; \
+	wait || true; \
+	failed=0; \
+	for config in $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG); do \
+	  status=$$(cat $(BUILD)/signoff-$$(basename $$config .toml).status 2>/dev/null || echo "without a status"); \
+	  echo "signoff: $$config exit $$status"; \
+	  [ "$$status" = 0 ] || failed=1; \
+	done; \
+	exit $$failed
 
 signoff-dwb: $(RELEASE_STAGES)
 	@$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_DWB))
 
 signoff-dwb-eco1: eco-checks
 	@$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_ECO))
+
+signoff-dwb-1100mhz: grade-checks
+	@$(call signoff_run,$(GRADE_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_GRADE))
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/signoff $(BUILD)/signoff-bench $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/constraints \

@@ -108,5 +108,10 @@ $(ECO_BENCH)/report.json: $(ECO_DIR)/patch.log $(ECO_SIGNOFF_CONFIG)
 eco-checks: eco-synth eco-layout $(ECO_BENCH)/report.json
 	$(ECO_MAKE) $(ECO_CHECK_FILES) $(ECO_CHECKS)
 
+# hand-off views of release 1.1, written from the ECO layout and read back in the patched copy
+.PHONY: eco-handoff
+eco-handoff: eco-layout
+	$(ECO_MAKE) $(ECO_CHECK_FILES) handoff handoff-check handoff-check-case
+
 clean::
 	rm -rf $(ECO_DIR) $(ECO_BENCH)
