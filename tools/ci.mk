@@ -1,13 +1,40 @@
-# Each step runs even when an earlier one failed, and any failure fails ci.
-CI_STEPS := ci-signoff ci-xcheck ci-bench ci-eco-bench ci-place eqcheck ci-early ci-floorplan ci-cases
+# lanes of CI
+# The lanes run side by side and the steps of a lane one after another. The steps that share a build
+# folder share a lane, because the stamps there must never be refreshed by two makes at once. Each
+# lane runs on cores of its own, so that sign-off, whose -j follows the cores that it may use, and the
+# tools' 8 threads never ask for more than the machine's 15 cores.
+CI_LANES := signoff release grade
+CI_LANE_signoff := ci-signoff ci-xcheck ci-bench
+CI_LANE_release := ci-place eqcheck ci-early ci-floorplan ci-cases
+CI_LANE_grade := ci-eco-bench ci-grade
+CI_CORES_signoff := 0-3
+CI_CORES_release := 4-8
+CI_CORES_grade := 9-14
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+CI_LOGS := $(BUILD)/ci
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
+# A step's output goes to its own log, which is printed whole when the step ends, so that the lines
+# of two lanes never mix. Usage: $(call ci_lane,LANE)
+define ci_lane
+echo "ci: lane $(1) on cores $(CI_CORES_$(1)): $(CI_LANE_$(1))"; \
+for step in $(CI_LANE_$(1)); do \
+  start=$$(date +%s); \
+  if taskset -c $(CI_CORES_$(1)) $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then result=passed; else result=failed; fi; \
+  echo $$result > $(CI_LOGS)/$$step.result; \
+  { flock 9; echo "ci: $$step"; cat $(CI_LOGS)/$$step.log; echo "ci: $$step $$result after $$(( $$(date +%s) - start )) s"; } 9> $(CI_LOGS)/print.lock; \
+done
+endef
+
+# Every step runs even when an earlier one failed, and any failure fails ci.
 ci:
-	@passed=0; failed=""; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	$(foreach lane,$(CI_LANES),( $(call ci_lane,$(lane)) ) & ) \
+	wait; \
+	passed=0; failed=""; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	  if [ "$$(cat $(CI_LOGS)/$$step.result 2> /dev/null)" = passed ]; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
@@ -22,8 +49,7 @@ ci-xcheck: xcheck xcheck-case
 ci-bench: bench-internal bench-cases
 
 # the ECO's bench through sign-off, and the internal bench and the faulty RTL cases, on the patched copy
-# The internal bench runs in Poppy on one thread beside sign-off's bench, which keeps CI inside its
-# 20 minutes.
+# The internal bench runs in Poppy on one thread beside sign-off's bench.
 ci-eco-bench: eco-source
 	@$(ECO_MAKE) bench-internal bench-cases > $(ECO_DIR)/internal-bench.log 2>&1 & internal=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO_BENCH) && status=0 || status=$$?; \
@@ -42,3 +68,7 @@ ci-floorplan: $(PLACED_DEF)
 
 # the project's own checks, each on its failing case
 ci-cases: check-constraint-cases check-placed-cases eqcheck-case
+
+# the grade's flow through placement, its checks and failing cases, its equivalence, sign-off's early
+# run and its bench
+ci-grade: grade-ci
