@@ -115,7 +115,16 @@ Nothing stands in `signoff/pending` or `tb/pending`.
 faulty RTL cases that it must catch, the ECO's bench through sign-off and its internal bench on the
 patched copy, synthesis and the layout flow through placement, the equivalence check of the placed
 netlist against the RTL, sign-off's early run on the placed layout, the layout checks and the failing
-cases of the project's own checks.
+cases of the project's own checks. For the 1.1 GHz grade it runs the same flow through placement with
+the constraint and placement checks and their failing cases, the equivalence check of the placed
+netlist, sign-off's early run on the placed layout and the grade's bench through sign-off
+(`make grade-ci`).
+
+The steps run in three lanes side by side, each on cores of its own, and a lane's steps run one
+after another. One lane holds sign-off's checks of the RTL, the four-state run and the internal bench,
+one release 1.0's flow and its checks, and one the ECO's bench and then the grade. Each step's output
+is printed whole when the step ends. On a clean clone with an empty home folder, CI takes about
+15 minutes.
 
 `make signoff` rebuilds every result of release 1.0 from a clean checkout to a routed GDS and runs the
 project's own checks on it. The own checks are the equivalence of the routed netlist, the four-state
