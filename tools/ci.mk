@@ -11,6 +11,8 @@ CI_CORES_signoff := 0-3
 CI_CORES_release := 4-8
 CI_CORES_grade := 9-14
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+# On a machine with fewer than 15 cores the lanes share every core rather than fail in taskset.
+CI_PINNED := $(shell [ "$$(nproc 2> /dev/null || echo 0)" -ge 15 ] && command -v taskset > /dev/null && echo yes)
 CI_LOGS := $(BUILD)/ci
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
@@ -18,10 +20,10 @@ CI_LOGS := $(BUILD)/ci
 # A step's output goes to its own log, which is printed whole when the step ends, so that the lines
 # of two lanes never mix. Usage: $(call ci_lane,LANE)
 define ci_lane
-echo "ci: lane $(1) on cores $(CI_CORES_$(1)): $(CI_LANE_$(1))"; \
+echo "ci: lane $(1) on cores $(if $(CI_PINNED),$(CI_CORES_$(1)),shared): $(CI_LANE_$(1))"; \
 for step in $(CI_LANE_$(1)); do \
   start=$$(date +%s); \
-  if taskset -c $(CI_CORES_$(1)) $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then result=passed; else result=failed; fi; \
+  if $(if $(CI_PINNED),taskset -c $(CI_CORES_$(1))) $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then result=passed; else result=failed; fi; \
   echo $$result > $(CI_LOGS)/$$step.result; \
   { flock 9; echo "ci: $$step"; cat $(CI_LOGS)/$$step.log; echo "ci: $$step $$result after $$(( $$(date +%s) - start )) s"; } 9> $(CI_LOGS)/print.lock; \
 done
