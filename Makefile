@@ -64,6 +64,7 @@ include tools/sim.mk
 include tools/bench.mk
 include scan.mk
 include bank.mk
+include paths.mk
 include hold.mk
 include handoff.mk
 include eco.mk

@@ -128,14 +128,15 @@ is printed whole when the step ends. On a clean clone with an empty home folder,
 
 `make signoff` rebuilds every result of release 1.0 from a clean checkout to a routed GDS and runs the
 project's own checks on it. The own checks are the equivalence of the routed netlist, the four-state
-runs of the RTL and the synthesized netlist, the internal bench, the scan shift simulation through
-every chain (`make scan-shift`), the fingerprint banks' report (`make bank-report`), the hold cells by
-cause (`make hold-report`), utilization, SLVT share and cell classes of the routed layout
-(`make check-final`) and the hand-off views (`make handoff`, `make handoff-check`), each with its
-failing cases. It then builds the ECO of release 1.1 and runs the same checks on it
-(`make eco-checks`), and at last the whole sign-off of `signoff/dwb.toml` and `signoff/dwb_eco1.toml`
-side by side, on six cores each. It fails if either fails, and `make signoff-dwb` or
-`make signoff-dwb-eco1` runs one alone. `make model` runs the protocol models, outside CI.
+runs of the RTL and the synthesized netlist, the internal bench, the scan shift simulation through every
+chain (`make scan-shift`), the fingerprint banks' report (`make bank-report`), the worst paths by class
+at SS and FF (`make path-classes`), the hold cells by cause (`make hold-report`), utilization, SLVT
+share and cell classes of the routed layout (`make check-final`) and the hand-off views (`make handoff`,
+`make handoff-check`), each with its failing cases. It then builds the ECO of release 1.1 and runs the
+same checks on it (`make eco-checks`), and at last the whole sign-off of `signoff/dwb.toml` and
+`signoff/dwb_eco1.toml` side by side, on six cores each. It fails if either fails, and
+`make signoff-dwb` or `make signoff-dwb-eco1` runs one alone. `make model` runs the protocol models,
+outside CI.
 
 The ECO leaves the RTL and scripts of release 1.0 as they are, so `make` still builds its database
 byte for byte. Every RTL, model and test change of the ECO is one patch, `eco/counters.patch`, which
