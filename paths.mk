@@ -25,7 +25,7 @@ path_join = python3 scripts/path_classes.py --setup $(1) --hold $(2) --output $(
 .PHONY: path-classes path-classes-case
 
 # The tables are timed again when the layout, the constraints, the script or the period change.
-$(PATHS_DIR)/inputs.sha256: FORCE
+$(PATHS_DIR)/inputs.sha256: FORCE $(FINAL_DEF) $(FINAL_SPEF)
 	$(call refresh_stamp,$(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) $(SHARED_SDC) $(FLOW_COMMON) scripts/path_classes.tcl,$(GRADE_SETTINGS))
 
 $(PATHS_DIR)/slow.tsv: $(PATHS_DIR)/inputs.sha256

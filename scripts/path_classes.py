@@ -67,16 +67,20 @@ def read_table(file, corner, delay):
     lines = Path(file).read_text().splitlines()
     if not lines or lines[-1] != "complete":
         raise Failure(f"{file} was cut short")
-    if len(lines) < 5 or not lines[0].startswith("layout\t") or not lines[2].startswith("period\t"):
+    if len(lines) < 6 or not lines[0].startswith("layout\t") or not lines[2].startswith("period\t"):
         raise Failure(f"{file} has no layout or period line")
     if lines[1].split("\t")[1::2] != [corner, delay]:
         raise Failure(f"{file} is not the {delay} table of corner {corner} ({lines[1]})")
-    if lines[3].split("\t") != COLUMNS:
+    read_compare = lines[3].split("\t")
+    if read_compare[0] != "read-compare" or len(read_compare) != 4:
+        raise Failure(f"{file} has no read-compare line")
+    if lines[4].split("\t") != COLUMNS:
         raise Failure(f"{file} has unexpected columns")
     layout = lines[0].split("\t", 1)[1]
     period = float(lines[2].split("\t")[1])
+    read_compare = {"slack": float(read_compare[1]), "start": read_compare[2], "endpoint": read_compare[3]}
     rows = []
-    for number, line in enumerate(lines[4:-1], 5):
+    for number, line in enumerate(lines[5:-1], 6):
         fields = line.split("\t")
         if len(fields) != len(COLUMNS):
             raise Failure(f"{file}:{number}: unparsed line '{line}'")
@@ -87,7 +91,7 @@ def read_table(file, corner, delay):
             raise Failure(f"{file}:{number}: unparsed slack '{row['slack']}'")
         row["line"] = number
         rows.append(row)
-    return layout, period, rows
+    return layout, period, read_compare, rows
 
 
 def classify(file, rows, failures):
@@ -135,8 +139,8 @@ def main():
     arguments = parser.parse_args()
 
     failures = []
-    layout, period, setup_rows = read_table(arguments.setup, "slow", "max")
-    hold_layout, hold_period, hold_rows = read_table(arguments.hold, "fast", "min")
+    layout, period, read_setup, setup_rows = read_table(arguments.setup, "slow", "max")
+    hold_layout, hold_period, read_hold, hold_rows = read_table(arguments.hold, "fast", "min")
     if (hold_layout, hold_period) != (layout, period):
         failures.append(f"the tables time different layouts or periods ({layout} at {period} ps, "
                         f"{hold_layout} at {hold_period} ps)")
@@ -211,6 +215,11 @@ def main():
         "",
     ]
     text += table(header, rows)
+    text += ["",
+             "Read-compare paths can end at registers that count in another class, because a worse path",
+             f"reaches them. At any endpoint, the worst read-compare setup slack is {slack_text(read_setup['slack'])} ps",
+             f"(from {literal(read_setup['start'])} to {literal(read_setup['endpoint'])}), and the worst hold",
+             f"slack {slack_text(read_hold['slack'])} ps."]
     unloaded = sorted(set(setup_unloaded) | set(hold_unloaded))
     if unloaded:
         text += ["", f"The timer also lists {len(unloaded)} output pins that drive nothing and carry no check, "

@@ -64,6 +64,24 @@ if {[dict size $worst]} {
   error "FAIL [dict size $worst] path ends are not in the timer's endpoint list, such as [lindex [dict keys $worst] 0]"
 }
 
+# Read-compare paths often end at registers whose worst path starts elsewhere, so the worst path
+# from the fingerprint bank SRAMs is also taken at any endpoint.
+set bank_srams {}
+foreach cell [get_cells -quiet -filter "ref_name =~ fakeram_*" *] {
+  if {[string first "g_fp_bank\[" [get_full_name $cell]] == 0} {
+    lappend bank_srams $cell
+  }
+}
+if {![llength $bank_srams]} {
+  error "FAIL no fingerprint bank SRAM in $::env(DEF)"
+}
+set path [lindex [find_timing_paths -from $bank_srams -path_delay $delay -scene $corner] 0]
+if {$path eq ""} {
+  error "FAIL no $delay path from the fingerprint bank SRAMs at $corner"
+}
+set read_compare [list [format %.2f [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
+  [get_full_name [get_property $path endpoint]]]
+
 # worst first, then endpoints without a path
 set timed [lsort -real -index 5 [lsearch -all -inline -not -index 5 $rows -]]
 set untimed [lsort -index 0 [lsearch -all -inline -index 5 $rows -]]
@@ -72,6 +90,7 @@ set table [open $::env(TABLE).new w]
 puts $table "layout\t$::env(DEF)"
 puts $table "corner\t$corner\t$process\t$delay"
 puts $table "period\t[format %.1f [get_property [get_clocks clk] period]]"
+puts $table "read-compare\t[join $read_compare \t]"
 puts $table [join {endpoint direction end_master start start_master slack} \t]
 foreach row [concat $timed $untimed] {
   puts $table [join $row \t]

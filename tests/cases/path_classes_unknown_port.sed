@@ -1,1 +1,1 @@
-5s/^\([^\t]*\t[^\t]*\t[^\t]*\)\t[^\t]*\t[^\t]*\t/\1\tspare_in[0]\tport\t/
+6s/^\([^\t]*\t[^\t]*\t[^\t]*\)\t[^\t]*\t[^\t]*\t/\1\tspare_in[0]\tport\t/
