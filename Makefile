@@ -116,12 +116,13 @@ bench:
 
 # Runs every stage that exists so far and the project's own checks, then the ECO of release 1.1 and
 # the grade of release 1.2 and the same checks on each, then the whole sign-off of the three
-# configurations side by side on five threads each. SIGNOFF_FLAGS goes to all three, unless
-# SIGNOFF_FLAGS_DWB, SIGNOFF_FLAGS_ECO or SIGNOFF_FLAGS_GRADE names one's own, and --record renews
-# runs/signoff.csv. signoff-dwb, signoff-dwb-eco1 and signoff-dwb-1100mhz run one alone.
+# configurations side by side on four threads each, which keeps their memory within the machine's.
+# SIGNOFF_FLAGS goes to all three, unless SIGNOFF_FLAGS_DWB, SIGNOFF_FLAGS_ECO or SIGNOFF_FLAGS_GRADE
+# names one's own, and --record renews runs/signoff.csv. signoff-dwb, signoff-dwb-eco1 and
+# signoff-dwb-1100mhz run one alone.
 FLOW_LAST ?= $(if $(wildcard flow/flow.mk),place)
 RELEASE_STAGES = synth $(FLOW_LAST) $(SIGNOFF_STAGES)
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_DWB ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_ECO ?= $(SIGNOFF_FLAGS)
@@ -133,7 +134,7 @@ signoff_run = ( signoff run $(1) -j $(SIGNOFF_JOBS) $(2) 2>&1 \
 
 # Runs that record go one after another, so that no two write runs/signoff.csv at the same time. Each
 # run leaves its exit status beside its log.
-signoff: $(RELEASE_STAGES) eco-checks grade-checks
+signoff: $(RELEASE_STAGES) eco-checks grade-checks grade-before
 	@rm -f $(BUILD)/signoff-*.status; recording=""; \
 	start_signoff() { \
 	  local name=$$(basename $$1 .toml); \

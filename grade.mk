@@ -17,7 +17,7 @@ GRADE_FINAL_DEF := $(GRADE_RESULTS)/6_final.def
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(ECO_SOURCE) BUILD=$(abspath $(GRADE_DIR)) \
   FLOW_RESULTS=$(abspath $(GRADE_RESULTS)) PERIOD_PS=$(GRADE_PERIOD_PS)
 
-.PHONY: grade-design grade-synth grade-place grade-layout grade-bench grade-checks grade-handoff grade-ci
+.PHONY: grade-design grade-synth grade-place grade-layout grade-bench grade-checks grade-before grade-handoff grade-ci
 
 # design.json of the grade: the patched design's, with paths into the copy and the grade's period,
 # so that sign-off's bench and gate-level runs clock at 909 ps too
@@ -46,6 +46,12 @@ grade-bench: $(GRADE_BENCH)/report.json
 # grade's bench
 grade-checks: grade-layout $(GRADE_BENCH)/report.json
 	$(GRADE_MAKE) BANK_BENCH=$(abspath $(GRADE_BENCH)) $(SIGNOFF_STAGES)
+
+# release 1.1's layout timed at the grade's period by class, the grade's starting point
+GRADE_BEFORE_DIR := $(ECO_DIR)/paths-$(GRADE_PERIOD_PS)
+
+grade-before: eco-layout
+	$(ECO_MAKE) $(ECO_CHECK_FILES) PERIOD_PS=$(GRADE_PERIOD_PS) PATHS_DIR=$(abspath $(GRADE_BEFORE_DIR)) path-classes
 
 grade-handoff: grade-layout
 	$(GRADE_MAKE) handoff handoff-check handoff-check-case
