@@ -65,6 +65,7 @@ include tools/bench.mk
 include scan.mk
 include bank.mk
 include paths.mk
+include leakage.mk
 include hold.mk
 include handoff.mk
 include eco.mk
