@@ -441,3 +441,80 @@ in place and adds only the scan enable tree. Other repair is mostly rebuffering 
 cells). Of the hold cells, 2,934 pad the paths from the input ports, whose minimum delay is 0 against
 a clock latency of about 210 ps at FF, and the rest pad scan links, SRAM inputs and short paths
 (``make hold-report``).
+
+1.1 GHz grade
+=============
+
+Release 1.2 is a second grade of release 1.1 with the same RTL and function, laid out anew for a
+period of 909 ps at SS (1.1 GHz). It keeps release 1.1's outline, pins and pin order, so it takes the
+same place in the chip. Setup and hold uncertainty stay at 30 ps and 10 ps, with 5% OCV, and scan
+shift stays at 100 MHz. Latency and the ingest rate are counted in cycles and do not change: at most
+12 cycles from a block's last beat to its descriptor (10 planned), and one beat per cycle on each
+ingest port. Every other limit stands: SLVT cells at most 32%, static IR drop at most 3% per rail
+with each SRAM at 3 mW, signal routing on M1 to M7, and the outline.
+
+The port budgets are outside delays, which do not shorten with the period, so they stay in absolute
+time and the whole cut of 91 ps falls on the paths inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Budget at SS, after the 30 ps of setup uncertainty
+     - 1,000 ps
+     - 909 ps
+     - Outside the block
+   * - Register to register
+     - 970 ps
+     - 879 ps
+     - 
+   * - Ingest port, inside the block
+     - 470 ps
+     - 379 ps
+     - 500 ps
+   * - Drain port, inside the block
+     - 570 ps
+     - 479 ps
+     - 400 ps
+   * - Mapping-engine ports, inside the block
+     - 620 ps
+     - 529 ps
+     - 350 ps
+   * - Reset and scan ports in functional mode, inside the block
+     - 470 ps
+     - 379 ps
+     - 500 ps
+   * - Fingerprint read-compare, worst bank, slack
+     - 145.7 ps (bank 3)
+     - 54.7 ps on release 1.1's layout
+     - 
+
+The figures inside the block are before the capturing register's setup (about 18 ps for
+``SDFHx1_ASAP7_75t_R`` at SS) and the OCV on the clock's latency, which the constraints take from the
+mean clock arrival at the registers.
+
+The read-compare cycle of every fingerprint bank must still complete in one cycle and be registered
+at once, since latency may not grow. On release 1.1's layout the worst bank (bank 3) takes 824.3 ps
+of the 970 ps, with its SRAM clock 40.8 ps after the capturing register's, so the same path leaves
+54.7 ps at 909 ps. No new stage is needed, and the grade's layout must keep every bank's slack at 0
+or more. The bank report of the grade's layout gives each bank's slack at 909 ps beside its latency.
+
+Release 1.1's layout timed at 909 ps (run grade-0, ``make grade-before``) misses by 48.9 ps on the
+ingest port paths and by 38.3 ps on 108 register-to-register paths, in the fingerprint banks (48
+endpoints), the fingerprint engines (26), the descriptor unit (25) and the drain units (6). The port paths are mostly hold padding. The minimum input delay of 0 ps against the mean
+clock arrival, with the OCV on the clock's latency of about 210 ps at FF, the registers' hold and the
+10 ps of uncertainty, needs buffers on every input, and they take about 2.5 times as long at SS as at
+FF. The goals of the grade's sign-off configuration follow from this section: a period of at most
+0.909 ns, and setup and hold slack of 0 or more at every corner.
+
+The grade is synthesized and laid out by the same flow with the period as the only setting that
+changes. The flow's scan reorder was corrected for a fault that the grade's placement exposed, and
+release 1.0's layout is unchanged by it (Runs, grade-1). The grade's floorplan, macro placement,
+pins, power grid and clock-tree plan are release 1.1's. The routed layout of run grade-2 meets every
+class at 909 ps (``make path-classes``): the worst register path keeps 18.1 ps, the ingest inputs
+19.2 ps, the fingerprint crossbar 76.9 ps and the SRAM inputs 44.5 ps at SS in one-corner sessions,
+and hold keeps 10.2 ps at FF in the flow's report. The worst read-compare slack is 81.0 ps (bank 1),
+with 10 cycles of latency in every bank. Hold padding grows from 4,759 to 7,102 cells (``make
+hold-report``): the input ports from 2,934 to 3,624, the SRAM inputs from 573 to 1,635, the scan
+links from 802 to 1,103 and short register paths from 304 to 691, while other paths fall from 146 to
+49. Why each class moved was not analysed.
