@@ -209,6 +209,42 @@ cells without fill, taps, end caps and macros, and area is their area where it w
      - 0
      - 0
      - 85,837 logic, 15,631 (dwb-eco1)
+   * - grade-0
+     - 5c3794e
+     - Release 1.1's routed layout timed at 909 ps, ``make grade-before``
+     - -48.9 SS
+     - 113 ends failing
+     - +10.1 FF
+     - 0
+     - 0
+     - 85,837 logic, 15,631
+   * - grade-1
+     - d3995e8
+     - Grade at 909 ps, routed, GDS
+     - +11.6 SS
+     - 0
+     - +10.1 FF
+     - 0
+     - 0
+     - 88,163 logic
+   * - signoff-8
+     - d3995e8
+     - Sign-off of dwb-1100mhz on grade-1
+     - +21.3 SS
+     - 0
+     - +7.7 FF
+     - 0
+     - 0
+     - 88,899 placed, 15,907
+   * - grade-2
+     - cfdfde0
+     - Grade at 909 ps, routed, GDS
+     - +11.9 SS
+     - 0
+     - +10.2 FF
+     - 0
+     - 0
+     - 88,163 logic, 15,845
 
 place-1
 =======
@@ -780,4 +816,179 @@ again. The two sign-offs ran side by side under the release bars, and the whole 
 Every figure equals signoff-7's: for release 1.1, setup +48.7 ps at SS and +251.6 ps at FF, hold
 +28.0 ps at SS and +5.1 ps at FF, 643 cells added, 396 removed, none resized or moved, and 1,445 nets
 rerouted.
+
+grade-0
+-------
+
+The starting point of the 1.1 GHz grade: release 1.1's routed layout, with its own parasitics, timed
+at 909 ps by class (``make grade-before``, which runs ``make path-classes`` on the ECO's layout with
+``PERIOD_PS=909``). Setup is timed at SS and hold at FF, one corner in each session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Class
+     - Setup SS (ps)
+     - Failing ends
+     - Worst path
+   * - Ingest inputs
+     - -48.9
+     - 5
+     - ``ing1_tlast`` to ``u_ingest_1.tready``
+   * - Drain inputs, mapping-engine inputs
+     - +10.6, +22.9
+     - 0
+     - ``drn0_tready`` and ``dsc_ready`` to clock gates
+   * - Outputs, worst group (drain)
+     - +49.6
+     - 0
+     - ``u_drain_1.tdata[77]`` to ``drn1_tdata[77]``
+   * - Read-compare, any endpoint
+     - +54.7
+     - 0
+     - bank 3's tag SRAM to ``stage2_result_reference[7]``
+   * - SRAM inputs
+     - +27.1
+     - 0
+     - bank 7's ``head[0]`` to its reference SRAM's address
+   * - Buffer crossbar, fingerprint crossbar
+     - +22.8, +11.9
+     - 0
+     - ``u_buf_xbar.phase[1]``, bank 7's ``head[1]`` to ``inv_ready``
+   * - Register to register
+     - -38.3
+     - 108
+     - ``u_ingest_1.fe_data[29]`` to ``u_fp_engine_1.term[17]``
+
+The 108 failing register ends lie in the fingerprint banks (48), the fingerprint engines (26), the
+descriptor unit (25) and the drain units (6). Hold at FF keeps 10.1 ps, since the period does not
+enter it. The ports' paths are mostly hold padding, which at SS takes about 2.5 times its delay at FF,
+so no layout that keeps release 1.1's padding can close them.
+
+grade-1
+-------
+
+The first layout of the grade: release 1.1's patched RTL synthesized for 909 ps (68,142 cells, the
+synthesis estimate meeting the period with 2 ps to spare) and laid out by the flow with
+``PERIOD_PS=909`` in ``build/grade``, with release 1.1's floorplan, pins, grid and clock-tree
+settings. The whole flow took 2 minutes 40 seconds on 8 threads.
+
+Placement closed at -31.4 ps (TNS -35.9 ps). After the clock tree three paths missed, all from a
+fingerprint bank's register to a scan output (-52.8 ps to ``scan_out[4]``), because a chain's last
+flop lay in bank 3, far from the west edge where the scan outputs are. Repair after routing closed
+them (+31.3 ps), and the routed layout met setup by +11.6 ps at SS on an ingest port path
+(``ing1_tdata[249]``, eight hold buffers and the port buffer) and hold by +10.1 ps at FF. 6,164 hold
+cells were added at the clock tree stage against release 1.0's 4,115.
+
+signoff-8
+---------
+
+The whole sign-off of ``dwb-1100mhz`` on grade-1, 51 minutes on six cores beside other runs. Slack,
+clocks, electrical, sdc, constrained, exceptions, routing, drc, lvs, grid, frozen (ports, pins, pin
+order and outline equal release 1.1's), goals, mutants and coverage passed. Setup was +21.3 ps at SS
+and hold +7.7 ps at FF. Equivalence failed:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 663 s
+           fail registers: 3 of 24786 registers' next states differ from the synthesised netlist:
+           u_ingest_0.fe_data[190], u_ingest_1.fe_data[143], u_ingest_1.fe_data[82]
+
+The gate-level runs, power and IR drop failed on the same fault, and the record had no row yet. In the
+placed netlist, the buffer ``load_slew9575`` drove both ``scan_out[15]`` and a gate of
+``u_ingest_0.fe_data[190]``'s next state, from the last flop of chain 15, which is also a functional
+register. After the clock tree, the scan reorder reconnected the input of that buffer to the chain's
+new last flop, ``u_config.first_bad``, so the functional gate took the wrong signal. The project's
+own equivalence check of the routed netlist had not decided after 9 minutes and was stopped. The
+reorder now keeps a buffer that also drives logic with that logic and moves only the port to the new
+end of the chain. Release 1.0 and the ECO have no such buffer, so both build the same DEF as before
+(sha256 ``a901ea09f62930be`` and ``ca39eae0db754c53``).
+
+grade-2
+-------
+
+The grade with the corrected scan reorder, which moved the three scan outputs off their shared
+buffers. Placement is grade-1's. The routed netlist was proved equal to the RTL in 29 seconds, and
+the routed layout meets setup by +11.9 ps at SS and hold by +10.2 ps at FF in the flow's report. By
+class (``make path-classes``, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - grade-0 (ps)
+     - grade-2 (ps)
+     - grade-2 hold FF (ps)
+   * - Ingest inputs
+     - -48.9
+     - +19.2
+     - +12.4
+   * - Drain inputs
+     - +10.6
+     - +74.4
+     - +18.1
+   * - Mapping-engine inputs
+     - +22.9
+     - +52.4
+     - +15.8
+   * - Outputs, worst group
+     - +49.6
+     - +76.5 (scan)
+     - +66.5
+   * - Read-compare, any endpoint
+     - +54.7
+     - +81.0 (bank 1)
+     - 
+   * - SRAM inputs
+     - +27.1
+     - +44.5
+     - +10.2
+   * - Buffer crossbar
+     - +22.8
+     - +62.6
+     - +10.2
+   * - Fingerprint crossbar
+     - +11.9
+     - +76.9
+     - +11.3
+   * - Register to register
+     - -38.3
+     - +18.1
+     - +10.2
+
+Each class closed by the flow's own repair at the new period. The worst register path is now
+``u_descriptor.pending[3]`` to ``u_descriptor.main_data[70]``. The ingest inputs still hold the
+worst port path, whose eight hold buffers take 256 ps at SS. No floorplan, macro, pin, grid or clock
+plan change was needed, and none was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - grade-2
+   * - Logic cells, area (um2)
+     - 85,837, 15,631
+     - 88,163, 15,845
+   * - Utilization of the free rows
+     - 59.5%
+     - 60.3%
+   * - SLVT share of the logic cells
+     - 1.7%
+     - 3.0%
+   * - Hold cells
+     - 4,759
+     - 7,102
+   * - Mean clock insertion at SS
+     - 366.5 ps
+     - 335.6 ps
+   * - Leakage at SS, standard cells (``make leakage-report``)
+     - 0.310 mW
+     - 0.370 mW
+   * - Read-compare slack, worst bank
+     - +54.7 ps at 909 ps
+     - +81.0 ps
 
