@@ -5,6 +5,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+from rst_table import literal, table
+
 FIGURE = re.compile(r"^FIGURE bank(\d+)_latency_cycles (-?\d+)$")
 COLUMNS = ["bank", "tag", "reference", "slack", "start", "endpoint", "endpoints", "foreign",
            "unreached", "launch", "capture", "capture_slack", "capture_start"]
@@ -66,20 +68,6 @@ def bench_passed(bench_dir, run):
         if item["name"] == f"run/{run}":
             return item["status"] == "pass"
     return False
-
-
-def literal(name):
-    return f"``{name}``" if name and name != "-" else "-"
-
-
-def table(rows, header):
-    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return lines
 
 
 def main():
@@ -169,7 +157,7 @@ def main():
         f"longest in any run. The specification allows {bound} cycles (Salvadora-DWB interface, Timing).",
         "",
     ]
-    text += table(rows, header)
+    text += table(header, rows)
     if notes:
         text += [""] + notes
     Path(arguments.output).write_text("\n".join(text) + "\n")

@@ -3,6 +3,8 @@ import re
 import sys
 from pathlib import Path
 
+from rst_table import literal, table
+
 COLUMNS = ["endpoint", "direction", "end_master", "start", "start_master", "slack"]
 
 # port groups by name, as the interface constraints group them
@@ -115,20 +117,6 @@ def classify(file, rows, failures):
 
 def slack_text(value):
     return "-" if value is None else f"{value:+.1f}"
-
-
-def literal(name):
-    return f"``{name}``" if name else "-"
-
-
-def table(header, rows):
-    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return lines
 
 
 def main():
