@@ -66,6 +66,7 @@ include scan.mk
 include bank.mk
 include paths.mk
 include leakage.mk
+include slew.mk
 include hold.mk
 include handoff.mk
 include eco.mk
