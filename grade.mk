@@ -42,10 +42,10 @@ $(GRADE_BENCH)/report.json: $(ECO_DIR)/patch.log $(GRADE_DESIGN) $(GRADE_SIGNOFF
 
 grade-bench: $(GRADE_BENCH)/report.json
 
-# own checks on the grade's layout, the same set as release 1.0's, with the bank report joined to the
-# grade's bench
+# own checks on the grade's layout, the same set as release 1.0's with the floorplan and scan checks of
+# its placed layout, and the bank report joined to the grade's bench
 grade-checks: grade-layout $(GRADE_BENCH)/report.json
-	$(GRADE_MAKE) BANK_BENCH=$(abspath $(GRADE_BENCH)) $(SIGNOFF_STAGES)
+	$(GRADE_MAKE) BANK_BENCH=$(abspath $(GRADE_BENCH)) $(SIGNOFF_STAGES) check-layout check-layout-cases
 
 # release 1.1's layout timed at the grade's period by class, the grade's starting point
 GRADE_BEFORE_DIR := $(ECO_DIR)/paths-$(GRADE_PERIOD_PS)
@@ -56,11 +56,11 @@ grade-before: eco-layout
 grade-handoff: grade-layout
 	$(GRADE_MAKE) handoff handoff-check handoff-check-case
 
-# CI: the grade's flow through global placement with the constraint and layout checks of the placed
-# design and their failing cases, the equivalence of the placed netlist, sign-off's early checks and
+# CI: the grade's flow through global placement with the constraint, floorplan and scan checks of the
+# placed design and their failing cases, the equivalence of the placed netlist, sign-off's early checks and
 # the grade's bench
 grade-ci: grade-place $(GRADE_DESIGN)
-	$(GRADE_MAKE) check-placed check-placed-cases eqcheck
+	$(GRADE_MAKE) check-placed check-placed-cases eqcheck check-layout check-layout-cases
 	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_PLACED_DEF) --out $(BUILD)/signoff-grade-early
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out $(GRADE_BENCH)
 
