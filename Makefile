@@ -171,5 +171,5 @@ clean::
 	  $(BUILD)/signoff-*.log
 
 # The README's picture is made from the picture of the latest release's routed layout and committed.
-doc/layout.png: $(ECO_FINAL_PICTURE)
+doc/layout.png: $(GRADE_RESULTS)/6_final.png
 	convert $< -resize 720x -colors 64 $@

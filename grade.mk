@@ -64,5 +64,9 @@ grade-ci: grade-place $(GRADE_DESIGN)
 	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_PLACED_DEF) --out $(BUILD)/signoff-grade-early
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out $(GRADE_BENCH)
 
+# the grade's picture, for the README
+$(GRADE_RESULTS)/6_final.png:
+	$(MAKE) --no-print-directory grade-layout
+
 clean::
 	rm -rf $(GRADE_DIR) $(GRADE_BENCH) $(BUILD)/signoff-grade-early
