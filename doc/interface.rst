@@ -27,7 +27,7 @@ All ports are synchronous to ``clk``. Every output is driven straight from a reg
    * - ``clk``
      - in
      - 1
-     - Clock, 1.0 GHz in functional mode, 100 MHz in scan shift
+     - Clock, 1.0 GHz in functional mode (1.1 GHz in release 1.2), 100 MHz in scan shift
    * - ``rst_n``
      - in
      - 1
