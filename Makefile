@@ -118,13 +118,14 @@ bench:
 
 # Runs every stage that exists so far and the project's own checks, then the ECO of release 1.1 and
 # the grade of release 1.2 and the same checks on each, then the whole sign-off of the three
-# configurations side by side on four threads each, which keeps their memory within the machine's.
-# SIGNOFF_FLAGS goes to all three, unless SIGNOFF_FLAGS_DWB, SIGNOFF_FLAGS_ECO or SIGNOFF_FLAGS_GRADE
-# names one's own, and --record renews runs/signoff.csv. signoff-dwb, signoff-dwb-eco1 and
-# signoff-dwb-1100mhz run one alone.
+# configurations side by side, two at a time on six threads each: each run holds about 10 GB of its
+# own, and three at once ran out of the machine's 47 GB. SIGNOFF_FLAGS goes to all three, unless
+# SIGNOFF_FLAGS_DWB, SIGNOFF_FLAGS_ECO or SIGNOFF_FLAGS_GRADE names one's own, and --record renews
+# runs/signoff.csv. signoff-dwb, signoff-dwb-eco1 and signoff-dwb-1100mhz run one alone.
 FLOW_LAST ?= $(if $(wildcard flow/flow.mk),place)
 RELEASE_STAGES = synth $(FLOW_LAST) $(SIGNOFF_STAGES)
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
+SIGNOFF_AT_ONCE ?= 2
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_DWB ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_ECO ?= $(SIGNOFF_FLAGS)
@@ -134,20 +135,21 @@ SIGNOFF_FLAGS_GRADE ?= $(SIGNOFF_FLAGS)
 signoff_run = ( signoff run $(1) -j $(SIGNOFF_JOBS) $(2) 2>&1 \
   | tee $(BUILD)/signoff-$(basename $(notdir $(1))).log | sed -u 's/^/$(basename $(notdir $(1))): /' )
 
-# Runs that record go one after another, so that no two write runs/signoff.csv at the same time. Each
-# run leaves its exit status beside its log.
+# A run starts when fewer than SIGNOFF_AT_ONCE are running, and runs that record go one after another,
+# so that no two write runs/signoff.csv at the same time. Each run leaves its exit status beside its log.
 signoff: $(RELEASE_STAGES) eco-checks grade-checks grade-before
 	@rm -f $(BUILD)/signoff-*.status; recording=""; \
 	start_signoff() { \
 	  local name=$$(basename $$1 .toml); \
+	  while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_AT_ONCE) ]; do wait -n || true; done; \
 	  if [[ " $$2 " == *" --record "* && -n "$$recording" ]]; then wait $$recording || true; fi; \
 	  { signoff run $$1 -j $(SIGNOFF_JOBS) $$2 2>&1 | tee $(BUILD)/signoff-$$name.log | sed -u "s/^/$$name: /" \
 	    && status=0 || status=$$?; echo $$status > $(BUILD)/signoff-$$name.status; } & \
 	  if [[ " $$2 " == *" --record "* ]]; then recording=$$!; fi; \
 	}; \
-	start_signoff $(SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_DWB)"; \
-	start_signoff $(ECO_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_ECO)"; \
 	start_signoff $(GRADE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_GRADE)"; \
+	start_signoff $(ECO_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_ECO)"; \
+	start_signoff $(SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_DWB)"; \
 	wait || true; \
 	failed=0; \
 	for config in $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG); do \

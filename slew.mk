@@ -1,6 +1,7 @@
 # clock-pin slew at every corner and mode
 # The specification's 60 ps at the registers' clock pins, which sign-off holds at TT, is held here at
 # SS, TT and FF in both modes, one session each, on the final layout with its extracted parasitics.
+# The three corners of a mode run side by side.
 SLEW_DIR := $(BUILD)/slew
 SLEW_LIMIT := 60
 SLEW_RUN ?= timeout 900 openroad -no_init -threads 2 -exit
@@ -19,12 +20,12 @@ $(SLEW_DIR)/clock_slew.tsv: $(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) 
     scripts/clock_slew.tcl scripts/clock_report.tcl
 	@mkdir -p $(@D)
 	@rm -f $@ $(@D)/*_*.tsv
-	@start=$$(date +%s); pids=""; \
-	for session in $(SLEW_SESSIONS); do \
-	  mode=$${session%:*}; corner=$${session#*:}; \
-	  ( $(call slew_session,$(@D),) ) & pids="$$pids $$!"; \
+	@start=$$(date +%s); failed=0; \
+	for mode in func shift; do \
+	  pids=""; \
+	  for corner in SS TT FF; do ( $(call slew_session,$(@D),) ) & pids="$$pids $$!"; done; \
+	  for pid in $$pids; do wait $$pid || failed=1; done; \
 	done; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	for session in $(SLEW_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
 	  grep -h '^FAIL\|^Error' $(@D)/$${mode}_$$corner.log | head -n 5 || true; \
