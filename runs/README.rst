@@ -246,6 +246,16 @@ cells without fill, taps, end caps and macros, and area is their area where it w
      - 0
      - 88,163 logic, 15,845
 
+   * - signoff-9
+     - 5c3794e
+     - make signoff, --record for dwb-1100mhz, clean clone
+     - +20.6 SS (dwb-1100mhz), +49.3 (dwb)
+     - 0
+     - +8.1 FF (dwb-1100mhz), +5.1 (dwb)
+     - 0
+     - 0
+     - 88,163 logic, 15,845 (dwb-1100mhz)
+
 place-1
 =======
 
@@ -991,4 +1001,30 @@ plan change was needed, and none was made.
    * - Read-compare slack, worst bank
      - +54.7 ps at 909 ps
      - +81.0 ps
+
+signoff-9
+---------
+
+``make signoff`` in a clean clone of ``5c3794e`` with ``--record`` for the grade. It built release 1.0 (DEF sha256 ``a901ea09f62930be``),
+the ECO (``ca39eae0db754c53``) and the grade (``dd567be2598930b2``, the same as grade-2's) from an
+empty folder, and every own check passed on all three layouts. The three sign-offs then started side
+by side on four threads each. About seven minutes in, the machine's 47 GB ran out and the kernel
+stopped the run of ``dwb-eco1`` (exit 137), while each run held 8 to 10 GB of its own. The other two
+went on to the end, in 59 minutes:
+
+.. code-block:: text
+
+   dwb_1100mhz: SIGNOFF PASS dwb-1100mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   dwb: SIGNOFF PASS dwb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: signoff/dwb.toml exit 0
+   signoff: signoff/dwb_eco1.toml exit 137
+   signoff: signoff/dwb_1100mhz.toml exit 0
+
+The grade's figures went into ``runs/signoff.csv``: setup +20.6 ps at SS (+137.1 at TT, +185.3 at
+FF) on ``ing1_tdata[249]`` into ``u_ingest_1``, hold +8.1 ps at FF (+30.9 at SS, +19.9 at TT), port
+register skew 19.0 ps, clock slew 30.7 ps at TT, IR drop 0.50% on VDD and 0.47% on VSS, 180.3 mW of
+the workload at TT, 68,118 cells from synthesis and 88,163 placed, mutants 28 of 30 and 20 of 20. The
+frozen check found the ports, pins, pin order and outline equal to release 1.1's. ``make signoff`` now
+runs two sign-offs at a time on six threads each, as release-2 ran two, and the ECO's sign-off was
+run again in the release run.
 

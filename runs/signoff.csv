@@ -26,6 +26,33 @@ dwb,setup_slack_ns,0.049258
 dwb,synth_cells,67842
 dwb,timed_endpoints,106376
 dwb,wire_length_um,1.09598e+06
+dwb-1100mhz,bench_bank0_latency_cycles,10
+dwb-1100mhz,bench_bank1_latency_cycles,10
+dwb-1100mhz,bench_bank2_latency_cycles,10
+dwb-1100mhz,bench_bank3_latency_cycles,10
+dwb-1100mhz,bench_bank4_latency_cycles,10
+dwb-1100mhz,bench_bank5_latency_cycles,10
+dwb-1100mhz,bench_bank6_latency_cycles,10
+dwb-1100mhz,bench_bank7_latency_cycles,10
+dwb-1100mhz,bench_cycles,13489
+dwb-1100mhz,bench_descriptor_latency_cycles,10
+dwb-1100mhz,bench_ingest_beats_per_kcycle,2000
+dwb-1100mhz,bench_invalidation_descriptor_held_per_kcycle,1000
+dwb-1100mhz,bench_invalidation_one_bank_per_kcycle,499
+dwb-1100mhz,bench_invalidation_spread_per_kcycle,1000
+dwb-1100mhz,bench_invalidation_spread_with_ingest_per_kcycle,1000
+dwb-1100mhz,cell_area_um2,15844.6
+dwb-1100mhz,core_area_um2,71084.3
+dwb-1100mhz,die_area_um2,72285.4
+dwb-1100mhz,excepted_endpoints,0
+dwb-1100mhz,exceptions,2
+dwb-1100mhz,hold_slack_ns,0.008091
+dwb-1100mhz,period_ns,0.909
+dwb-1100mhz,power_mw,180.325
+dwb-1100mhz,setup_slack_ns,0.02057
+dwb-1100mhz,synth_cells,68118
+dwb-1100mhz,timed_endpoints,106380
+dwb-1100mhz,wire_length_um,1.10157e+06
 dwb-eco1,bench_bank0_latency_cycles,10
 dwb-eco1,bench_bank1_latency_cycles,10
 dwb-eco1,bench_bank2_latency_cycles,10
