@@ -13,7 +13,8 @@ figures that depend on the layout beyond the views themselves (the mean clock ar
 each port group) are written by ``make handoff`` to ``dwb_ports.rpt`` beside the views, which names
 the DEF and SPEF that it timed by their sha256. Those given here come from the ECO's DEF, whose
 sha256 begins ``ca39eae0db754c53``. Release 1.0's differ from them by 0.3 ps at most, and its own
-report gives them.
+report gives them. Release 1.2, the 1.1 GHz grade of release 1.1, has views of its own, whose
+figures differ where the section on it says.
 
 Release 1.1
 ===========
@@ -30,6 +31,125 @@ configuration unit, and one scan flop joins chain 7 (Scan). The views of both re
 ``make signoff``: release 1.0's by ``make handoff`` into ``build/handoff/``, and release 1.1's by
 ``make eco-checks`` into ``build/eco/build/handoff/``. An integrator who holds release 1.0's views
 keeps its behaviour, which the interface still describes.
+
+Release 1.2, the 1.1 GHz grade
+==============================
+
+Release 1.2 is a second grade of release 1.1 for a period of 909 ps (1.1 GHz) in functional mode.
+Its RTL, function, registers and port behaviour are release 1.1's, and scan shift stays at 100 MHz.
+It is a new layout of that RTL by the same flow, so its cells, clock tree and wiring differ from
+release 1.1's, while its outline, pins, pin layers and pin order are release 1.1's. Sign-off's
+frozen check holds its ports, pins, pin order and outline to release 1.1's final DEF, and
+``make handoff-check`` holds its pin table to the same pin order. The grade therefore takes release
+1.1's place in the chip, and the top may hold either.
+
+``make grade-checks``, which ``make signoff`` runs, writes the grade's views into
+``build/grade/handoff/`` with the same files and read-back check as the other releases (Views), and
+its ``dwb_ports.rpt`` names the grade's DEF, whose sha256 begins ``dd567be2598930b2``. The port budgets
+of both grades are the same absolute times (Port budgets). The figures that differ are below,
+release 1.1's from run release-2 and the grade's from run release-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1, 1.0 GHz
+     - Release 1.2, 1.1 GHz
+   * - Period in functional mode
+     - 1,000 ps
+     - 909 ps
+   * - Setup slack at SS, hold slack at FF, sign-off
+     - +48.7 ps, +5.1 ps
+     - +20.6 ps, +8.1 ps
+   * - Mean clock arrival at SS, TT, FF
+     - 343.6, 257.3, 209.2 ps
+     - 326.1, 246.0, 201.1 ps
+   * - Clock insertion in the models at SS
+     - 270 to 388 ps
+     - 254 to 369 ps
+   * - Clock to output at 4 fF in the models at SS
+     - 512 to 805 ps
+     - 492 to 749 ps
+   * - Scan chains
+     - 14 of 1,550 flops as shifted in, chain 7 of 1,551 and chain 15 of 1,535 inverted
+     - 15 of 1,550 flops and chain 15 of 1,536, all as shifted in
+   * - Logic cells, of them hold cells
+     - 85,837, 4,759
+     - 88,163, 7,102
+   * - Power of the workload at TT
+     - 170.3 mW
+     - 180.3 mW
+   * - Leakage of the standard cells at SS
+     - 0.310 mW
+     - 0.370 mW
+   * - Static IR drop, VDD and VSS
+     - 0.48%, 0.45%
+     - 0.50%, 0.47%
+
+The top's clock must reach ``clk`` earlier by the mean clock arrival (Clock and reset), which is
+17.5 ps shorter at SS and 8.1 ps shorter at FF in the grade, so a top balanced for release 1.1 must be
+balanced again for the grade. The hold at the ports moves too. In ps after the clock edge at ``clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 14 14 14
+
+   * - Ports of the grade
+     - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``ing0_*``, ``ing1_*`` inputs
+     - Held until
+     - 261.5
+     - 204.9
+     - 178.8
+   * - ``ing0_tready``, ``ing1_tready``
+     - Changes from
+     - 434.2
+     - 317.8
+     - 251.7
+   * - ``drn0_tready``, ``drn1_tready``
+     - Held until
+     - 249.6
+     - 199.3
+     - 172.6
+   * - ``drn0_*``, ``drn1_*`` outputs
+     - Changes from
+     - 431.0
+     - 313.1
+     - 247.2
+   * - ``inv_valid``, ``inv_data``, ``dsc_ready``
+     - Held until
+     - 251.9
+     - 204.8
+     - 175.3
+   * - ``inv_ready``, ``dsc_*`` outputs
+     - Changes from
+     - 514.0
+     - 366.6
+     - 281.8
+   * - ``rst_n``
+     - Held until
+     - 243.6
+     - 198.2
+     - 169.6
+   * - ``scan_in``
+     - Held until
+     - 254.3
+     - 203.6
+     - 177.3
+   * - ``scan_out``
+     - Changes from
+     - 459.2
+     - 338.8
+     - 266.5
+
+Against release 1.1, the drain and mapping-engine inputs must be held up to 27.0 ps longer at SS and
+4.6 ps longer at FF, and the ingest, drain and scan outputs change up to 33.5 ps earlier at FF, which
+tightens the top's hold on them. Every figure stays within what the constraints promise, a hold of
+0 ps against the mean clock arrival at every port.
 
 Views
 =====

@@ -256,6 +256,16 @@ cells without fill, taps, end caps and macros, and area is their area where it w
      - 0
      - 88,163 logic, 15,845 (dwb-1100mhz)
 
+   * - release-3
+     - 7323ce9
+     - signoff run --release, all three configurations, build of signoff-9
+     - +20.6 SS (dwb-1100mhz), +48.7 (dwb-eco1), +49.3 (dwb)
+     - 0
+     - +8.1 FF (dwb-1100mhz), +5.1 (dwb-eco1, dwb)
+     - 0
+     - 0
+     - 88,163 logic, 15,845 (dwb-1100mhz)
+
 place-1
 =======
 
@@ -1027,4 +1037,33 @@ the workload at TT, 68,118 cells from synthesis and 88,163 placed, mutants 28 of
 frozen check found the ports, pins, pin order and outline equal to release 1.1's. ``make signoff`` now
 runs two sign-offs at a time on six threads each, as release-2 ran two, and the ECO's sign-off was
 run again in the release run.
+
+release-3
+---------
+
+The release run of release 1.2. The clone of signoff-9 was moved to ``7323ce9``, which adds the
+record of ``dwb-1100mhz``, the leakage and clock-slew checks, a shared table writer and two-at-a-time
+sign-off to ``5c3794e``. No stage of the three layouts ran again, since no input had changed in
+content. The own checks of all three layouts were run there again (``make`` of release 1.0's checks
+with the new ones, ``make eco-checks``, ``make grade-checks grade-before``) and passed, the hand-off
+views of releases 1.1 and 1.2 among them with their read-back check. A ``make signoff
+SIGNOFF_FLAGS=--release`` that followed began to run every own check a third time, and was stopped
+before its sign-offs, because it would not have ended within the session. The three sign-offs were
+then run by hand with ``--release`` on six threads each, ``dwb-1100mhz`` and ``dwb-eco1`` side by
+side and ``dwb`` when the first had ended:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 385 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS dwb-1100mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 425 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS dwb-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The run of ``dwb`` had not ended when this record was written.
+
+Every figure of the grade equals signoff-9's.
 

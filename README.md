@@ -1,7 +1,7 @@
 # Salvadora-DWB
 
 Salvadora-DWB is the inline deduplicating write buffer of an all-flash array controller, built as one
-flat ASAP7 block (`dwb`) at 1.0 GHz at the slow corner. Two AXI4-Stream ingest ports take 4 KB blocks
+flat ASAP7 block (`dwb`) at 1.0 GHz at the slow corner, and in a second grade at 1.1 GHz. Two AXI4-Stream ingest ports take 4 KB blocks
 from the host DMA at one 256-bit beat per cycle each. Every block is staged in a 32 KB buffer while a
 CRC-64 fingerprint is folded in, and the fingerprint is looked up in a 4,096-entry, two-way table in
 eight banks. A miss inserts the fingerprint and the block drains to the flash back end on one of two
@@ -10,8 +10,8 @@ block has 24 SRAM macros and about 68,000 standard cells from synthesis.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the layout of release 1.1, the ECO on release 1.0's layout (run route-4), made by
-`make doc/layout.png` from the ECO's routed layout, with the 24 SRAMs and the clock tree's wires.
+The picture shows the layout of release 1.2, the 1.1 GHz grade (run grade-2), made by
+`make doc/layout.png` from the grade's routed layout, with the 24 SRAMs and the clock tree's wires.
 Signal and supply wires are hidden. The notch at the northeast corner is left to the mapping engine.
 
 The specification is [doc/plan.rst](doc/plan.rst) (units, pipeline, floorplan, clocking, budgets) and
@@ -22,67 +22,86 @@ and the flow's runs in [runs/README.rst](runs/README.rst).
 
 ## Status
 
-**Release 1.1.** The release run, release-2 in [runs/README.rst](runs/README.rst), built commit
-`228a368` and gave **SIGNOFF PASS** under the sign-off command's release bars (`--release`) for both
-configurations: `dwb`, release 1.0, and `dwb-eco1`, release 1.1. Release 1.1 makes the four event
-counters writable (addresses 0x02 to 0x05) as a functional ECO on release 1.0's routed database. The
-ECO synthesizes the patched RTL, gives the 198 registers whose next state the patch changes their
-new cones, adds one scan flop, removes the 396 gates left dead, places the 643 new cells with every
-cell of release 1.0 locked, repairs and routes only the changed nets and fills. It moved no cell of
-release 1.0 and kept its ports, pins, outline and clock tree, which gained only the new flop as a
-sink. Release 1.0 is still rebuilt byte for
-byte and signed off by the same `make signoff`, which builds release 1.0, then the ECO, runs the
-project's own checks on both layouts and the whole sign-off of both configurations side by side.
-The release run ran in a clean clone that built every stage from an empty folder, and every one of
-the project's own checks passed on both layouts in it. The ECO's figures were recorded by run
-signoff-7 on the same build, and the hand-off views of both releases were written and read back
-there (`make handoff`, `make eco-checks`). This commit changes only documents, records and the make
-rule of the README's picture against `228a368`, so `make signoff` rebuilds both releases from it.
+**Release 1.2, release run in progress.** The release run, release-3 in
+[runs/README.rst](runs/README.rst), ran on the build of commit `7323ce9` and gave **SIGNOFF PASS**
+under the sign-off command's release bars (`--release`) for `dwb-1100mhz` (release 1.2) and
+`dwb-eco1` (release 1.1). Its run of `dwb` (release 1.0) had not ended at this commit; release 1.0's
+last pass under the release bars is release-2's, on the same DEF.
+Release 1.2 is the 1.1 GHz grade of release 1.1: the same RTL, function and interface, synthesized
+and laid out anew by the project's flow for a period of 909 ps at SS, in release 1.1's outline with
+its pins and pin order, which sign-off's frozen check holds to release 1.1's final DEF. The two
+grades of the design differ only in period and layout:
 
-The signed-off layout is the flat block in the frozen L outline of 354.132 um by 204.120 um with its
+- Release 1.1, 1.0 GHz: the ECO on release 1.0's routed database that makes the four event counters
+  writable (643 cells added, none of release 1.0's moved).
+- Release 1.2, 1.1 GHz: a new layout of release 1.1's RTL, with release 1.1's floorplan, macro
+  placement, pins, power grid and clock-tree plan. Its cells, clock tree, wiring, scan chains, timing
+  models and hold figures at the ports are its own.
+
+Releases 1.0 and 1.1 are still rebuilt byte for byte (DEF sha256 `a901ea09f62930be` and
+`ca39eae0db754c53`) and signed off by the same `make signoff`, which builds release 1.0, the ECO and
+the grade from a clean checkout, runs the project's own checks on all three layouts and the whole
+sign-off of the three configurations, two at a time. Run signoff-9, `make signoff` with `--record`
+for the grade, built all three layouts from an empty folder in a clean clone of `5c3794e`, and every
+own check passed there on all three layouts, among them the hand-off views of every release written
+and read back. It gave SIGNOFF PASS for `dwb` and `dwb-1100mhz` and recorded the grade's figures,
+while the kernel stopped the run of `dwb-eco1` when three sign-offs side by side ran out of memory.
+The clone was then moved to `7323ce9`, which adds the leakage and clock-slew checks, a shared table
+writer and the record. No stage ran again, the own checks were run again there on all three layouts
+and passed, and the three sign-offs ran with `--release`, two at a time. This commit changes only
+documents and records against `7323ce9`.
+
+The signed-off layouts are flat blocks in the frozen L outline of 354.132 um by 204.120 um with its
 northeast notch, with every mode (functional, scan shift) timed at SS, TT and FF on extracted
 parasitics. The views for chip integration are the GDS, the scan-inserted routed netlist, its SPEF,
 the constraints of both modes, a LEF abstract, timing models of functional mode and of scan shift at
 SS, TT and FF, and the pin table in pin order. [doc/integration.rst](doc/integration.rst) gives what
-they cover, what changed in release 1.1 and what the top owes the block.
+they cover, what each release changes and what the top owes the block.
 
-Release 1.1's figures, from sign-off of `dwb-eco1`:
+The figures of both grades, from sign-off of `dwb-1100mhz` and `dwb-eco1`:
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup slack, func, SS, extracted | >= 0 ps | +48.7 ps (TT +181, FF +252) | release-2 |
-| Hold slack, every mode and corner, extracted | >= 0 ps | +5.1 ps at FF, +28.0 ps at SS, +16.9 ps at TT | release-2 |
-| Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes, held by sign-off's sdc check | release-2 |
-| Port budgets ingest, drain, mapping engine | 500, 400, 350 ps | in the SDC through the mean clock arrival, held by sign-off's sdc check | release-2 |
-| Port register skew | <= 50 ps | 13.0 ps at SS | release-2 |
-| Descriptor latency, every bank | <= 12 cycles | 10 cycles in each of the 8 banks | release-2 bench |
-| Ingest rate, both ports | >= 1,995 beats per 1,000 cycles | 2,000 | release-2 bench |
-| Invalidations spread over banks, to one bank | 1 and 0.5 per cycle | 1,000 and 499 per 1,000 cycles | release-2 bench |
-| Read-compare slack of each fingerprint bank, SS | >= 0 ps, reported with bank latency | 145.7 ps (bank 3) to 284.5 ps, 10 cycles each | bank report, release-2 |
-| Outline | the frozen L, <= 72,286 um2 | 72,285.4 um2 | release-2 |
-| Utilization at the start | 53% of the L less macros, halos and notch | 53% (release 1.0's floorplan), 59.5% routed | release-2 |
-| SLVT share | <= 32% of cells | 1.7% of the routed logic cells | release-2 |
-| Static IR drop per rail, SRAMs at 3 mW | <= 3% | 0.48% VDD, 0.45% VSS, fed at the block's M9 pins | release-2 |
-| Signal routing | M1 to M7, M8 and M9 power | no net above M7, no routing violation | release-2 |
-| DRC, LVS | no error beyond a stock block's | pass, SRAMs as black boxes | release-2 |
-| Clock tree | sign-off's clocks check | passed, clock slew 33.8 ps at TT | release-2 |
-| Line and branch coverage | >= 90% | 100% and 100% | release-2 |
-| Mutants over all modules, control | >= 85%, >= 70% | 28 of 30 (93%), 20 of 20 | release-2 |
-| Scan shift through every chain, routed netlist | every chain shifts | 16 chains, 24,786 flops, no mismatch | scan-shift, release-2 |
-| ECO: cells of release 1.0 moved | 0 (goal of `dwb-eco1`) | 0 | release-2 |
-| ECO: cells added | <= 1,200, twice the estimate of 600 | 643 (396 removed, 0 resized, 1,445 nets rerouted) | release-2 |
-| Power of the workload, TT | (recorded) | 170.3 mW | release-2 |
-| Cells | (recorded) | 68,573 from synthesis of the patched RTL, 85,837 logic cells routed | release-2 |
+| Target | Limit | Release 1.2, 1.1 GHz | Release 1.1, 1.0 GHz | Run |
+|---|---|---|---|---|
+| Period, func, SS | 1.1 GHz grade: <= 909 ps (goal) | 909 ps | 1,000 ps | release-3 |
+| Setup slack, func, extracted | >= 0 ps | +20.6 ps at SS (TT +137, FF +185) | +48.7 ps at SS (TT +181, FF +252) | release-3, release-2 |
+| Hold slack, every mode and corner, extracted | >= 0 ps | +8.1 ps at FF, +30.9 ps at SS, +19.9 ps at TT | +5.1 ps at FF, +28.0 ps at SS, +16.9 ps at TT | release-3, release-2 |
+| Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | same | sign-off's sdc check |
+| Port budgets ingest, drain, mapping engine | 500, 400, 350 ps | in the SDC through the mean clock arrival | same | sign-off's sdc check |
+| Worst path, SS | (recorded) | `ing1_tdata[249]` into `u_ingest_1`, +20.6 ps | `ing1_tlast` into `u_ingest_1`, +48.7 ps | release-3, release-2 |
+| Port register skew | <= 50 ps | 19.0 ps at SS | 13.0 ps at SS | release-3, release-2 |
+| Descriptor latency, every bank | <= 12 cycles | 10 cycles in each of the 8 banks | same | release-3 bench |
+| Ingest rate, both ports | >= 1,995 beats per 1,000 cycles | 2,000 | 2,000 | release-3 bench |
+| Read-compare slack of each fingerprint bank, SS | >= 0 ps, with bank latency | 81.0 ps (bank 1) to 183.9 ps at 909 ps | 145.7 ps (bank 3) to 284.5 ps at 1,000 ps | bank report |
+| Clock-pin slew, every corner and mode | <= 60 ps | 42.0 ps at SS, 30.5 at TT, 26.5 at FF | 48.8 ps at SS, 34.7 at TT, 30.7 at FF | clock-slew |
+| Outline, pins, pin order | release 1.1's (frozen) | equal | the frozen L, 72,285.4 um2 | release-3 |
+| SLVT share | <= 32% of cells | 3.0% of the routed logic cells | 1.7% | check-final |
+| Utilization | 53% of the L less macros at the start | 53% at the start, 60.3% routed | 53%, 59.5% routed | check-final |
+| Static IR drop per rail, SRAMs at 3 mW | <= 3% | 0.50% VDD, 0.47% VSS, fed at the M9 pins | 0.48% VDD, 0.45% VSS, fed at the M9 pins | release-3, release-2 |
+| Signal routing | M1 to M7, M8 and M9 power | no net above M7, no routing violation | same | release-3, release-2 |
+| DRC, LVS | no error beyond a stock block's | pass, SRAMs as black boxes | same | release-3, release-2 |
+| Line and branch coverage | >= 90% | 100% and 100% | same | release-3 |
+| Mutants over all modules, control | >= 85%, >= 70% | 28 of 30 (93%), 20 of 20 | 28 of 30 (93%), 20 of 20 | release-3, release-2 |
+| Scan shift through every chain, routed netlist | every chain shifts | 16 chains, 24,786 flops, no mismatch | same | scan-shift |
+| Power of the workload, TT | (recorded) | 180.3 mW | 170.3 mW | release-3, release-2 |
+| Leakage of the standard cells, SS | (recorded) | 0.370 mW | 0.310 mW | leakage-report |
+| Hold cells | (recorded) | 7,102 | 4,759 | hold-report |
+| Cells | (recorded) | 68,118 from synthesis, 88,163 logic cells routed | 68,573, 85,837 | release-3, release-2 |
+
+Figures whose run column names an own check (bank report, clock-slew, check-final, leakage-report,
+hold-report, scan-shift) come from that check on the build of release-3 at `7323ce9`, the grade's
+on its layout and release 1.1's on the ECO's.
 
 Release 1.0's figures, from sign-off of `dwb` in the same run, are those of its own release run,
 release-1: setup +49.3 ps at SS, hold +5.1 ps at FF, 85,590 logic cells, mutants 27 of 30 and 19 of
-20. [runs/README.rst](runs/README.rst) gives both.
+20. [runs/README.rst](runs/README.rst) gives all three, and the runs that closed the grade
+(grade-0 to grade-2) with the worst paths by class before and after.
 
 ### What stays open or rests on an estimate
 
 - Paths through the SRAMs rest on the kit's typical-only SRAM views, which every corner takes with
   twice the derate, so their slack, among them the read-compare paths, is an estimate. Power and IR
-  drop take each SRAM at 3 mW for the same reason. The kit has no other SRAM view.
+  drop take each SRAM at 3 mW for the same reason, and the SRAMs' leakage comes from the typical
+  view at every corner. The kit has no other SRAM view.
 - The kit has no SRAM layout, so DRC and LVS take the SRAMs as black boxes at their LEF pins, and
   sign-off's DRC deck ran on 152 of the die's 756 windows, as the command draws them.
 - IR drop is fed at the block's own M9 pins, because the chip's bumps are not known here. The top's
@@ -91,20 +110,25 @@ release-1: setup +49.3 ps at SS, hold +5.1 ps at FF, 85,590 logic cells, mutants
   obstructions for the mapping engine.
 - The timing models carry no OCV derate and no power data, and list VDD and VSS as plain pins. The
   shift models leave `scan_en` free, so they do not tell shift paths from capture paths.
-- On release 1.1 two mutants that sign-off draws survive its mutants check, both over all modules:
-  the staging busy flag on a slot release and a buffer SRAM's select held high. Sign-off set aside a
-  third in control logic, a table SRAM's write held high. Its bench may not reach inside the design,
-  and the internal bench on the RTL catches each of them in CI (`make bench-cases`), as
-  [tb/README.rst](tb/README.rst) says. Of release 1.0's four survivors, the counter's high half is
-  now caught through the ports by the errors run, which writes each counter short of its carry.
-  Release 1.0's own run keeps its four survivors, each caught by the internal bench.
-- Hold at FF has 5.1 ps to spare in both releases. The integration notes say what the top's flat
-  timing must allow.
+- Two mutants that sign-off draws survive its mutants check on the patched RTL of releases 1.1 and
+  1.2, both over all modules: the staging busy flag on a slot release and a buffer SRAM's select held
+  high. Sign-off set aside a third in control logic. Its bench may not reach inside the design, and
+  the internal bench on the RTL catches each of them in CI (`make bench-cases`), as
+  [tb/README.rst](tb/README.rst) says. Release 1.0's own run keeps its four survivors, each caught by
+  the internal bench.
+- Hold at FF has 8.1 ps to spare in the grade and 5.1 ps in releases 1.0 and 1.1. The integration
+  notes say what the top's flat timing must allow.
+- The grade pads hold with 7,102 cells against release 1.1's 4,759, more in the input ports, SRAM
+  inputs, scan links and short register paths. Why each class grew was not analysed.
+- The grade's first layout held a fault of the flow's scan reorder, which gave three functional gates
+  the new end of a scan chain where a buffer served both (run signoff-8). The reorder was corrected,
+  and releases 1.0 and 1.1 build the same layouts as before, but the project's own equivalence check
+  of the routed netlist had found no verdict on the faulty netlist within 9 minutes.
 - Setup at SS reads 48.7 ps in release 1.1 against 49.3 ps in release 1.0 on the same path
-  (`ing1_tlast` into `u_ingest_1`), which the ECO did not change. The ECO rerouted 1,445 nets, and
-  the cause of the 0.6 ps was not analysed.
-- Of the 4,759 hold cells, 2,934 pad paths from the input ports, whose minimum delay of 0 the
-  specification fixes (run route-4).
+  (`ing1_tlast` into `u_ingest_1`), which the ECO did not change. The cause of the 0.6 ps was not
+  analysed.
+- Of release 1.1's 4,759 hold cells, 2,934 pad paths from the input ports, whose minimum delay of 0
+  the specification fixes (run route-4). The grade has 3,624 of them.
 
 Nothing stands in `signoff/pending` or `tb/pending`.
 
@@ -116,33 +140,43 @@ faulty RTL cases that it must catch, the ECO's bench through sign-off and its in
 patched copy, synthesis and the layout flow through placement, the equivalence check of the placed
 netlist against the RTL, sign-off's early run on the placed layout, the layout checks and the failing
 cases of the project's own checks. For the 1.1 GHz grade it runs the same flow through placement with
-the constraint and placement checks and their failing cases, the equivalence check of the placed
+the constraint, floorplan and scan checks and their failing cases, the equivalence check of the placed
 netlist, sign-off's early run on the placed layout and the grade's bench through sign-off
 (`make grade-ci`).
 
 The steps run in three lanes side by side, each on cores of its own, and a lane's steps run one
-after another. One lane holds sign-off's checks of the RTL, the four-state run and the internal bench,
-one release 1.0's flow and its checks, and one the ECO's bench and then the grade. Each step's output
-is printed whole when the step ends. On a clean clone with an empty home folder, CI takes about
-15 minutes.
+after another. One lane holds sign-off's checks of the RTL, the four-state run and the internal
+bench, one release 1.0's flow and its checks, and one the ECO's bench and then the grade. Each
+step's output is printed whole when the step ends. On a clean clone with an empty home folder, CI
+took 13 minutes 27 seconds on `63abf4a`, whose CI steps are those of this release, beside a `make
+signoff` run on the same machine.
 
 `make signoff` rebuilds every result of release 1.0 from a clean checkout to a routed GDS and runs the
 project's own checks on it. The own checks are the equivalence of the routed netlist, the four-state
 runs of the RTL and the synthesized netlist, the internal bench, the scan shift simulation through every
 chain (`make scan-shift`), the fingerprint banks' report (`make bank-report`), the worst paths by class
-at SS and FF (`make path-classes`), the hold cells by cause (`make hold-report`), utilization, SLVT
-share and cell classes of the routed layout (`make check-final`) and the hand-off views (`make handoff`,
-`make handoff-check`), each with its failing cases. It then builds the ECO of release 1.1 and runs the
-same checks on it (`make eco-checks`), and at last the whole sign-off of `signoff/dwb.toml` and
-`signoff/dwb_eco1.toml` side by side, on six cores each. It fails if either fails, and
-`make signoff-dwb` or `make signoff-dwb-eco1` runs one alone. `make model` runs the protocol models,
-outside CI.
+at SS and FF (`make path-classes`), the leakage at SS (`make leakage-report`), the clock-pin slew at
+every corner and mode (`make clock-slew`), the hold cells by cause (`make hold-report`), utilization,
+SLVT share and cell classes of the routed layout (`make check-final`) and the hand-off views
+(`make handoff`, `make handoff-check`), each with its failing cases. It then builds the ECO of release
+1.1 and runs the same checks on it (`make eco-checks`), then the grade of release 1.2 and the same
+checks with the floorplan and scan checks of its placed layout (`make grade-checks`), and release
+1.1's layout timed at the grade's period (`make grade-before`). At last it runs the whole sign-off of
+`signoff/dwb.toml`, `signoff/dwb_eco1.toml` and `signoff/dwb_1100mhz.toml`, two at a time on six
+cores each, since each run holds about 10 GB and three at once ran out of the machine's 47 GB, and
+it fails if any fails. `make signoff-dwb`, `make signoff-dwb-eco1` or
+`make signoff-dwb-1100mhz` runs one alone. `make model` runs the protocol models, outside CI.
 
 The ECO leaves the RTL and scripts of release 1.0 as they are, so `make` still builds its database
 byte for byte. Every RTL, model and test change of the ECO is one patch, `eco/counters.patch`, which
 `make eco-source` applies to a copy of the project in `build/eco/src` and which must apply exactly.
 The copy is synthesized into `build/eco/build/synth/dwb.synth.v`, and `eco/layout.tcl` makes the ECO
 layout in `build/eco/layout` from release 1.0's routed database (`make eco-layout`).
+
+The grade runs make in the same patched copy with `PERIOD_PS=909`, which the functional constraints
+read as the clock's period (1,000 ps when it is unset), and with its results in `build/grade`:
+`make grade-synth`, `make grade-layout` and `make grade-checks`. `build/grade/design.json` gives
+sign-off the grade's period, so its bench and gate-level runs clock at 909 ps too.
 
 The project needs the installed sign-off command `signoff`, OpenROAD, KLayout, Verilator and the ASAP7
 platform in `$FLOW_HOME`, besides the synthesis, layout, simulation and equivalence tools named in
