@@ -1062,8 +1062,11 @@ side and ``dwb`` when the first had ended:
    PASS  goals        5 of 5 items passed, 0 s
    PASS  record       29 of 29 items passed, 0 s
    SIGNOFF PASS dwb-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS dwb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The run of ``dwb`` had not ended when this record was written.
+The run of ``dwb`` took 49 minutes, the two before it 45 and 51.
 
-Every figure of the grade equals signoff-9's.
+Every figure of the grade equals signoff-9's, and those of releases 1.0 and 1.1 equal release-2's:
+for release 1.0 setup +49.3 ps at SS and hold +5.1 ps at FF, for release 1.1 +48.7 ps and +5.1 ps.
 

@@ -22,11 +22,10 @@ and the flow's runs in [runs/README.rst](runs/README.rst).
 
 ## Status
 
-**Release 1.2, release run in progress.** The release run, release-3 in
-[runs/README.rst](runs/README.rst), ran on the build of commit `7323ce9` and gave **SIGNOFF PASS**
-under the sign-off command's release bars (`--release`) for `dwb-1100mhz` (release 1.2) and
-`dwb-eco1` (release 1.1). Its run of `dwb` (release 1.0) had not ended at this commit; release 1.0's
-last pass under the release bars is release-2's, on the same DEF.
+**Release 1.2.** The release run, release-3 in [runs/README.rst](runs/README.rst), ran on the build of
+commit `7323ce9` and gave **SIGNOFF PASS** under the sign-off command's release bars (`--release`)
+for all three configurations: `dwb` (release 1.0), `dwb-eco1` (release 1.1) and `dwb-1100mhz`
+(release 1.2).
 Release 1.2 is the 1.1 GHz grade of release 1.1: the same RTL, function and interface, synthesized
 and laid out anew by the project's flow for a period of 909 ps at SS, in release 1.1's outline with
 its pins and pin order, which sign-off's frozen check holds to release 1.1's final DEF. The two
