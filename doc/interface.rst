@@ -8,8 +8,10 @@ misses is inserted into the table and drained to the flash back end. A block tha
 and the mapping engine receives a candidate reference instead. This document gives what is seen at
 the ports, fully enough to verify the block from it. Cycle numbers count rising edges of ``clk``.
 
-This document describes release 1.1, in which the four event counters are writable. Release 1.0
-differs only there; `Release 1.0`_ gives its behaviour for integrators who hold its views.
+This document describes release 1.3, in which the four event counters are writable and
+``ERROR_COUNT`` counts bad configuration packets only when software asks for them. Releases 1.1 and
+1.2 differ only in the second point, release 1.0 in both; `Earlier releases`_ gives their behaviour
+for integrators who hold their views.
 
 Ports
 =====
@@ -315,7 +317,7 @@ configuration packet or of a discarded block.
      - ``CONTROL``
      - rw
      - 0
-     - Bit 0 ``ENABLE``, other bits read 0
+     - Bit 0 ``ENABLE``, bit 1 ``COUNT_CONFIG_ERRORS``, other bits read 0
    * - 0x01
      - ``NEXT_REF``
      - rw
@@ -335,12 +337,17 @@ configuration packet or of a discarded block.
      - ``ERROR_COUNT``
      - rw
      - 0
-     - Error descriptors of all codes, counted when the error is found
+     - Error descriptors of codes 1 and 2, and of code 3 while ``COUNT_CONFIG_ERRORS`` is 1,
+       counted when the error is found
    * - 0x05
      - ``INVALIDATION_COUNT``
      - rw
      - 0
      - Invalidations accepted at ``inv_``
+
+A write of ``CONTROL`` sets ``ENABLE`` from bit 0 and ``COUNT_CONFIG_ERRORS`` from bit 1 of the
+write value, and a read or write answer returns both bits. ``COUNT_CONFIG_ERRORS`` has no effect on
+the bad packet's own answer, which is kind 4 with code 3 in either case.
 
 Counters are 32 bits wide and wrap at 2^32. A write loads the write value into the counter, and its
 answer returns the written value. A read returns the count of events up to a few cycles before its
@@ -383,7 +390,7 @@ counting edge ``E``, at which its counter takes it:
      - ``T + 2``
    * - ``ERROR_COUNT``
      - A bad configuration packet (unknown opcode or address, or more than one beat) that takes
-       effect at edge ``B``
+       effect at edge ``B``, while ``COUNT_CONFIG_ERRORS`` is 1 in the cycle before edge ``B``
      - ``B``
    * - ``INVALIDATION_COUNT``
      - An invalidation accepted at ``inv_`` at edge ``I``
@@ -408,10 +415,20 @@ written value when:
 * a bad configuration packet takes effect after the write; packets take effect in stream order, at
   least two edges apart.
 
-Release 1.0
------------
+``COUNT_CONFIG_ERRORS`` is written at the edge ``W`` at which its ``CONTROL`` write takes effect, as
+``ENABLE`` is. A bad configuration packet that takes effect at edge ``B`` is counted when the bit
+holds 1 in the cycle before ``B``, that is, after edge ``B - 1``. Because packets take effect in
+stream order and at least two edges apart, every bad packet behind a ``CONTROL`` write in the stream
+(``B >= W + 2``) is judged by the value written, and every bad packet ahead of it (``B <= W - 2``) by
+the value before. Length errors and discarded blocks are counted whatever the bit holds.
 
-In release 1.0 the four counters are read-only. A write to addresses 0x02 to 0x05 returns kind 4
+Earlier releases
+----------------
+
+In releases 1.1 and 1.2, ``CONTROL`` has only bit 0 (``ENABLE``). Bit 1 of a write value is ignored
+and reads 0, and ``ERROR_COUNT`` counts every bad configuration packet at its edge ``B``.
+
+In release 1.0 the four counters are read-only, and ``CONTROL`` is as in releases 1.1 and 1.2. A write to addresses 0x02 to 0x05 returns kind 4
 with code 3 and has no effect, and the counters count from 0 after reset and wrap at 2^32. Reads,
 ``CONTROL``, ``NEXT_REF``, the counting edges and every other answer are the same as above.
 
