@@ -71,6 +71,7 @@ include hold.mk
 include handoff.mk
 include eco.mk
 include grade.mk
+include spare.mk
 
 # placed design checks
 # The flow's form of the functional constraints and sign-off's form of both modes are read on the

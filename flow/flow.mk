@@ -13,8 +13,10 @@ FLOW_SDC_FILES := $(FLOW_SDC) constraints/dwb_interfaces.sdc
 FLOW_COMMON := flow/load.tcl flow/settings.tcl
 FLOW_STEPS := tools/layout_steps.tcl
 
-FLOW_ENV = env -u SIGNOFF_MODE PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) \
-  RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORTS)
+# A base for metal-only fixes names its spare-cell script on make's command line.
+SPARE_SCRIPT ?=
+FLOW_ENV = env -u SIGNOFF_MODE -u SPARE_SCRIPT PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) \
+  RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORTS) $(if $(SPARE_SCRIPT),SPARE_SCRIPT=$(SPARE_SCRIPT))
 FLOW_STAGE = mkdir -p $(FLOW_REPORTS); start=$$(date +%s); \
   $(FLOW_ENV) $(PNR_RUN) flow/$(1).tcl > $(FLOW_RESULTS)/$(2).log 2>&1 \
   || { grep -v '^\[INFO' $(FLOW_RESULTS)/$(2).log | tail -n 30; exit 1; }; \
@@ -44,7 +46,7 @@ $(FLOW_RESULTS)/2_power.odb $(FLOW_RESULTS)/2_power.def &: $(FLOW_RESULTS)/2_pow
 	grep -h 'PSM-0040\|PSM-00' $(FLOW_RESULTS)/2_power.log
 
 $(FLOW_RESULTS)/3_place.sha256: FORCE $(FLOW_RESULTS)/2_power.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/2_power.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS))
+	$(call refresh_stamp,$(FLOW_RESULTS)/2_power.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(SPARE_SCRIPT),$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS) $(if $(SPARE_SCRIPT),spares $(SPARE_SCRIPT)))
 
 $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v &: $(FLOW_RESULTS)/3_place.sha256
 	$(call FLOW_STAGE,place,3_place)

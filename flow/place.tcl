@@ -30,6 +30,11 @@ set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 global_placement -timing_driven -density $placement_density
 unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
+# a base for metal-only fixes gets its spare cells here, ahead of the chains
+if {[info exists ::env(SPARE_SCRIPT)]} {
+  source $::env(SPARE_SCRIPT)
+}
+
 source $flow_dir/scan_stitch.tcl
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 set_dont_touch [get_nets scan_enable_*]

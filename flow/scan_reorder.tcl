@@ -135,10 +135,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   incr links_within [expr {[llength $flops] - [dict size $leaves]}]
 }
 
-# buffers left without a load by the new order
+# buffers left without a load by the new order, spares aside
 set removed 0
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
