@@ -72,6 +72,7 @@ include handoff.mk
 include eco.mk
 include grade.mk
 include spare.mk
+include spares.mk
 
 # placed design checks
 # The flow's form of the functional constraints and sign-off's form of both modes are read on the
