@@ -58,6 +58,33 @@ answer_age.fails := unexpected descriptor kind
 port1_bank_phase.run := dwb_tb +test=staging +seed=1
 port1_bank_phase.fails := mirrored streams of blocks of [0-9 ]* beats from phase [0-3]: beat [0-9]* taken at
 
+config_errors_always_counted.run := dwb_tb +test=config +seed=1
+config_errors_always_counted.fails := ERROR_COUNT with COUNT_CONFIG_ERRORS at 0: tag [0-9a-f]* answered kind 3 value
+
+config_errors_gate_inverted.run := dwb_tb +test=config +seed=1
+config_errors_gate_inverted.fails := ERROR_COUNT with COUNT_CONFIG_ERRORS at 1: tag [0-9a-f]* answered kind 3 value
+
+config_errors_gate_late.run := dwb_tb +test=config +seed=1
+config_errors_gate_late.fails := ERROR_COUNT, bad packet of kind [01] right behind the CONTROL write that sets COUNT_CONFIG_ERRORS: tag
+
+count_config_errors_not_read.run := dwb_tb +test=config +seed=1
+count_config_errors_not_read.fails := CONTROL read after a write of 00000003: tag [0-9a-f]* answered kind 3 value 00000001,
+
+count_config_errors_read_swapped.run := dwb_tb +test=config +seed=1
+count_config_errors_read_swapped.fails := CONTROL read after a write of 00000001: tag [0-9a-f]* answered kind 3 value 00000002,
+
+count_config_errors_wrong_bit.run := dwb_tb +test=config +seed=1
+count_config_errors_wrong_bit.fails := CONTROL written 00000002: tag [0-9a-f]* answered kind 3 value 00000000,
+
+count_config_errors_reset_one.run := dwb_tb +test=config +seed=1
+count_config_errors_reset_one.fails := CONTROL after a reset: tag [0-9a-f]* answered kind 3 value 00000002,
+
+count_config_errors_not_written.run := dwb_tb +test=config +seed=1
+count_config_errors_not_written.fails := ERROR_COUNT with COUNT_CONFIG_ERRORS at 1: tag [0-9a-f]* answered kind 3 value
+
+control_enable_from_bit1.run := dwb_tb +test=config +seed=1
+control_enable_from_bit1.fails := unexpected descriptor kind 4 data [0-9a-f]*_00000002;
+
 # Each case is applied to a copy of the RTL and must change it. The run must fail with the case's
 # message, and the same run of the intact RTL must pass, so that a bench that fails everything
 # catches nothing.
