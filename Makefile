@@ -73,6 +73,7 @@ include eco.mk
 include grade.mk
 include spare.mk
 include spares.mk
+include metal1.mk
 
 # placed design checks
 # The flow's form of the functional constraints and sign-off's form of both modes are read on the
