@@ -65,3 +65,19 @@ SIGNOFF_STAGES += hold-report hold-report-case
 
 clean::
 	rm -rf $(HOLD_DIR)
+
+# hold requirement of one port path at FF and SS, clock paths in full
+# The path into the register that HOLD_ORIGIN_ENDPOINT names, or the worst one from the port.
+HOLD_ORIGIN_PORT ?= ing1_tdata[249]
+HOLD_ORIGIN_ENDPOINT ?= u_ingest_1.g_skid[1].beat_bits[249]$$_DFF_P_/D
+
+.PHONY: hold-origin
+hold-origin: $(HOLD_DEF) $(HOLD_SPEF)
+	@mkdir -p $(HOLD_DIR)
+	for corner in FF SS; do \
+	  env -u SIGNOFF_MODE CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(HOLD_DEF) SPEF=$(HOLD_SPEF) SDC=$(FUNC_SDC) \
+	    PORT='$(HOLD_ORIGIN_PORT)' ENDPOINT='$(HOLD_ORIGIN_ENDPOINT)' REPORT=$(HOLD_DIR)/origin_$$corner.rpt \
+	    $(HOLD_TIMING_RUN) scripts/hold_origin.tcl > $(HOLD_DIR)/origin_$$corner.log 2>&1 \
+	    || { grep 'FAIL\|Error' $(HOLD_DIR)/origin_$$corner.log | tail -n 5; exit 1; }; \
+	  grep '^hold origin' $(HOLD_DIR)/origin_$$corner.log; \
+	done
