@@ -109,7 +109,7 @@ check-constraint-cases: $(SYNTH_NETLIST)
 	  echo "$$case: fails as it must ($$(grep '^FAIL' $(BUILD)/constraints/$$name.log | head -n 1))"; \
 	done
 
-.PHONY: model bench signoff signoff-dwb signoff-dwb-eco1 signoff-dwb-1100mhz clean
+.PHONY: model bench signoff signoff-dwb signoff-dwb-eco1 signoff-dwb-1100mhz signoff-dwb-1100mhz-spare signoff-dwb-1100mhz-metal1 clean
 
 model:
 	@if [ -f model/Makefile ]; then $(MAKE) -C model; \
@@ -119,12 +119,12 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
-# Runs every stage that exists so far and the project's own checks, then the ECO of release 1.1 and
-# the grade of release 1.2 and the same checks on each, then the whole sign-off of the three
-# configurations side by side, two at a time on six threads each: each run holds about 10 GB of its
-# own, and three at once ran out of the machine's 47 GB. SIGNOFF_FLAGS goes to all three, unless
-# SIGNOFF_FLAGS_DWB, SIGNOFF_FLAGS_ECO or SIGNOFF_FLAGS_GRADE names one's own, and --record renews
-# runs/signoff.csv. signoff-dwb, signoff-dwb-eco1 and signoff-dwb-1100mhz run one alone.
+# Runs every stage that exists so far and the project's own checks, then the ECO of release 1.1, the
+# grade of release 1.2, and release 1.3's spare base and metal fix with the same checks on each,
+# then the whole sign-off of the five configurations, two at a time on six threads each: each run
+# holds about 10 GB of its own, and three at once ran out of the machine's 47 GB. SIGNOFF_FLAGS goes
+# to all five, unless SIGNOFF_FLAGS_DWB, _ECO, _GRADE, _SPARE or _FIX names one's own, and --record
+# renews runs/signoff.csv. signoff-NAME runs one alone.
 FLOW_LAST ?= $(if $(wildcard flow/flow.mk),place)
 RELEASE_STAGES = synth $(FLOW_LAST) $(SIGNOFF_STAGES)
 SIGNOFF_JOBS ?= 6
@@ -133,6 +133,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_DWB ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_ECO ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_GRADE ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_SPARE ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_FIX ?= $(SIGNOFF_FLAGS)
 
 # Usage: $(call signoff_run,CONFIG,FLAGS)
 signoff_run = ( signoff run $(1) -j $(SIGNOFF_JOBS) $(2) 2>&1 \
@@ -140,7 +142,7 @@ signoff_run = ( signoff run $(1) -j $(SIGNOFF_JOBS) $(2) 2>&1 \
 
 # A run starts when fewer than SIGNOFF_AT_ONCE are running, and runs that record go one after another,
 # so that no two write runs/signoff.csv at the same time. Each run leaves its exit status beside its log.
-signoff: $(RELEASE_STAGES) eco-checks grade-checks grade-before
+signoff: $(RELEASE_STAGES) eco-checks grade-checks grade-before spare-checks metal1-checks
 	@rm -f $(BUILD)/signoff-*.status; recording=""; \
 	start_signoff() { \
 	  local name=$$(basename $$1 .toml); \
@@ -150,12 +152,14 @@ signoff: $(RELEASE_STAGES) eco-checks grade-checks grade-before
 	    && status=0 || status=$$?; echo $$status > $(BUILD)/signoff-$$name.status; } & \
 	  if [[ " $$2 " == *" --record "* ]]; then recording=$$!; fi; \
 	}; \
+	start_signoff $(FIX_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_FIX)"; \
+	start_signoff $(SPARE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_SPARE)"; \
 	start_signoff $(GRADE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_GRADE)"; \
 	start_signoff $(ECO_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_ECO)"; \
 	start_signoff $(SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_DWB)"; \
 	wait || true; \
 	failed=0; \
-	for config in $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG); do \
+	for config in $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) $(SPARE_SIGNOFF_CONFIG) $(FIX_SIGNOFF_CONFIG); do \
 	  status=$$(cat $(BUILD)/signoff-$$(basename $$config .toml).status 2>/dev/null || echo "without a status"); \
 	  echo "signoff: $$config exit $$status"; \
 	  [ "$$status" = 0 ] || failed=1; \
@@ -170,6 +174,12 @@ signoff-dwb-eco1: eco-checks
 
 signoff-dwb-1100mhz: grade-checks
 	@$(call signoff_run,$(GRADE_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_GRADE))
+
+signoff-dwb-1100mhz-spare: spare-checks
+	@$(call signoff_run,$(SPARE_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_SPARE))
+
+signoff-dwb-1100mhz-metal1: metal1-checks
+	@$(call signoff_run,$(FIX_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_FIX))
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/signoff $(BUILD)/signoff-bench $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/constraints \

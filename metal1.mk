@@ -17,29 +17,40 @@ FIX_MAKE = $(MAKE) --no-print-directory -C $(FIX_SOURCE) BUILD=$(abspath $(FIX_B
 .PHONY: metal1-source metal1-synth metal1-layout metal1-bench metal1-checks metal1-handoff metal1-ci
 
 # twice-patched copy, refreshed as release 1.1's copy is
+# A copy holds the project's files with its patches applied in order, in DIR/src. Its rules take the
+# patches and the design.json options from target-specific variables.
+define refresh_copy_stamp
+@for patch in $(COPY_PATCHES); do [ -f $$patch ] || { echo "$@: $$patch is missing"; exit 1; }; done
+@[ -n "$(strip $(ECO_PROJECT_FILES))" ] || { echo "$@: git lists no project files"; exit 1; }
+$(call refresh_stamp,$(COPY_PATCHES) $(ECO_PROJECT_FILES),)
+endef
+
+define make_copy
+rm -rf $@ $(@D)/stage
+mkdir -p $(@D)/stage $(@D)/src
+@tar -cf - $(ECO_PROJECT_FILES) | tar -xf - -C $(@D)/stage
+: > $@.new
+for patch in $(COPY_PATCHES); do \
+  patch -p1 -F 0 -f --no-backup-if-mismatch --reject-file=- -d $(@D)/stage < $$patch >> $@.new 2>&1 \
+    || { cat $@.new; echo "$@: $$patch does not apply"; exit 1; }; \
+done
+if grep '^Hunk \|FAILED\|ignored\|[Rr]eversed\|garbage' $@.new; then echo "$@: a patch does not apply cleanly"; exit 1; fi
+rsync -rlpc --delete $(@D)/stage/ $(@D)/src/
+rm -rf $(@D)/stage
+python3 scripts/design_copy.py $(@D)/src/design.json --folder $(@D)/src --output $(@D)/design.json --period-ns $(GRADE_PERIOD_NS)
+mv $@.new $@
+grep '^patching file' $@
+endef
+
 metal1-source: $(FIX_DIR)/patch.log
 
+$(FIX_DIR)/source.sha256 $(FIX_DIR)/patch.log: COPY_PATCHES := $(FIX_PATCHES)
+
 $(FIX_DIR)/source.sha256: FORCE
-	@for patch in $(FIX_PATCHES); do [ -f $$patch ] || { echo "metal1-source: $$patch is missing"; exit 1; }; done
-	@[ -n "$(strip $(ECO_PROJECT_FILES))" ] || { echo "metal1-source: git lists no project files"; exit 1; }
-	$(call refresh_stamp,$(FIX_PATCHES) $(ECO_PROJECT_FILES),)
+	$(refresh_copy_stamp)
 
 $(FIX_DIR)/patch.log: $(FIX_DIR)/source.sha256
-	rm -rf $@ $(FIX_DIR)/stage
-	mkdir -p $(FIX_DIR)/stage $(FIX_SOURCE)
-	@tar -cf - $(ECO_PROJECT_FILES) | tar -xf - -C $(FIX_DIR)/stage
-	: > $@.new
-	for patch in $(FIX_PATCHES); do \
-	  patch -p1 -F 0 -f --no-backup-if-mismatch --reject-file=- -d $(FIX_DIR)/stage < $$patch >> $@.new 2>&1 \
-	    || { cat $@.new; echo "metal1-source: $$patch does not apply"; exit 1; }; \
-	done
-	if grep '^Hunk \|FAILED\|ignored\|[Rr]eversed\|garbage' $@.new; then echo "metal1-source: a patch does not apply cleanly"; exit 1; fi
-	rsync -rlpc --delete $(FIX_DIR)/stage/ $(FIX_SOURCE)/
-	rm -rf $(FIX_DIR)/stage
-	python3 scripts/design_copy.py $(FIX_SOURCE)/design.json --folder $(FIX_SOURCE) --output $(FIX_DESIGN) \
-	  --period-ns $(GRADE_PERIOD_NS)
-	mv $@.new $@
-	grep '^patching file' $@
+	$(make_copy)
 
 # synthesis of the twice-patched RTL at the grade's period, which equivalence compares the fix with
 metal1-synth: $(FIX_DIR)/patch.log

@@ -1,8 +1,9 @@
 # Release 1.3: spare-cell base of the 1.1 GHz grade
-# Release 1.1's RTL from the patched copy, laid out anew at 909 ps as the grade is, with the spare
+# Release 1.1's RTL, in a patched copy of its own, laid out anew at 909 ps as the grade is, with the spare
 # clusters of flow/spares.tcl placed after global placement, in a build folder of its own. The same
 # rules as for the grade run synthesis, every stage, the own checks and the hand-off views there.
 SPARE_DIR := $(BUILD)/spare
+SPARE_SOURCE := $(SPARE_DIR)/src
 SPARE_DESIGN := $(SPARE_DIR)/design.json
 SPARE_SIGNOFF_CONFIG := signoff/dwb_1100mhz_spare.toml
 SPARE_BENCH := $(BUILD)/signoff-spare-bench
@@ -11,28 +12,32 @@ SPARE_BASE_PLACED := $(SPARE_RESULTS)/3_place.def
 SPARE_BASE_FINAL := $(SPARE_RESULTS)/6_final.def
 SPARE_LAYOUT_SCRIPT := flow/spares.tcl
 
-SPARE_MAKE = $(MAKE) --no-print-directory -C $(ECO_SOURCE) BUILD=$(abspath $(SPARE_DIR)) \
+SPARE_MAKE = $(MAKE) --no-print-directory -C $(SPARE_SOURCE) BUILD=$(abspath $(SPARE_DIR)) \
   FLOW_RESULTS=$(abspath $(SPARE_RESULTS)) PERIOD_PS=$(GRADE_PERIOD_PS) SPARE_SCRIPT=$(SPARE_LAYOUT_SCRIPT)
 
 .PHONY: spare-design spare-synth spare-place spare-layout spare-bench spare-checks spare-handoff spare-ci
 
-spare-design: $(SPARE_DESIGN)
+# a copy of its own with release 1.1's patch, so that CI can build it beside the grade
+spare-design: $(SPARE_DIR)/patch.log
 
-$(SPARE_DESIGN): $(ECO_DIR)/patch.log scripts/design_copy.py
-	@mkdir -p $(@D)
-	python3 scripts/design_copy.py $(ECO_SOURCE)/design.json --folder $(ECO_SOURCE) --output $@ \
-	  --period-ns $(GRADE_PERIOD_NS)
+$(SPARE_DIR)/source.sha256 $(SPARE_DIR)/patch.log: COPY_PATCHES := $(ECO_PATCH)
 
-spare-synth: $(ECO_DIR)/patch.log
+$(SPARE_DIR)/source.sha256: FORCE
+	$(refresh_copy_stamp)
+
+$(SPARE_DIR)/patch.log: $(SPARE_DIR)/source.sha256
+	$(make_copy)
+
+spare-synth: $(SPARE_DIR)/patch.log
 	$(SPARE_MAKE) synth
 
-spare-place: $(ECO_DIR)/patch.log
+spare-place: $(SPARE_DIR)/patch.log
 	$(SPARE_MAKE) place
 
-spare-layout: $(ECO_DIR)/patch.log
+spare-layout: $(SPARE_DIR)/patch.log
 	$(SPARE_MAKE) final
 
-$(SPARE_BENCH)/report.json: $(ECO_DIR)/patch.log $(SPARE_DESIGN) $(SPARE_SIGNOFF_CONFIG)
+$(SPARE_BENCH)/report.json: $(SPARE_DIR)/patch.log $(SPARE_SIGNOFF_CONFIG)
 	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,design,bench --out $(SPARE_BENCH)
 
 spare-bench: $(SPARE_BENCH)/report.json
@@ -47,7 +52,7 @@ spare-handoff: spare-layout
 
 # CI: the base's flow through global placement with the spare check and its case, the placed checks,
 # the equivalence of the placed netlist, sign-off's early checks and the base's bench
-spare-ci: spare-place $(SPARE_DESIGN)
+spare-ci: spare-place
 	$(SPARE_MAKE) check-placed eqcheck check-layout SPARE_CHECK_DEF=$(abspath $(SPARE_BASE_PLACED)) check-spares check-spares-case
 	signoff run $(SPARE_SIGNOFF_CONFIG) --early $(SPARE_BASE_PLACED) --out $(BUILD)/signoff-spare-early
 	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,design,bench --out $(SPARE_BENCH)

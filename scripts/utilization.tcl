@@ -9,14 +9,21 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
+# Spare cells of a base for metal fixes are placed by script after the placer, so the placer's
+# density holds the other cells, and the spares are counted apart.
 set logic_area 0.0
 set tap_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   switch [cell_class $master] {
     logic {
-      set logic_area [expr {$logic_area + $area}]
+      if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+      } else {
+        set logic_area [expr {$logic_area + $area}]
+      }
     }
     tap {
       set tap_area [expr {$tap_area + $area}]
@@ -31,6 +38,9 @@ set used [expr {$logic_area / $row_area}]
 puts [format "free area (rows in the L less macros and halos) %.0f um2" $row_area]
 puts [format "logic cells %.0f um2, utilization %.1f%%" $logic_area [expr {100 * $used}]]
 puts [format "taps and end caps %.0f um2, %.1f%% more" $tap_area [expr {100 * $tap_area / $row_area}]]
+if {$spare_area > 0} {
+  puts [format "spare cells %.0f um2, %.1f%% more" $spare_area [expr {100 * $spare_area / $row_area}]]
+}
 
 if {$stage eq "start"} {
   if {abs($used - $utilization) > $tolerance} {
