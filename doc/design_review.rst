@@ -134,3 +134,87 @@ R5.
        is stated for beats within a block.
      - Bench ``errors``: a one-beat block at each bank phase then a full block, whose first beats wait
        at most seven cycles, drain data exact
+
+Release 1.3
+===========
+
+The interface's sections on ``CONTROL`` and counter timing as changed for release 1.3, and the plan's
+sections on spare cells and the metal-only fix, were read against concrete cases with nothing else
+of the project at hand. The reading came after the first layout runs of the base and the fix
+(spare-1 and metal1-1), not before them. It found no fault in the edge rule of the new bit, the
+six-cell logic of the fix, the cluster arithmetic or the masks named. The findings and what was done
+with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The port table gave ``clk`` as 1.0 GHz and 1.1 GHz only in release 1.2, so release 1.3, built on
+       the 1.1 GHz grade, read as a 1.0 GHz part.
+     - Moderate
+     - The interface states that release 1.3 is the 1.1 GHz grade with a metal-only fix.
+     - Sign-off of ``dwb-1100mhz-spare`` and ``dwb-1100mhz-metal1`` at 0.909 ns, and their hand-off
+       views
+   * - S2
+     - With two answers outstanding, a ``CONTROL`` write of 2 is followed at once by a data block. If
+       a hold after acceptance delays the write, the block's first beat may pass before ``ENABLE``
+       falls, although it stands behind the write in the stream.
+     - Moderate
+     - Not changed in release 1.3. The text on holds dates from release 1.0, where port 0 holds a
+       packet at ``tready``.
+     - Bench ``config`` places blocks right behind ``ENABLE`` writes without outstanding answers. The
+       case with two answers outstanding is not run.
+   * - S3
+     - Port 1 holds ``tready`` low while ``ENABLE`` is 0, and ``ENABLE`` is sampled at a block's first
+       beat, so a port 1 block in flight when ``ENABLE`` falls is not clearly specified.
+     - Moderate
+     - Not changed in release 1.3.
+     - Not run
+   * - S4
+     - With ``ENABLE`` at 0, a short block could leave code 1 or code 2. If a code 1 answer passed
+       through the answer path while ``third_select[0]`` held 1, the fix's read-back term would force
+       bit 1.
+     - Moderate
+     - The plan states that the answer path carries only codes 2 and 3, both with bit 1 set. Length
+       errors leave through the descriptor unit.
+     - Equivalence of the fixed layout with the twice-patched RTL (sign-off of
+       ``dwb-1100mhz-metal1``)
+   * - S5
+     - The 35 ps reach estimate fits an inverter's drive, not the stacked x1 gates of the mix, and
+       gave no drive figure.
+     - Moderate
+     - The plan names the wire's own delay, says that stacked gates drive more weakly and that a long
+       tap takes the cluster's ``BUFx6f``, and gives the fix's measured slack.
+     - The fix's slack before and after at SS and FF (``metal1_slack.rpt``), and sign-off's timing
+   * - S6
+     - The distance metric was not named, and the 1.7% share of cells did not give the cell count.
+     - Minor
+     - The plan names Manhattan distance for placing and Euclidean for the check, and gives the
+       89,211 logic cells.
+     - ``make check-spares``
+   * - S7
+     - A control unit's centre can lie in the spine, where no spare may stand.
+     - Minor
+     - The plan states that the spine's rows are left out of every search, so such a cluster lands at
+       the spine's edge.
+     - ``make check-spares``: no spare in the spine
+   * - S8
+     - ``ERROR_COUNT`` was described as counted when the error is found, while bad packets count at
+       their edge ``B``. Whether release 1.0 counts a counter write was not said.
+     - Minor
+     - The register table points to the counting edges, and the section on earlier releases says
+       that release 1.0 counts a counter write as a bad packet.
+     - Bench ``config`` and ``counters`` of each release
+   * - S9
+     - The spare check required no spare in use, so it could not run on the fixed layout, and the fix's
+       configuration did not say that every limit applies.
+     - Minor
+     - The spare check on the fix allows six spares in use and still holds every spare in place. The
+       plan states that the fix's configuration includes every limit.
+     - ``make metal1-checks``, sign-off of ``dwb-1100mhz-metal1``

@@ -8,8 +8,9 @@ misses is inserted into the table and drained to the flash back end. A block tha
 and the mapping engine receives a candidate reference instead. This document gives what is seen at
 the ports, fully enough to verify the block from it. Cycle numbers count rising edges of ``clk``.
 
-This document describes release 1.3, in which the four event counters are writable and
-``ERROR_COUNT`` counts bad configuration packets only when software asks for them. Releases 1.1 and
+This document describes release 1.3, the 1.1 GHz grade with a metal-only fix, in which the four
+event counters are writable and ``ERROR_COUNT`` counts bad configuration packets only when software
+asks for them. Releases 1.1 and
 1.2 differ only in the second point, release 1.0 in both; `Earlier releases`_ gives their behaviour
 for integrators who hold their views.
 
@@ -29,7 +30,7 @@ All ports are synchronous to ``clk``. Every output is driven straight from a reg
    * - ``clk``
      - in
      - 1
-     - Clock, 1.0 GHz in functional mode (1.1 GHz in release 1.2), 100 MHz in scan shift
+     - Clock, 1.0 GHz in functional mode (1.1 GHz in releases 1.2 and 1.3), 100 MHz in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -338,7 +339,7 @@ configuration packet or of a discarded block.
      - rw
      - 0
      - Error descriptors of codes 1 and 2, and of code 3 while ``COUNT_CONFIG_ERRORS`` is 1,
-       counted when the error is found
+       counted at the edges of `Counter timing`_
    * - 0x05
      - ``INVALIDATION_COUNT``
      - rw
@@ -428,9 +429,11 @@ Earlier releases
 In releases 1.1 and 1.2, ``CONTROL`` has only bit 0 (``ENABLE``). Bit 1 of a write value is ignored
 and reads 0, and ``ERROR_COUNT`` counts every bad configuration packet at its edge ``B``.
 
-In release 1.0 the four counters are read-only, and ``CONTROL`` is as in releases 1.1 and 1.2. A write to addresses 0x02 to 0x05 returns kind 4
-with code 3 and has no effect, and the counters count from 0 after reset and wrap at 2^32. Reads,
-``CONTROL``, ``NEXT_REF``, the counting edges and every other answer are the same as above.
+In release 1.0 the four counters are read-only, and ``CONTROL`` is as in releases 1.1 and 1.2. A
+write to addresses 0x02 to 0x05 is a bad configuration packet there. It returns kind 4 with code 3,
+has no effect and is counted in ``ERROR_COUNT`` as any other bad packet. The counters count from 0
+after reset and wrap at 2^32. Reads, ``CONTROL``, ``NEXT_REF``, the counting edges and every other
+answer are the same as above.
 
 Reset and initialization
 ========================

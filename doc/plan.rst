@@ -518,3 +518,184 @@ with 10 cycles of latency in every bank. Hold padding grows from 4,759 to 7,102 
 hold-report``): the input ports from 2,934 to 3,624, the SRAM inputs from 573 to 1,635, the scan
 links from 802 to 1,103 and short register paths from 304 to 691, while other paths fall from 146 to
 49. Why each class moved was not analysed.
+
+Spare cells
+===========
+
+Release 1.3 gives the 1.1 GHz grade a base whose layers under the wires can stay in place while a
+later fix changes only metal. The base is release 1.1's RTL laid out anew at 909 ps by the grade's
+flow, floorplan, pins, grid and clock plan, with clusters of spare cells placed after global
+placement (``flow/spares.tcl``, ``make spare-layout``). Release 1.2's layout is unchanged by it.
+
+Mix
+---
+
+A fix of control logic needs a state bit or two, the usual two-input gates and the complex gates
+that fold a select or an enable into one stage, an inverter for polarity, a buffer for a net that
+crosses a unit, and a constant. Each cluster holds 20 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 10 20
+
+   * - Kind
+     - Cell
+     - Count
+     - Area (um2)
+   * - Flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 0.729
+   * - Two-input gates
+     - ``NAND2x1``, ``NOR2x1`` (two each), ``AND2x2``, ``OR2x2``
+     - 6
+     - 0.525
+   * - Complex gates
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 4
+     - 0.525
+   * - Multiplexer
+     - ``AO22x1`` with a spare inverter on the select
+     - 1
+     - 0.131
+   * - Exclusive gates
+     - ``XOR2x1``, ``XNOR2x1``
+     - 2
+     - 0.350
+   * - Inverters
+     - ``INVx2``
+     - 2
+     - 0.117
+   * - Buffer for a long net
+     - ``BUFx6f``
+     - 1
+     - 0.146
+   * - Ties
+     - ``TIEHIx1``, ``TIELOx1``
+     - 2
+     - 0.087
+   * - Cluster
+     - Two rows of at most 4.86 um
+     - 20
+     - 2.610
+
+The kit has no 2:1 multiplexer cell, so the AO22 takes that role. All cells are of the RVT flavour,
+the flavour of the logic that fixes are likeliest to touch.
+
+Place and count
+---------------
+
+A fix taps existing nets and drives existing pins, so the wire that it adds runs from the taps to
+the nearest cluster and back. At 909 ps a control path of the grade keeps between 50 and 500 ps
+at SS (``make path-classes``), and a fix must not take much of a path with little to spare. With the
+flow's wire figures (32 ohm and 0.173 fF per um) a 65 um detour is about 2.1 kohm and 11 fF, whose
+own delay is about 12 ps, and an inverter of the mix at SS drives it in about 35 ps, wire included.
+The stacked gates of the mix drive more weakly, and a tap that has to cross more than a pitch takes
+the cluster's ``BUFx6f``. The clusters therefore stand on a grid of 32.4 um (120 rows),
+so that no cell lies more than one pitch, and most lie less than 23 um, from a cluster. A grid point
+takes the nearest place within half a pitch where both rows of a cluster fit, and is dropped when
+there is none, as over the notch. Distances here are Manhattan for placing and Euclidean, between
+cell centres, for the check below.
+
+Fixes are likeliest in the control logic, so each of these units gets one more cluster at the centre
+of its cells after global placement: the configuration unit, the descriptor unit, the slot table,
+both ingest units, both drain units, and each of the eight fingerprint banks and four buffer banks.
+Such a cluster takes the nearest place within one pitch of the centre. The spine between the macro
+rows carries both crossbars and the descriptor and answer buses, and holds no spare (51.25 um to
+235.01 um by 100.94 um to 118.85 um on the base). Its rows are left out of every search, so a unit
+whose centre lies in the spine gets its cluster at the spine's edge.
+
+On the base this gives 74 clusters, 1,480 cells and 193 um2, 1.2% of the logic cell area of
+16,041 um2 and 1.7% of the 89,211 logic cells, spares included. Every cell lies within 30.0 um of a
+spare of each kind.
+
+Connections and protection
+--------------------------
+
+Every input of a spare gate and every flop's D is tied to the cluster's ``TIELO`` output, and every
+gate's output is left open. Every spare is named ``spare_NN_KIND_INDEX`` after its cluster, and its
+tie net ``spare_NN_tie_lo``. The spares are placed ``FIXED`` before the legalizer runs, and gates,
+ties and tie nets are ``dont_touch``, so no step of the flow can remove, resize or move them. The
+flops stay free of ``dont_touch``, since the tree builder stops at such a sink, but keep their
+place. The scan reorder's removal of loadless buffers passes over ``dont_touch`` cells.
+
+A spare flop takes its clock from ``clk`` before the tree is built, so the tree in the base serves it
+and a fix changes neither the tree nor its balance. The flops are scan flops and are stitched into
+the chains like every other flop, with ``SE`` on the scan enable tree. A flop that a fix uses is
+therefore already in a chain, the chains and their lengths do not change, and the block keeps full
+scan. Their outputs drive only the next link of their chain until a fix uses them.
+
+``make check-spares`` holds the routed base to this section: every spare of the placed design in
+the same place with the same cell, 70 clusters or more with all 20 cells, an area share between 1%
+and 2%, a largest distance from any cell to a spare of each kind of at most 32.4 um, none in the
+spine, and none in use.
+
+The base's sign-off configuration (``dwb-1100mhz-spare``) has the grade's goals, a period of at most
+0.909 ns and setup and hold slack of 0 or more, and a cell area of at most 16,200 um2: release 1.2's
+15,845 um2, the spares' 193 um2 and about 1% for the repair around them.
+
+Metal-only fix
+==============
+
+In release 1.3, ``CONTROL`` bit 1 is ``COUNT_CONFIG_ERRORS`` (reset 0), and ``ERROR_COUNT`` counts bad
+configuration packets only while it is 1. The change is made on the spare base's routed database as
+a metal-only fix (``eco/metal1.tcl``, ``make metal1-layout``): no cell is added, removed, moved or
+resized, fill included. The RTL, model and test changes form a second patch
+(``eco/config_errors.patch``), applied after release 1.1's to a copy of its own.
+
+Logic
+-----
+
+In the RTL the bit is a register beside ``enable``, written from bit 1 of the write value when
+``enable`` is written from bit 0, and reset with it. A bad packet's increment is gated by the bit, and
+a read of ``CONTROL`` returns it in bit 1. On the base's netlist every flop has only ``QN``, so each
+register's complement is its output net. The fix builds the same function from six spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Spare
+     - Function
+     - Taps
+   * - Flop
+     - ``count_config_errors``, its ``QN`` the complement
+     - Clock and scan links of the base
+   * - ``OAI22``
+     - Next state before reset, ``write ? value[1] : state``
+     - The write select and its complement, ``second_value[1]``
+   * - ``AND2``
+     - Next state, gated by the reset's complement
+     - The reset's complement at the ``enable`` register
+   * - ``OR2``
+     - The bad packet's term is taken only while the bit is 1
+     - ``second_bad``, and the NOR2 that adds it to the count
+   * - ``INV``, ``OAI21``
+     - Answer bit 1, the old bit or ``third_select[0]`` and the bit
+     - The old next state of ``answer_data[1]``, ``third_select[0]``
+
+The answer path carries only codes 2 and 3 (a discarded block and a bad packet), since length errors
+leave through the descriptor unit, and bit 1 is 1 in both codes, so the read-back term needs no gate
+by ``third_error``. The script finds each tap by the registers' names and the structure around them,
+and stops when the structure differs. Each cell comes from the nearest cluster that has one free,
+measured from the pins it joins. The flop joins no chain of its own: it is already a link of one,
+so shift through every chain is unchanged.
+
+Masks
+-----
+
+The spares' pins are on M1, and the fix joins them to nets that run on M1 to M7. The router
+keeps the wiring of the nets that only gain a pin and joins the new pin to it, and routes anew the
+nets that lose one, since their old wire still reaches the moved pin. The router takes the layers
+that its guides give over the whole signal stack, so the new wires and vias lie on M1 to M7 and V1
+to V6, and those masks change. Every layer under M1 is held by ``base_layers``, and the grid's
+layers V7, M8, V8 and M9, with V9 and the pad layer, by the ``[frozen]`` table's ``layers``.
+Holding M5 and the layers above would need every other net's wiring held as special wiring in a
+session of its own and the new wires spliced back, which was not done.
+
+``make metal1-checks`` runs the own checks on the fixed layout, the spare check among them with at
+most six spares in use and every spare in its place. The fix's sign-off
+configuration (``dwb-1100mhz-metal1``) includes every limit of the block and compares the fixed
+layout with the base's final DEF, keeping the base layers, ports, pins, pin order and outline, and its goals are no cell
+added, removed, moved or resized, a period of at most 0.909 ns, and setup and hold slack of 0 or
+more.
