@@ -48,10 +48,12 @@ FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
 # A stage depends on a stamp that holds the sha256 of its inputs and of its settings. The stamp is
 # replaced only when that text changes, so a stage reruns when its inputs change in content, never
 # for a new date alone. Usage: $(call refresh_stamp,FILES,SETTINGS)
+# The new text is written under the shell's process number, so that two makes that refresh one stamp
+# at once, as make signoff's groups can, never share a file.
 define refresh_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(strip $(2))'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+@{ sha256sum $(1); echo '$(strip $(2))'; } > $@.new.$$$$; \
+if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$@: inputs changed"; fi
 endef
 
 .PHONY: FORCE
@@ -119,48 +121,74 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
-# Runs every stage that exists so far and the project's own checks, then the ECO of release 1.1, the
-# grade of release 1.2, and release 1.3's spare base and metal fix with the same checks on each,
-# then the whole sign-off of the five configurations, two at a time on six threads each: each run
-# holds about 10 GB of its own, and three at once ran out of the machine's 47 GB. SIGNOFF_FLAGS goes
-# to all five, unless SIGNOFF_FLAGS_DWB, _ECO, _GRADE, _SPARE or _FIX names one's own, and --record
-# renews runs/signoff.csv. signoff-NAME runs one alone.
+# Builds release 1.0's layout, then runs the own checks in two lanes side by side: release 1.0's
+# with those of release 1.3's spare base and metal fix, and those of release 1.1's ECO with the grade
+# of release 1.2 and release 1.1's layout timed at the grade's period. Each configuration's sign-off
+# starts once its own checks have passed, one at a time while the lanes still run and two at a time
+# after, on six threads each: a sign-off holds 15 to 20 GB at its peak, and three at once ran out of
+# the machine's 47 GB. SIGNOFF_FLAGS goes to all five, unless SIGNOFF_FLAGS_DWB, _ECO, _GRADE, _SPARE
+# or _FIX names one's own, and --record renews runs/signoff.csv, one run after another.
+# signoff-NAME runs one alone.
 FLOW_LAST ?= $(if $(wildcard flow/flow.mk),place)
 RELEASE_STAGES = synth $(FLOW_LAST) $(SIGNOFF_STAGES)
 SIGNOFF_JOBS ?= 6
-SIGNOFF_AT_ONCE ?= 2
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_DWB ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_ECO ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_GRADE ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_SPARE ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_FIX ?= $(SIGNOFF_FLAGS)
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) $(SPARE_SIGNOFF_CONFIG) $(FIX_SIGNOFF_CONFIG)
 
 # Usage: $(call signoff_run,CONFIG,FLAGS)
 signoff_run = ( signoff run $(1) -j $(SIGNOFF_JOBS) $(2) 2>&1 \
   | tee $(BUILD)/signoff-$(basename $(notdir $(1))).log | sed -u 's/^/$(basename $(notdir $(1))): /' )
 
-# A run starts when fewer than SIGNOFF_AT_ONCE are running, and runs that record go one after another,
-# so that no two write runs/signoff.csv at the same time. Each run leaves its exit status beside its log.
-signoff: $(RELEASE_STAGES) eco-checks grade-checks grade-before spare-checks metal1-checks
-	@rm -f $(BUILD)/signoff-*.status; recording=""; \
+# A sign-off takes slot 1, or slot 2 once both lanes have ended, and holds its lock until it ends.
+# Each run leaves its exit status beside its log, and a lane's make its output in one piece.
+signoff: synth $(FLOW_LAST)
+	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.def
+	@rm -f $(BUILD)/signoff-*.status $(BUILD)/signoff-*.checked $(BUILD)/signoff-lanes.done; \
+	slot() { \
+	  while true; do \
+	    for number in 1 2; do \
+	      [ $$number -eq 1 ] || [ -f $(BUILD)/signoff-lanes.done ] || continue; \
+	      exec {lock}> $(BUILD)/signoff-slot-$$number.lock; \
+	      if flock -n $$lock; then return 0; fi; \
+	      exec {lock}>&-; \
+	    done; \
+	    sleep 10; \
+	  done; \
+	}; \
 	start_signoff() { \
 	  local name=$$(basename $$1 .toml); \
-	  while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_AT_ONCE) ]; do wait -n || true; done; \
-	  if [[ " $$2 " == *" --record "* && -n "$$recording" ]]; then wait $$recording || true; fi; \
-	  { signoff run $$1 -j $(SIGNOFF_JOBS) $$2 2>&1 | tee $(BUILD)/signoff-$$name.log | sed -u "s/^/$$name: /" \
-	    && status=0 || status=$$?; echo $$status > $(BUILD)/signoff-$$name.status; } & \
-	  if [[ " $$2 " == *" --record "* ]]; then recording=$$!; fi; \
+	  ( slot; \
+	    if [[ " $$2 " == *" --record "* ]]; then exec {record}> $(BUILD)/signoff-record.lock; flock $$record; fi; \
+	    echo "signoff: $$name starts at $$(date +%H:%M)"; \
+	    signoff run $$1 -j $(SIGNOFF_JOBS) $$2 2>&1 | tee $(BUILD)/signoff-$$name.log | sed -u "s/^/$$name: /" \
+	      && status=0 || status=$$?; \
+	    echo $$status > $(BUILD)/signoff-$$name.status ) & \
 	}; \
-	start_signoff $(FIX_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_FIX)"; \
-	start_signoff $(SPARE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_SPARE)"; \
-	start_signoff $(GRADE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_GRADE)"; \
-	start_signoff $(ECO_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_ECO)"; \
-	start_signoff $(SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_DWB)"; \
-	wait || true; \
+	checks() { \
+	  local name=$$1; shift; \
+	  $(MAKE) --no-print-directory "$$@" > $(BUILD)/signoff-checks-$$name.log 2>&1 && status=0 || status=$$?; \
+	  { flock 9; echo "signoff: own checks $$*"; cat $(BUILD)/signoff-checks-$$name.log; \
+	    echo "signoff: own checks $$name exit $$status at $$(date +%H:%M)"; } 9> $(BUILD)/signoff-print.lock; \
+	  return $$status; \
+	}; \
+	( if checks dwb $(RELEASE_STAGES); then start_signoff $(SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_DWB)"; fi; \
+	  if checks spare spare-checks; then start_signoff $(SPARE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_SPARE)"; \
+	    if checks metal1 metal1-checks; then start_signoff $(FIX_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_FIX)"; fi; fi; \
+	  touch $(BUILD)/signoff-release.checked; wait ) & first=$$!; \
+	( if checks eco eco-checks; then start_signoff $(ECO_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_ECO)"; fi; \
+	  if checks grade grade-checks grade-before; then start_signoff $(GRADE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_GRADE)"; fi; \
+	  touch $(BUILD)/signoff-eco.checked; wait ) & second=$$!; \
+	until [ -f $(BUILD)/signoff-release.checked ] && [ -f $(BUILD)/signoff-eco.checked ]; do sleep 10; done; \
+	touch $(BUILD)/signoff-lanes.done; \
+	wait $$first $$second || true; \
 	failed=0; \
-	for config in $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) $(SPARE_SIGNOFF_CONFIG) $(FIX_SIGNOFF_CONFIG); do \
-	  status=$$(cat $(BUILD)/signoff-$$(basename $$config .toml).status 2>/dev/null || echo "without a status"); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  status=$$(cat $(BUILD)/signoff-$$(basename $$config .toml).status 2>/dev/null || echo "without a run"); \
 	  echo "signoff: $$config exit $$status"; \
 	  [ "$$status" = 0 ] || failed=1; \
 	done; \
