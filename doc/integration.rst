@@ -151,6 +151,33 @@ Against release 1.1, the drain and mapping-engine inputs must be held up to 27.0
 tightens the top's hold on them. Every figure stays within what the constraints promise, a hold of
 0 ps against the mean clock arrival at every port.
 
+Release 1.3, the metal-only fix
+===============================
+
+Release 1.3 changes one register bit at 1.1 GHz. ``CONTROL`` bit 1 is ``COUNT_CONFIG_ERRORS`` (rw,
+reset 0), and ``ERROR_COUNT`` counts bad configuration packets (code 3) only while it is 1
+(Salvadora-DWB interface, Configuration and Counter timing). After reset, bad packets are therefore
+no longer counted. Software that relies on their count must write ``CONTROL`` with bit 1 set, and a
+write of ``CONTROL`` sets both bits, so it must keep ``ENABLE`` in bit 0. Every other register, the
+error descriptors and their codes, and every port's behaviour are release 1.2's.
+
+Release 1.3 is made in two steps. The spare base is release 1.1's RTL laid out anew at 909 ps, as
+release 1.2 is, with 74 clusters of spare cells (Salvadora-DWB plan, Spare cells). The fix then
+changes only wires and vias on that base (Salvadora-DWB plan, Metal-only fix): six spares are joined
+to the configuration unit, and no cell is added, removed, moved or resized. The base's layers under
+M1, every cell and fill cell, and the grid's layers from V7 up are those of the base, which
+sign-off's frozen check proves. The masks that differ from the base are M1 to M7 and V1 to V6.
+
+The base's ports, pins, pin layers, pin order and outline are release 1.1's, which sign-off's frozen
+check proves against release 1.1's final DEF, so the base's LEF abstract equals release 1.1's and
+release 1.2's in its pins and outline, and release 1.3 takes the same place in the chip. The spare
+flops are scan flops on the chains, so every chain is 148 flops longer in total than in release 1.2,
+and the fix's flop is already on its chain. The clock tree is the base's, and the fix adds no sink.
+
+``make spare-checks`` writes the base's views into ``build/spare/handoff/`` and ``make
+metal1-checks`` the fix's into ``build/metal1/build/handoff/``, both with the read-back check
+(Views). The fix's ``dwb_ports.rpt`` gives its mean clock arrival and the hold at each port group.
+
 Views
 =====
 
