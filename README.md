@@ -22,6 +22,15 @@ and the flow's runs in [runs/README.rst](runs/README.rst).
 
 ## Status
 
+**Release 1.3, in progress.** The spare-cell base of the 1.1 GHz grade (`make spare-layout`,
+74 clusters, 1,480 spare cells, 1.2% of the logic cell area) and the metal-only fix of the error
+counter on it (`make metal1-layout`, seven spares, no cell added, removed, moved or resized, masks M1
+to M7 and V1 to V6) are built, and their configurations `dwb-1100mhz-spare` and `dwb-1100mhz-metal1`
+exist. Neither is signed off yet: sign-off of the base (run signoff-10) passed every check but the
+record, which had no row for it, and sign-off of the first fix failed its rtl check on
+`u_config.answer_data[1]`, which the second fix corrects. The release run of release 1.3 has not run.
+Everything below is release 1.2's, whose figures and verdicts stand.
+
 **Release 1.2.** The release run, release-3 in [runs/README.rst](runs/README.rst), ran on the build of
 commit `7323ce9` and gave **SIGNOFF PASS** under the sign-off command's release bars (`--release`)
 for all three configurations: `dwb` (release 1.0), `dwb-eco1` (release 1.1) and `dwb-1100mhz`
