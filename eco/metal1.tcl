@@ -72,19 +72,21 @@ proc gate_between {net other kind} {
 }
 
 # slack at the registers that the fix feeds, from extracted wires
-proc fix_slack {file title pins} {
+proc fix_slack {file title pins {through {}}} {
   extract_for_timing $::platform/rcx_patterns.rules
   set report [open $file a]
   puts $report $title
-  puts $report [format "  %-48s %12s %12s" endpoint setup_SS_ps hold_FF_ps]
-  foreach pin $pins {
-    set name [get_full_name $pin]
-    set figures {}
-    foreach {delay scene} {max slow min fast} {
-      set path [lindex [find_timing_paths -path_delay $delay -scene $scene -to $pin] 0]
-      lappend figures [expr {$path eq "" ? "untimed" : [format %.1f [get_property $path slack]]}]
+  puts $report [format "  %-48s %12s %12s" pin setup_SS_ps hold_FF_ps]
+  foreach {kind list} [list -to $pins -through $through] {
+    foreach pin $list {
+      set name [expr {$kind eq "-to" ? "" : "through "}][get_full_name $pin]
+      set figures {}
+      foreach {delay scene} {max slow min fast} {
+        set path [lindex [find_timing_paths -path_delay $delay -scene $scene $kind $pin] 0]
+        lappend figures [expr {$path eq "" ? "untimed" : [format %.1f [get_property $path slack]]}]
+      }
+      puts $report [format "  %-48s %12s %12s" $name {*}$figures]
     }
-    puts $report [format "  %-48s %12s %12s" $name {*}$figures]
   }
   close $report
 }
@@ -96,6 +98,7 @@ set bad_n [output_net [register {u_config.second_bad$*}]]
 set control_write_n [output_net [register {u_config.second_control_write$*}]]
 set value_1_n [output_net [register {u_config.second_value[1]$*}]]
 set select_0_n [output_net [register {u_config.third_select[0]$*}]]
+set error_n [output_net [register {u_config.third_error$*}]]
 set answer_1 [register {u_config.answer_data[1]$*}]
 set enable [register {u_config.enable$*}]
 
@@ -178,20 +181,26 @@ set reset_gate [spare_near and2 $second_stage]
 set count_gate [spare_near or2 [list $bad_gate [driver_of $bad_n]]]
 set answer_stage [list $answer_1 [driver_of $answer_1_next] [driver_of $select_0_n]]
 set old_inverter [spare_near inv $answer_stage]
+set error_gate [spare_near or2 $answer_stage]
 set read_gate [spare_near oai21 $answer_stage]
+if {[catch {set error [output_net [gate_between $error_n $error_n INV*]]}]} {
+  set error_inverter [spare_near inv $answer_stage]
+}
 
 set endpoints [get_pins [list "[$flop getName]/D" "[$answer_1 getName]/D"]]
 foreach inst [get_cells {u_config.error_increment[*]*}] {
   lappend endpoints [get_pins [get_full_name $inst]/D]
 }
 file delete $reports/metal1_slack.rpt
-fix_slack $reports/metal1_slack.rpt "base" $endpoints
+fix_slack $reports/metal1_slack.rpt "base" $endpoints [get_pins [list "[$bad_gate getName]/B" "[[driver_of $answer_1_next] getName]/Y"]]
 
 # patched logic
 # count_config_errors is the flop's state, and its QN the complement.
 #   next state = reset_n & (write ? value[1] : state) = reset_n & OAI22(write, QN, write_n, value_1_n)
 #   counted bad packet = NOR2(valid_n, bad_n | QN)
-#   answer bit 1 = old bit 1 | (select[0] & state) = OAI21(select_0_n, QN, ~old bit 1)
+#   answer bit 1 = old bit 1 | (select[0] & state & ~error) = OAI21(select_0_n, QN | error, ~old bit 1)
+# The error term keeps bit 1 of an error answer to its code, as the RTL has it, also from states
+# that no input reaches.
 set state_n [[pin_of $flop QN] getNet]
 set changed [list $state_n]
 set lost {}
@@ -233,8 +242,17 @@ set old_net [odb::dbNet_create $block metal1_answer_1_old_n]
 set read_net [odb::dbNet_create $block metal1_answer_1_next]
 rewire [pin_of $old_inverter A] $answer_1_next
 rewire [pin_of $old_inverter Y] $old_net
+if {[info exists error_inverter]} {
+  set error [odb::dbNet_create $block metal1_answer_error]
+  rewire [pin_of $error_inverter A] $error_n
+  rewire [pin_of $error_inverter Y] $error
+}
+set hidden_net [odb::dbNet_create $block metal1_answer_1_hidden]
+rewire [pin_of $error_gate A] $state_n
+rewire [pin_of $error_gate B] $error
+rewire [pin_of $error_gate Y] $hidden_net
 rewire [pin_of $read_gate A1] $select_0_n
-rewire [pin_of $read_gate A2] $state_n
+rewire [pin_of $read_gate A2] $hidden_net
 rewire [pin_of $read_gate B] $old_net
 rewire [pin_of $read_gate Y] $read_net
 rewire [pin_of $answer_1 D] $read_net
@@ -243,7 +261,8 @@ set changed [lsort -unique $changed]
 set report [open $reports/metal1_spares.rpt w]
 puts $report [format "%-24s %-22s %10s %10s  %s" spare cell x_um y_um role]
 foreach {inst role} [list $flop count_config_errors $next_gate "next state" $reset_gate "reset" \
-    $count_gate "bad packet counted" $old_inverter "old answer bit 1" $read_gate "answer bit 1"] {
+    $count_gate "bad packet counted" $old_inverter "old answer bit 1" $error_gate "bit hidden in an error answer" \
+    $read_gate "answer bit 1" {*}[expr {[info exists error_inverter] ? [list $error_inverter "answer error"] : ""}]] {
   lassign [$inst getLocation] x y
   puts $report [format "%-24s %-22s %10.2f %10.2f  %s" [$inst getName] [master_of $inst] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $role]
 }
@@ -301,4 +320,4 @@ report_checks -path_delay max -scene slow -to [pin_of $answer_1 D] -digits 1 >> 
 report_checks -path_delay min -scene fast -to [pin_of $flop D] -digits 1 >> $reports/metal1_paths.rpt
 report_checks -path_delay min -scene fast -to [pin_of $answer_1 D] -digits 1 >> $reports/metal1_paths.rpt
 report_checks -path_delay min -scene fast -through [pin_of $flop QN] -group_path_count 5 -digits 1 >> $reports/metal1_paths.rpt
-fix_slack $reports/metal1_slack.rpt "fix" $endpoints
+fix_slack $reports/metal1_slack.rpt "fix" $endpoints [get_pins [lmap inst $taken {format %s/[expr {[string match *flop* $inst] ? "QN" : "Y"}] $inst}]]
