@@ -139,6 +139,11 @@ SIGNOFF_FLAGS_GRADE ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_SPARE ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_FIX ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) $(SPARE_SIGNOFF_CONFIG) $(FIX_SIGNOFF_CONFIG)
+SIGNOFF_CHECKS_DWB ?= $(RELEASE_STAGES)
+SIGNOFF_CHECKS_ECO ?= eco-checks
+SIGNOFF_CHECKS_GRADE ?= grade-checks grade-before
+SIGNOFF_CHECKS_SPARE ?= spare-checks
+SIGNOFF_CHECKS_FIX ?= metal1-checks
 
 # Usage: $(call signoff_run,CONFIG,FLAGS)
 signoff_run = ( signoff run $(1) -j $(SIGNOFF_JOBS) $(2) 2>&1 \
@@ -176,12 +181,12 @@ signoff: synth $(FLOW_LAST)
 	    echo "signoff: own checks $$name exit $$status at $$(date +%H:%M)"; } 9> $(BUILD)/signoff-print.lock; \
 	  return $$status; \
 	}; \
-	( if checks dwb $(RELEASE_STAGES); then start_signoff $(SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_DWB)"; fi; \
-	  if checks spare spare-checks; then start_signoff $(SPARE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_SPARE)"; \
-	    if checks metal1 metal1-checks; then start_signoff $(FIX_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_FIX)"; fi; fi; \
+	( if checks dwb $(SIGNOFF_CHECKS_DWB); then start_signoff $(SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_DWB)"; fi; \
+	  if checks spare $(SIGNOFF_CHECKS_SPARE); then start_signoff $(SPARE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_SPARE)"; \
+	    if checks metal1 $(SIGNOFF_CHECKS_FIX); then start_signoff $(FIX_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_FIX)"; fi; fi; \
 	  touch $(BUILD)/signoff-release.checked; wait ) & first=$$!; \
-	( if checks eco eco-checks; then start_signoff $(ECO_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_ECO)"; fi; \
-	  if checks grade grade-checks grade-before; then start_signoff $(GRADE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_GRADE)"; fi; \
+	( if checks eco $(SIGNOFF_CHECKS_ECO); then start_signoff $(ECO_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_ECO)"; fi; \
+	  if checks grade $(SIGNOFF_CHECKS_GRADE); then start_signoff $(GRADE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_GRADE)"; fi; \
 	  touch $(BUILD)/signoff-eco.checked; wait ) & second=$$!; \
 	until [ -f $(BUILD)/signoff-release.checked ] && [ -f $(BUILD)/signoff-eco.checked ]; do sleep 10; done; \
 	touch $(BUILD)/signoff-lanes.done; \
