@@ -101,7 +101,7 @@ FIX_CHECK_FILES = FINAL_DEF=$(abspath $(FIX_FINAL_DEF)) FINAL_SPEF=$(abspath $(F
   FINAL_NETLIST=$(abspath $(FIX_FINAL_DEF:.def=.v)) FINAL_GDS=$(abspath $(FIX_FINAL_GDS)) \
   HOLD_FLOW=$(abspath $(SPARE_RESULTS)) HOLD_DEF=$(abspath $(FIX_FINAL_DEF)) HOLD_SPEF=$(abspath $(FIX_FINAL_DEF:.def=.spef)) \
   'HOLD_NETLIST=$(abspath $(SPARE_DIR)/synth/dwb.synth.v) $(abspath $(FIX_SYNTH_NETLIST))' \
-  BANK_BENCH=$(abspath $(FIX_BENCH)) SPARE_PLACED_DEF=$(abspath $(SPARE_BASE_PLACED)) SPARE_USED_MAX=6
+  BANK_BENCH=$(abspath $(FIX_BENCH)) SPARE_PLACED_DEF=$(abspath $(SPARE_BASE_PLACED)) SPARE_USED_MAX=7
 
 $(FIX_BENCH)/report.json: $(FIX_DIR)/patch.log $(FIX_SIGNOFF_CONFIG)
 	signoff run $(FIX_SIGNOFF_CONFIG) --only lock,design,bench --out $(FIX_BENCH)

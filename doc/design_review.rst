@@ -142,7 +142,7 @@ The interface's sections on ``CONTROL`` and counter timing as changed for releas
 sections on spare cells and the metal-only fix, were read against concrete cases with nothing else
 of the project at hand. The reading came after the first layout runs of the base and the fix
 (spare-1 and metal1-1), not before them. It found no fault in the edge rule of the new bit, the
-six-cell logic of the fix, the cluster arithmetic or the masks named. The findings and what was done
+logic of the fix, the cluster arithmetic or the masks named. The findings and what was done
 with each:
 
 .. list-table::
@@ -181,10 +181,10 @@ with each:
        through the answer path while ``third_select[0]`` held 1, the fix's read-back term would force
        bit 1.
      - Moderate
-     - The plan states that the answer path carries only codes 2 and 3, both with bit 1 set. Length
-       errors leave through the descriptor unit.
-     - Equivalence of the fixed layout with the twice-patched RTL (sign-off of
-       ``dwb-1100mhz-metal1``)
+     - The plan states that the answer path carries only codes 2 and 3, both with bit 1 set. Sign-off's
+       rtl check of the first fix (run signoff-10) then failed on ``answer_data[1]`` from a state that
+       no input reaches, and the fix now gates the term by ``third_error`` with a seventh spare.
+     - Sign-off's rtl and equiv checks of ``dwb-1100mhz-metal1``
    * - S5
      - The 35 ps reach estimate fits an inverter's drive, not the stacked x1 gates of the mix, and
        gave no drive figure.
@@ -215,6 +215,6 @@ with each:
      - The spare check required no spare in use, so it could not run on the fixed layout, and the fix's
        configuration did not say that every limit applies.
      - Minor
-     - The spare check on the fix allows six spares in use and still holds every spare in place. The
+     - The spare check on the fix allows seven spares in use and still holds every spare in place. The
        plan states that the fix's configuration includes every limit.
      - ``make metal1-checks``, sign-off of ``dwb-1100mhz-metal1``

@@ -163,7 +163,7 @@ error descriptors and their codes, and every port's behaviour are release 1.2's.
 
 Release 1.3 is made in two steps. The spare base is release 1.1's RTL laid out anew at 909 ps, as
 release 1.2 is, with 74 clusters of spare cells (Salvadora-DWB plan, Spare cells). The fix then
-changes only wires and vias on that base (Salvadora-DWB plan, Metal-only fix): six spares are joined
+changes only wires and vias on that base (Salvadora-DWB plan, Metal-only fix): seven spares are joined
 to the configuration unit, and no cell is added, removed, moved or resized. The base's layers under
 M1, every cell and fill cell, and the grid's layers from V7 up are those of the base, which
 sign-off's frozen check proves. The masks that differ from the base are M1 to M7 and V1 to V6.

@@ -649,7 +649,7 @@ Logic
 In the RTL the bit is a register beside ``enable``, written from bit 1 of the write value when
 ``enable`` is written from bit 0, and reset with it. A bad packet's increment is gated by the bit, and
 a read of ``CONTROL`` returns it in bit 1. On the base's netlist every flop has only ``QN``, so each
-register's complement is its output net. The fix builds the same function from six spares:
+register's complement is its output net. The fix builds the same function from seven spares:
 
 .. list-table::
    :header-rows: 1
@@ -670,13 +670,17 @@ register's complement is its output net. The fix builds the same function from s
    * - ``OR2``
      - The bad packet's term is taken only while the bit is 1
      - ``second_bad``, and the NOR2 that adds it to the count
+   * - ``OR2``
+     - The bit's complement or ``third_error``, so that an error answer keeps its code
+     - ``third_error``, through the inverter already on its output
    * - ``INV``, ``OAI21``
-     - Answer bit 1, the old bit or ``third_select[0]`` and the bit
+     - Answer bit 1, the old bit or ``third_select[0]`` and the bit and not the error
      - The old next state of ``answer_data[1]``, ``third_select[0]``
 
 The answer path carries only codes 2 and 3 (a discarded block and a bad packet), since length errors
-leave through the descriptor unit, and bit 1 is 1 in both codes, so the read-back term needs no gate
-by ``third_error``. The script finds each tap by the registers' names and the structure around them,
+leave through the descriptor unit, and bit 1 is 1 in both codes. The read-back term is gated by
+``third_error`` all the same, so that the fix's next state of ``answer_data[1]`` is the RTL's from
+every state, also from states that no input reaches, which sign-off's rtl check compares. The script finds each tap by the registers' names and the structure around them,
 and stops when the structure differs. Each cell comes from the nearest cluster that has one free,
 measured from the pins it joins. The flop joins no chain of its own: it is already a link of one,
 so shift through every chain is unchanged.
@@ -694,7 +698,7 @@ Holding M5 and the layers above would need every other net's wiring held as spec
 session of its own and the new wires spliced back, which was not done.
 
 ``make metal1-checks`` runs the own checks on the fixed layout, the spare check among them with at
-most six spares in use and every spare in its place. The fix's sign-off
+most seven spares in use and every spare in its place. The fix's sign-off
 configuration (``dwb-1100mhz-metal1``) includes every limit of the block and compares the fixed
 layout with the base's final DEF, keeping the base layers, ports, pins, pin order and outline, and its goals are no cell
 added, removed, moved or resized, a period of at most 0.909 ns, and setup and hold slack of 0 or
