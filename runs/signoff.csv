@@ -53,6 +53,33 @@ dwb-1100mhz,setup_slack_ns,0.02057
 dwb-1100mhz,synth_cells,68118
 dwb-1100mhz,timed_endpoints,106380
 dwb-1100mhz,wire_length_um,1.10157e+06
+dwb-1100mhz-spare,bench_bank0_latency_cycles,10
+dwb-1100mhz-spare,bench_bank1_latency_cycles,10
+dwb-1100mhz-spare,bench_bank2_latency_cycles,10
+dwb-1100mhz-spare,bench_bank3_latency_cycles,10
+dwb-1100mhz-spare,bench_bank4_latency_cycles,10
+dwb-1100mhz-spare,bench_bank5_latency_cycles,10
+dwb-1100mhz-spare,bench_bank6_latency_cycles,10
+dwb-1100mhz-spare,bench_bank7_latency_cycles,10
+dwb-1100mhz-spare,bench_cycles,13489
+dwb-1100mhz-spare,bench_descriptor_latency_cycles,10
+dwb-1100mhz-spare,bench_ingest_beats_per_kcycle,2000
+dwb-1100mhz-spare,bench_invalidation_descriptor_held_per_kcycle,1000
+dwb-1100mhz-spare,bench_invalidation_one_bank_per_kcycle,499
+dwb-1100mhz-spare,bench_invalidation_spread_per_kcycle,1000
+dwb-1100mhz-spare,bench_invalidation_spread_with_ingest_per_kcycle,1000
+dwb-1100mhz-spare,cell_area_um2,16041.1
+dwb-1100mhz-spare,core_area_um2,71084.3
+dwb-1100mhz-spare,die_area_um2,72285.4
+dwb-1100mhz-spare,excepted_endpoints,0
+dwb-1100mhz-spare,exceptions,2
+dwb-1100mhz-spare,hold_slack_ns,0.007425
+dwb-1100mhz-spare,period_ns,0.909
+dwb-1100mhz-spare,power_mw,180.723
+dwb-1100mhz-spare,setup_slack_ns,0.004173
+dwb-1100mhz-spare,synth_cells,68118
+dwb-1100mhz-spare,timed_endpoints,106676
+dwb-1100mhz-spare,wire_length_um,1.10503e+06
 dwb-eco1,bench_bank0_latency_cycles,10
 dwb-eco1,bench_bank1_latency_cycles,10
 dwb-eco1,bench_bank2_latency_cycles,10
