@@ -266,6 +266,43 @@ cells without fill, taps, end caps and macros, and area is their area where it w
      - 0
      - 88,163 logic, 15,845 (dwb-1100mhz)
 
+   * - spare-1
+     - 677275f
+     - Spare base at 909 ps, routed, GDS
+     - +6.0 SS
+     - 0
+     - +10.1 FF
+     - 0
+     - 0
+     - 89,211 logic with 1,480 spares, 16,041
+   * - metal1-1
+     - 2d44726
+     - Metal fix on spare-1, six spares, rerouted
+     - +6.0 SS
+     - 0
+     - +10.1 FF
+     - 0
+     - 0
+     - 89,211 logic, none added
+   * - signoff-10
+     - 2d44726
+     - Sign-off of spare-1 and metal1-1, not recorded
+     - +4.2 SS (spare)
+     - 0
+     - +7.4 FF (spare)
+     - 0
+     - 0
+     - 16,041 (spare)
+   * - metal1-2
+     - 5baf7ed
+     - Metal fix with the seventh spare
+     - +6.0 SS
+     - 0
+     - +10.1 FF
+     - 0
+     - 0
+     - 89,211 logic, none added
+
 place-1
 =======
 
@@ -1070,3 +1107,78 @@ The run of ``dwb`` took 49 minutes, the two before it 45 and 51.
 Every figure of the grade equals signoff-9's, and those of releases 1.0 and 1.1 equal release-2's:
 for release 1.0 setup +49.3 ps at SS and hold +5.1 ps at FF, for release 1.1 +48.7 ps and +5.1 ps.
 
+
+spare-1
+-------
+
+The spare-cell base: release 1.1's patched RTL laid out anew at 909 ps by the grade's flow, with
+``flow/spares.tcl`` after global placement. Of the 66 grid points on a pitch of 32.4 um, 55 found
+rows within half a pitch; the 11 others lie over the notch. With one more cluster at the centre of
+each of the 19 control units, the base has 74 clusters, 1,480 spare cells and 193 um2. The first
+try stopped in the clock tree stage, where the scan reorder removes buffers left without a load and
+met a spare ``BUFx6f`` (ODB-0362). The reorder now passes over ``dont_touch`` cells, and releases
+1.0 and 1.2 build the same layouts with it (DEF sha256 ``a901ea09f62930be`` and ``dd567be2598930b2``).
+
+The flow's report of the routed base gives setup +6.0 ps at SS and hold +10.1 ps at FF, as in
+release 1.2. ``make check-spares`` found every spare of the placed design in place with its cell, no
+spare in use and none in the spine, and the largest distance from a cell to a spare of each kind
+between 27.7 um and 30.0 um, at the northwest corner. The utilization check of the placed layout
+failed at first at 62.3% against the placer's density of 62%, because it counted the spares with the
+placer's cells. It now counts them apart: the other cells and the taps take 61.5% of the rows, as in
+release 1.2, and the spares 0.7% more.
+
+metal1-1 and metal1-2
+---------------------
+
+The fix on the base's routed database (``eco/metal1.tcl``) found its taps by structure, took six
+spares from clusters 26 and 27 and rerouted 15 nets in 20 seconds with no router violation. Seven
+tries went to the masks. The router joins a new pin to a net's kept wire, but also on M5 to M7 where
+its guides reach, and it does so when the global router's layers are narrowed before or within the
+incremental route, and when the guides of the changed nets are rewritten to M2 to M4 and read back.
+With the detailed router's top layer at M4 it flagged every wire above M4 and did not converge
+(329,138 violations). No other net's wiring changed in any try, and the fix changes the masks M1 to
+M7 and V1 to V6.
+
+Sign-off of metal1-1 (signoff-10 below) failed its rtl check on one register:
+``u_config.answer_data[1]``. The fix took bit 1 of an error answer's code to be 1, as it is for
+every code that reaches the answer path, while the RTL gives the code's bit 1, and the check compares
+next states from every start, also from states that no input reaches. The equivalence with the
+resynthesized netlist passed, since synthesis had found that bit constant. metal1-2 adds a seventh
+spare, an ``OR2`` of the state's complement and ``third_error``, so that the read-back term is gated
+by the error as in the RTL.
+
+.. code-block:: text
+
+   fix                                               setup_SS_ps   hold_FF_ps
+     spare_26_flop_0/D                                     532.9         50.0
+     u_config.answer_data[1]$_DFF_P_/D                     272.3         53.6
+     through spare_26_or2_0/Y                              442.5         62.9
+     through spare_27_oai21_0/Y                            272.3         53.6
+
+Before the fix, ``answer_data[1]`` kept 379.1 ps at SS and 29.5 ps at FF, and the path through the
+count gate's input 516.1 ps and 54.0 ps.
+
+signoff-10
+----------
+
+The whole sign-off of the base of spare-1 and of the fix of metal1-1, side by side on six and five
+threads, before either had a row in ``runs/signoff.csv``. The base's passed every check but the
+record:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 376 s
+   PASS  goals        7 of 7 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for dwb-1100mhz-spare: run once with --record, and commit it
+   SIGNOFF FAIL dwb-1100mhz-spare (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: setup +4.2 ps at SS (+127.8 at TT, +192.5 at FF), hold +7.4 ps at FF (+30.0 at SS),
+port register skew 38.2 ps, clock slew 33.8 ps at TT, IR drop 0.50%, 180.7 mW at TT, cell area
+16,041 um2 with 89,211 cells placed, mutants 28 of 30 and 20 of 20. Against release 1.2 the spares
+cost 16.2 ps of setup at SS, 0.7 ps of hold at FF, 196 um2 of cell area and 0.4 mW at TT.
+
+The fix's frozen check passed (11 of 11 items: no cell added, removed, moved or resized, base layers,
+ports, pins, pin order, outline and the layers above M7 unchanged), as did equiv, bench, coverage,
+timing and the layout checks, while the rtl check failed on ``u_config.answer_data[1]`` (see
+metal1-2), and the run was stopped before its end.
