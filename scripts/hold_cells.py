@@ -21,7 +21,9 @@ ORIGINS = [
     ("hold", "hold"),
     ("repair", "other repair"),
     ("eco", "ECO cones"),
+    ("spare", "spare cells"),
 ]
+SPARE_NAME = re.compile(r"^spare_\d+_")
 FLOW_NAMES = [
     ("hold", re.compile(r"^hold\d+$")),
     ("port", re.compile(r"^(input|output)\d+$")),
@@ -495,6 +497,9 @@ def report(arguments):
             origins["synthesis"] += 1
             kept.add(row["cell"])
             continue
+        if SPARE_NAME.search(row["cell"]):
+            origins["spare"] += 1
+            continue
         # Tie cells that repair splits off take the name of the pin that they tie.
         if row["master"].startswith("TIE"):
             origins["repair"] += 1
@@ -516,7 +521,7 @@ def report(arguments):
     lines.append(f"logic cells of the final layout by origin ({macros} SRAM macros aside)")
     # an ECO's own row only where an ECO added cells
     rows = [[title, origins[key], f"{100.0 * origins[key] / logic:.1f}%"] for key, title in ORIGINS
-            if key != "eco" or origins[key]]
+            if key not in ("eco", "spare") or origins[key]]
     rows.append(["all", logic, "100.0%"])
     lines += table(["origin", "cells", "share"], rows)
     lines += ["", "other repair by name: " + ", ".join(f"{name} {count}" for name, count in
