@@ -53,6 +53,33 @@ dwb-1100mhz,setup_slack_ns,0.02057
 dwb-1100mhz,synth_cells,68118
 dwb-1100mhz,timed_endpoints,106380
 dwb-1100mhz,wire_length_um,1.10157e+06
+dwb-1100mhz-metal1,bench_bank0_latency_cycles,10
+dwb-1100mhz-metal1,bench_bank1_latency_cycles,10
+dwb-1100mhz-metal1,bench_bank2_latency_cycles,10
+dwb-1100mhz-metal1,bench_bank3_latency_cycles,10
+dwb-1100mhz-metal1,bench_bank4_latency_cycles,10
+dwb-1100mhz-metal1,bench_bank5_latency_cycles,10
+dwb-1100mhz-metal1,bench_bank6_latency_cycles,10
+dwb-1100mhz-metal1,bench_bank7_latency_cycles,10
+dwb-1100mhz-metal1,bench_cycles,13489
+dwb-1100mhz-metal1,bench_descriptor_latency_cycles,10
+dwb-1100mhz-metal1,bench_ingest_beats_per_kcycle,2000
+dwb-1100mhz-metal1,bench_invalidation_descriptor_held_per_kcycle,1000
+dwb-1100mhz-metal1,bench_invalidation_one_bank_per_kcycle,499
+dwb-1100mhz-metal1,bench_invalidation_spread_per_kcycle,1000
+dwb-1100mhz-metal1,bench_invalidation_spread_with_ingest_per_kcycle,1000
+dwb-1100mhz-metal1,cell_area_um2,16041.1
+dwb-1100mhz-metal1,core_area_um2,71084.3
+dwb-1100mhz-metal1,die_area_um2,72285.4
+dwb-1100mhz-metal1,excepted_endpoints,0
+dwb-1100mhz-metal1,exceptions,2
+dwb-1100mhz-metal1,hold_slack_ns,0.007425
+dwb-1100mhz-metal1,period_ns,0.909
+dwb-1100mhz-metal1,power_mw,180.723
+dwb-1100mhz-metal1,setup_slack_ns,0.00873
+dwb-1100mhz-metal1,synth_cells,68612
+dwb-1100mhz-metal1,timed_endpoints,106678
+dwb-1100mhz-metal1,wire_length_um,1.10514e+06
 dwb-1100mhz-spare,bench_bank0_latency_cycles,10
 dwb-1100mhz-spare,bench_bank1_latency_cycles,10
 dwb-1100mhz-spare,bench_bank2_latency_cycles,10
