@@ -38,11 +38,7 @@ if {$path eq ""} {
 set endpoint [get_property $path endpoint]
 set register [get_property $endpoint full_name]
 
-# the path as timed, with the clock path to the capturing register in full
-set report $::env(REPORT)
-report_checks -path_delay min -scene $scene -from $port {*}[expr {$to eq "" ? "" : [list -to $to]}] -format full_clock_expanded \
-  -fields {slew capacitance fanout input_pin} -digits 1 > $report
-
+# figures of the path first, since a report that times again frees it
 set slack [get_property $path slack]
 set cells {}
 foreach point [get_property $path points] {
@@ -53,6 +49,12 @@ foreach point [get_property $path points] {
   set cell [get_cells -of_objects $pin]
   lappend cells "[get_full_name $cell] [get_property $cell ref_name]"
 }
+
+# the path as timed, with the clock path to the capturing register in full
+set report $::env(REPORT)
+report_checks -path_delay min -scene $scene -from $port {*}[expr {$to eq "" ? "" : [list -to $to]}] -format full_clock_expanded \
+  -fields {slew capacitance fanout input_pin} -digits 1 > $report
+
 set file [open $report a]
 puts $file ""
 puts $file "hold origin of $::env(PORT) at $process"
