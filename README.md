@@ -150,14 +150,19 @@ netlist against the RTL, sign-off's early run on the placed layout, the layout c
 cases of the project's own checks. For the 1.1 GHz grade it runs the same flow through placement with
 the constraint, floorplan and scan checks and their failing cases, the equivalence check of the placed
 netlist, sign-off's early run on the placed layout and the grade's bench through sign-off
-(`make grade-ci`).
+(`make grade-ci`). For release 1.3 it runs the spare base's flow through placement with the spare
+check and its failing case, the placed checks, the equivalence check of its placed netlist,
+sign-off's early run on it and its bench through sign-off (`make spare-ci`), and the fix's bench
+through sign-off with the internal bench and the faulty RTL cases of the twice-patched copy, among
+them the nine variants of the new bit (`make metal1-ci`).
 
-The steps run in three lanes side by side, each on cores of its own, and a lane's steps run one
-after another. One lane holds sign-off's checks of the RTL, the four-state run and the internal
-bench, one release 1.0's flow and its checks, and one the ECO's bench and then the grade. Each
-step's output is printed whole when the step ends. On a clean clone with an empty home folder, CI
-took 13 minutes 27 seconds on `63abf4a`, whose CI steps are those of this release, beside a `make
-signoff` run on the same machine.
+The steps run in four lanes side by side, each on cores of its own, and a lane's steps run one
+after another. One lane holds sign-off's checks of the RTL, the four-state run, the internal bench
+and the fix's bench, one release 1.0's flow and its checks, one the ECO's bench and then the grade,
+and one the spare base. Each step's output is printed whole when the step ends. On a clean clone
+with an empty home folder, CI passed its 12 steps in 18 minutes 38 seconds on `c9876cb`, whose CI
+steps are those of this release, beside a sign-off run, an equivalence run and the own checks of the
+spare base on the same machine; the spare base's lane took the longest, 18 minutes 18 seconds.
 
 `make signoff` rebuilds every result of release 1.0 from a clean checkout to a routed GDS and runs the
 project's own checks on it. The own checks are the equivalence of the routed netlist, the four-state
@@ -166,14 +171,21 @@ chain (`make scan-shift`), the fingerprint banks' report (`make bank-report`), t
 at SS and FF (`make path-classes`), the leakage at SS (`make leakage-report`), the clock-pin slew at
 every corner and mode (`make clock-slew`), the hold cells by cause (`make hold-report`), utilization,
 SLVT share and cell classes of the routed layout (`make check-final`) and the hand-off views
-(`make handoff`, `make handoff-check`), each with its failing cases. It then builds the ECO of release
-1.1 and runs the same checks on it (`make eco-checks`), then the grade of release 1.2 and the same
-checks with the floorplan and scan checks of its placed layout (`make grade-checks`), and release
-1.1's layout timed at the grade's period (`make grade-before`). At last it runs the whole sign-off of
-`signoff/dwb.toml`, `signoff/dwb_eco1.toml` and `signoff/dwb_1100mhz.toml`, two at a time on six
-cores each, since each run holds about 10 GB and three at once ran out of the machine's 47 GB, and
-it fails if any fails. `make signoff-dwb`, `make signoff-dwb-eco1` or
-`make signoff-dwb-1100mhz` runs one alone. `make model` runs the protocol models, outside CI.
+(`make handoff`, `make handoff-check`), each with its failing cases. The same checks run on the ECO
+of release 1.1 (`make eco-checks`), on the grade of release 1.2 with the floorplan and scan checks of
+its placed layout (`make grade-checks`) and release 1.1's layout timed at the grade's period (`make
+grade-before`), on release 1.3's spare base with the spare check (`make spare-checks`), and on the
+fix with the spare check and without the equivalence of its routed netlist, which the team's checker
+cannot decide (`make metal1-checks`, see below). After release 1.0's layout, two lanes run these
+checks side by side: release 1.0's, the base's and the fix's in one, the ECO's, the grade's and
+grade-before in the other. Each configuration's sign-off starts as soon as its own checks have
+passed, one at a time while the lanes run and two at a time after, on six threads each, since a
+sign-off holds 15 to 20 GB at its peak and three at once ran out of the machine's 47 GB. The five
+configurations are `signoff/dwb.toml`, `signoff/dwb_eco1.toml`, `signoff/dwb_1100mhz.toml`,
+`signoff/dwb_1100mhz_spare.toml` and `signoff/dwb_1100mhz_metal1.toml`, and it fails if any fails.
+`make signoff-dwb`, `make signoff-dwb-eco1`, `make signoff-dwb-1100mhz`,
+`make signoff-dwb-1100mhz-spare` or `make signoff-dwb-1100mhz-metal1` runs one alone. `make model`
+runs the protocol models, outside CI.
 
 The ECO leaves the RTL and scripts of release 1.0 as they are, so `make` still builds its database
 byte for byte. Every RTL, model and test change of the ECO is one patch, `eco/counters.patch`, which
@@ -185,6 +197,15 @@ The grade runs make in the same patched copy with `PERIOD_PS=909`, which the fun
 read as the clock's period (1,000 ps when it is unset), and with its results in `build/grade`:
 `make grade-synth`, `make grade-layout` and `make grade-checks`. `build/grade/design.json` gives
 sign-off the grade's period, so its bench and gate-level runs clock at 909 ps too.
+
+Release 1.3's spare base has a patched copy of its own in `build/spare/src`, laid out with the
+grade's period and `SPARE_SCRIPT=flow/spares.tcl` into `build/spare` (`make spare-layout`). The fix's
+RTL, model and test changes are a second patch, `eco/config_errors.patch`, which `make
+metal1-source` applies after `eco/counters.patch` to a copy in `build/metal1/src`. The copy is
+synthesized at 909 ps, which sign-off's equivalence compares the fix with, and `eco/metal1.tcl` makes
+the fixed layout in `build/metal1/layout` from the base's routed database (`make metal1-layout`).
+`make metal1-eqcheck` runs the team's equivalence checker on the fix alone. `make hold-origin`
+reports the hold check of one port path with both clock paths at FF and SS.
 
 The project needs the installed sign-off command `signoff`, OpenROAD, KLayout, Verilator and the ASAP7
 platform in `$FLOW_HOME`, besides the synthesis, layout, simulation and equivalence tools named in
