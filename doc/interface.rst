@@ -413,15 +413,15 @@ written value when:
 * a lookup's result completes at ``R >= A + 2``, which with an idle bank is a last beat at
   ``T >= A - 6``;
 * a length error is found, or a discarded block's last beat is accepted, at ``T >= A + 1``;
-* a bad configuration packet takes effect after the write; packets take effect in stream order, at
-  least two edges apart.
+* a bad configuration packet stands behind the write in the stream. Packets take effect in stream
+  order, and a packet behind the write at ``W + 2`` or later. A bad packet of more than one beat
+  right ahead of the write can take effect at ``W - 1``, and the write replaces it all the same.
 
 ``COUNT_CONFIG_ERRORS`` is written at the edge ``W`` at which its ``CONTROL`` write takes effect, as
 ``ENABLE`` is. A bad configuration packet that takes effect at edge ``B`` is counted when the bit
 holds 1 in the cycle before ``B``, that is, after edge ``B - 1``. Because packets take effect in
-stream order and at least two edges apart, every bad packet behind a ``CONTROL`` write in the stream
-(``B >= W + 2``) is judged by the value written, and every bad packet ahead of it (``B <= W - 2``) by
-the value before. Length errors and discarded blocks are counted whatever the bit holds.
+stream order, every bad packet behind a ``CONTROL`` write in the stream (``B >= W + 2``) is judged by
+the value written, and every bad packet ahead of it (``B <= W - 1``) by the value before. Length errors and discarded blocks are counted whatever the bit holds.
 
 Earlier releases
 ----------------
