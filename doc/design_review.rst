@@ -218,3 +218,14 @@ with each:
      - The spare check on the fix allows seven spares in use and still holds every spare in place. The
        plan states that the fix's configuration includes every limit.
      - ``make metal1-checks``, sign-off of ``dwb-1100mhz-metal1``
+   * - S10
+     - A bad packet of two beats, followed at once by a write, takes effect at ``W - 1``, while the
+       text said that packets take effect at least two edges apart. For a counter write, the edge rule
+       then counted it on top of the written value, against stream order. This case came from the
+       bench of the second patch, not from the reading.
+     - Minor
+     - The interface says that such a packet takes effect at ``W - 1`` and that the write replaces it,
+       and that a bad packet ahead of a ``CONTROL`` write is judged by the bit's old value.
+     - Bench ``config``: bad packets of one and two beats right ahead of the writes that set and
+       clear the bit, and a two-beat bad packet right ahead of an ``ERROR_COUNT`` write was tried once
+       by hand
