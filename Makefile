@@ -219,5 +219,5 @@ clean::
 	  $(BUILD)/signoff-*.log
 
 # The README's picture is made from the picture of the latest release's routed layout and committed.
-doc/layout.png: $(GRADE_RESULTS)/6_final.png
+doc/layout.png: $(FIX_FINAL_PICTURE)
 	convert $< -resize 720x -colors 64 $@

@@ -1,7 +1,8 @@
 # Salvadora-DWB
 
 Salvadora-DWB is the inline deduplicating write buffer of an all-flash array controller, built as one
-flat ASAP7 block (`dwb`) at 1.0 GHz at the slow corner, and in a second grade at 1.1 GHz. Two AXI4-Stream ingest ports take 4 KB blocks
+flat ASAP7 block (`dwb`) at 1.0 GHz at the slow corner, and in a second grade at 1.1 GHz, which
+release 1.3 builds on a base with spare cells. Two AXI4-Stream ingest ports take 4 KB blocks
 from the host DMA at one 256-bit beat per cycle each. Every block is staged in a 32 KB buffer while a
 CRC-64 fingerprint is folded in, and the fingerprint is looked up in a 4,096-entry, two-way table in
 eight banks. A miss inserts the fingerprint and the block drains to the flash back end on one of two
@@ -10,8 +11,9 @@ block has 24 SRAM macros and about 68,000 standard cells from synthesis.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the layout of release 1.2, the 1.1 GHz grade (run grade-2), made by
-`make doc/layout.png` from the grade's routed layout, with the 24 SRAMs and the clock tree's wires.
+The picture shows the layout of release 1.3, the metal-only fix on the spare base (run metal1-2),
+made by `make doc/layout.png` from the fix's routed layout, with the 24 SRAMs and the clock tree's
+wires. The spare clusters are too small to show at this scale.
 Signal and supply wires are hidden. The notch at the northeast corner is left to the mapping engine.
 
 The specification is [doc/plan.rst](doc/plan.rst) (units, pipeline, floorplan, clocking, budgets) and
@@ -22,90 +24,94 @@ and the flow's runs in [runs/README.rst](runs/README.rst).
 
 ## Status
 
-**Release 1.3, in progress.** The spare-cell base of the 1.1 GHz grade (`make spare-layout`,
-74 clusters, 1,480 spare cells, 1.2% of the logic cell area) and the metal-only fix of the error
-counter on it (`make metal1-layout`, seven spares, no cell added, removed, moved or resized, masks M1
-to M7 and V1 to V6) are built, and their configurations `dwb-1100mhz-spare` and `dwb-1100mhz-metal1`
-exist. Neither is signed off yet: sign-off of the base (run signoff-10) passed every check but the
-record, which had no row for it, and sign-off of the first fix failed its rtl check on
-`u_config.answer_data[1]`, which the second fix corrects. The release run of release 1.3 has not run.
-Everything below is release 1.2's, whose figures and verdicts stand.
+**Release 1.3.** The release run, release-4 in [runs/README.rst](runs/README.rst), was one
+uninterrupted `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit `6e1c819`. It built
+all five layouts from an empty folder, ran the project's own checks on each, and gave **SIGNOFF PASS**
+under the sign-off command's release bars for all five configurations: `dwb` (release 1.0),
+`dwb-eco1` (release 1.1), `dwb-1100mhz` (release 1.2), `dwb-1100mhz-spare` (release 1.3's spare-cell
+base) and `dwb-1100mhz-metal1` (release 1.3). It took 3 hours 58 minutes. The commits after `6e1c819` change
+documents, records, the tools' README, the README's picture with its make rule, and the hold-origin
+script, which `make signoff` does not run.
 
-**Release 1.2.** The release run, release-3 in [runs/README.rst](runs/README.rst), ran on the build of
-commit `7323ce9` and gave **SIGNOFF PASS** under the sign-off command's release bars (`--release`)
-for all three configurations: `dwb` (release 1.0), `dwb-eco1` (release 1.1) and `dwb-1100mhz`
-(release 1.2).
-Release 1.2 is the 1.1 GHz grade of release 1.1: the same RTL, function and interface, synthesized
-and laid out anew by the project's flow for a period of 909 ps at SS, in release 1.1's outline with
-its pins and pin order, which sign-off's frozen check holds to release 1.1's final DEF. The two
-grades of the design differ only in period and layout:
+Release 1.3 is the 1.1 GHz grade with a metal-only fix. `CONTROL` bit 1 is `COUNT_CONFIG_ERRORS`
+(reset 0), and `ERROR_COUNT` counts bad configuration packets only while it is 1
+([doc/interface.rst](doc/interface.rst)). It is made in two steps:
 
-- Release 1.1, 1.0 GHz: the ECO on release 1.0's routed database that makes the four event counters
-  writable (643 cells added, none of release 1.0's moved).
-- Release 1.2, 1.1 GHz: a new layout of release 1.1's RTL, with release 1.1's floorplan, macro
-  placement, pins, power grid and clock-tree plan. Its cells, clock tree, wiring, scan chains, timing
-  models and hold figures at the ports are its own.
+- The spare-cell base: release 1.1's RTL laid out anew at 909 ps by the grade's flow, floorplan,
+  pins, grid and clock plan, with 74 clusters of 20 spare cells placed after global placement on a
+  32.4 um grid and at the control units (1,480 cells, 193 um2, 1.2% of the logic cell area), none in
+  the spine. Its ports, pins, pin order and outline are release 1.1's (sign-off's frozen check).
+- The fix: a script on the base's routed database that builds the new register bit and its logic
+  from seven spares of clusters 26 and 27 and reroutes 15 nets. No cell is added, removed, moved or
+  resized, fill included; the masks M1 to M7 and V1 to V6 change, and every layer under M1 and the
+  grid's layers above M7 are the base's (sign-off's frozen check with `base_layers` and `layers`).
 
-Releases 1.0 and 1.1 are still rebuilt byte for byte (DEF sha256 `a901ea09f62930be` and
-`ca39eae0db754c53`) and signed off by the same `make signoff`, which builds release 1.0, the ECO and
-the grade from a clean checkout, runs the project's own checks on all three layouts and the whole
-sign-off of the three configurations, two at a time. Run signoff-9, `make signoff` with `--record`
-for the grade, built all three layouts from an empty folder in a clean clone of `5c3794e`, and every
-own check passed there on all three layouts, among them the hand-off views of every release written
-and read back. It gave SIGNOFF PASS for `dwb` and `dwb-1100mhz` and recorded the grade's figures,
-while the kernel stopped the run of `dwb-eco1` when three sign-offs side by side ran out of memory.
-The clone was then moved to `7323ce9`, which adds the leakage and clock-slew checks, a shared table
-writer and the record. No stage ran again, the own checks were run again there on all three layouts
-and passed, and the three sign-offs ran with `--release`, two at a time. This commit changes only
-documents and records against `7323ce9`.
+Releases 1.0, 1.1 and 1.2 are unchanged and still rebuilt byte for byte in the release run (DEF
+sha256 `a901ea09f62930be`, `ca39eae0db754c53`, `dd567be2598930b2`).
 
-The signed-off layouts are flat blocks in the frozen L outline of 354.132 um by 204.120 um with its
-northeast notch, with every mode (functional, scan shift) timed at SS, TT and FF on extracted
-parasitics. The views for chip integration are the GDS, the scan-inserted routed netlist, its SPEF,
-the constraints of both modes, a LEF abstract, timing models of functional mode and of scan shift at
-SS, TT and FF, and the pin table in pin order. [doc/integration.rst](doc/integration.rst) gives what
-they cover, what each release changes and what the top owes the block.
+Sign-off runs of releases 1.0 to 1.2 in the same run keep their figures, which the record check held
+within 2% of `runs/signoff.csv`.
 
-The figures of both grades, from sign-off of `dwb-1100mhz` and `dwb-eco1`:
+The figures of release 1.3's fix beside release 1.2's, from sign-off of `dwb-1100mhz-metal1` and
+`dwb-1100mhz` in release-4 and from the project's own checks on the build of release-4:
 
-| Target | Limit | Release 1.2, 1.1 GHz | Release 1.1, 1.0 GHz | Run |
+| Target | Limit | Release 1.3, fix on the spare base | Release 1.2, 1.1 GHz | Run |
 |---|---|---|---|---|
-| Period, func, SS | 1.1 GHz grade: <= 909 ps (goal) | 909 ps | 1,000 ps | release-3 |
-| Setup slack, func, extracted | >= 0 ps | +20.6 ps at SS (TT +137, FF +185) | +48.7 ps at SS (TT +181, FF +252) | release-3, release-2 |
-| Hold slack, every mode and corner, extracted | >= 0 ps | +8.1 ps at FF, +30.9 ps at SS, +19.9 ps at TT | +5.1 ps at FF, +28.0 ps at SS, +16.9 ps at TT | release-3, release-2 |
+| Period, func, SS | <= 909 ps (goal) | 909 ps | 909 ps | release-4 |
+| Setup slack, func, extracted | >= 0 ps | +8.7 ps at SS (TT +127.8, FF +191.5); base +4.2 ps | +20.6 ps at SS (TT +137, FF +185) | release-4 |
+| Hold slack, every mode and corner, extracted | >= 0 ps | +7.4 ps at FF, +30.0 ps at SS, +17.6 ps at TT | +8.1 ps at FF, +30.9 ps at SS, +19.9 ps at TT | release-4 |
+| Cells added, removed, moved, resized by the fix | 0 each (goals) | 0, 0, 0, 0 (frozen check against the base) | | release-4 |
+| Masks changed by the fix | named in the plan | M1 to M7, V1 to V6; base layers, V7, M8, V8, M9, V9 and the pad layer unchanged (frozen check), 100 nets rerouted by sign-off's count | | release-4 |
+| Spares used by the fix | | 7: flop, OAI22, AND2, OR2 (cluster 26), INV, OR2, OAI21 (cluster 27) | | metal1-2 |
+| Fix's paths, before and after | >= 0 ps | `answer_data[1]` +379.1 to +272.3 ps at SS, +29.5 to +53.6 ps at FF; new bit's D +532.9 and +50.0 | | metal1-2 |
+| Spares of the base | plan: 1% to 2% of the logic area, reach <= 32.4 um | 1,480 cells in 74 clusters, 1.2% of the area, 1.7% of the cells, reach 30.0 um | none | check-spares |
 | Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | same | sign-off's sdc check |
 | Port budgets ingest, drain, mapping engine | 500, 400, 350 ps | in the SDC through the mean clock arrival | same | sign-off's sdc check |
-| Worst path, SS | (recorded) | `ing1_tdata[249]` into `u_ingest_1`, +20.6 ps | `ing1_tlast` into `u_ingest_1`, +48.7 ps | release-3, release-2 |
-| Port register skew | <= 50 ps | 19.0 ps at SS | 13.0 ps at SS | release-3, release-2 |
-| Descriptor latency, every bank | <= 12 cycles | 10 cycles in each of the 8 banks | same | release-3 bench |
-| Ingest rate, both ports | >= 1,995 beats per 1,000 cycles | 2,000 | 2,000 | release-3 bench |
-| Read-compare slack of each fingerprint bank, SS | >= 0 ps, with bank latency | 81.0 ps (bank 1) to 183.9 ps at 909 ps | 145.7 ps (bank 3) to 284.5 ps at 1,000 ps | bank report |
-| Clock-pin slew, every corner and mode | <= 60 ps | 42.0 ps at SS, 30.5 at TT, 26.5 at FF | 48.8 ps at SS, 34.7 at TT, 30.7 at FF | clock-slew |
-| Outline, pins, pin order | release 1.1's (frozen) | equal | the frozen L, 72,285.4 um2 | release-3 |
-| SLVT share | <= 32% of cells | 3.0% of the routed logic cells | 1.7% | check-final |
-| Utilization | 53% of the L less macros at the start | 53% at the start, 60.3% routed | 53%, 59.5% routed | check-final |
-| Static IR drop per rail, SRAMs at 3 mW | <= 3% | 0.50% VDD, 0.47% VSS, fed at the M9 pins | 0.48% VDD, 0.45% VSS, fed at the M9 pins | release-3, release-2 |
-| Signal routing | M1 to M7, M8 and M9 power | no net above M7, no routing violation | same | release-3, release-2 |
-| DRC, LVS | no error beyond a stock block's | pass, SRAMs as black boxes | same | release-3, release-2 |
-| Line and branch coverage | >= 90% | 100% and 100% | same | release-3 |
-| Mutants over all modules, control | >= 85%, >= 70% | 28 of 30 (93%), 20 of 20 | 28 of 30 (93%), 20 of 20 | release-3, release-2 |
-| Scan shift through every chain, routed netlist | every chain shifts | 16 chains, 24,786 flops, no mismatch | same | scan-shift |
-| Power of the workload, TT | (recorded) | 180.3 mW | 170.3 mW | release-3, release-2 |
-| Leakage of the standard cells, SS | (recorded) | 0.370 mW | 0.310 mW | leakage-report |
-| Hold cells | (recorded) | 7,102 | 4,759 | hold-report |
-| Cells | (recorded) | 68,118 from synthesis, 88,163 logic cells routed | 68,573, 85,837 | release-3, release-2 |
+| Port register skew | <= 50 ps | 38.2 ps at SS | 19.0 ps at SS | release-4 |
+| Descriptor latency, every bank | <= 12 cycles | 10 cycles in each of the 8 banks | same | release-4 bench |
+| Ingest rate, both ports | >= 1,995 beats per 1,000 cycles | 2,000 | 2,000 | release-4 bench |
+| Read-compare slack of each fingerprint bank, SS | >= 0 ps, with bank latency | 64.0 ps (bank 3) to 210.7 ps | 81.0 ps (bank 1) to 183.9 ps | bank report |
+| Clock-pin slew, every corner and mode | <= 60 ps | 44.6 ps at SS, 34.2 at TT, 29.4 at FF | 42.0 ps at SS, 30.5 at TT, 26.5 at FF | clock-slew |
+| Outline, pins, pin order | release 1.1's (frozen) | equal (base against release 1.1, fix against the base) | equal | release-4 |
+| SLVT share | <= 32% of cells | 3.2% of the routed logic cells | 3.0% | check-final |
+| Utilization | 53% of the L less macros at the start | 53% at the start, 60.3% routed and 0.7% of spares | 53%, 60.3% routed | check-final |
+| Static IR drop per rail, SRAMs at 3 mW | <= 3% | 0.50% VDD, 0.47% VSS, fed at the M9 pins | 0.50% VDD, 0.47% VSS | release-4 |
+| Signal routing | M1 to M7, M8 and M9 power | no net above M7, no routing violation | same | release-4 |
+| DRC, LVS | no error beyond a stock block's | pass, SRAMs as black boxes | same | release-4 |
+| Line and branch coverage | >= 90% | 100% and 100% | same | release-4 |
+| Mutants over all modules, control | >= 85%, >= 70% | 28 of 30 (93%), 20 of 20; both survivors outside the changed module | 28 of 30 (93%), 20 of 20 | release-4 |
+| Equivalence of the routed netlist with the RTL | proved | sign-off's equiv and rtl pass; the team's checker gave no verdict (open) | proved by both | release-4, signoff-11 |
+| Scan shift through every chain, routed netlist | every chain shifts | 16 chains, 24,934 flops with the spare flops, no mismatch | 16 chains, 24,786 flops | scan-shift |
+| Power of the workload, TT | (recorded) | 180.7 mW | 180.3 mW | release-4 |
+| Leakage of the standard cells, SS | (recorded) | 0.370 mW | 0.370 mW | leakage-report |
+| Hold cells | (recorded) | 6,521 | 7,102 | hold-report |
+| Cells | (recorded) | 68,118 from synthesis of the base, 89,211 logic cells routed with 1,480 spares | 68,118, 88,163 | release-4 |
 
-Figures whose run column names an own check (bank report, clock-slew, check-final, leakage-report,
-hold-report, scan-shift) come from that check on the build of release-3 at `7323ce9`, the grade's
-on its layout and release 1.1's on the ECO's.
-
-Release 1.0's figures, from sign-off of `dwb` in the same run, are those of its own release run,
-release-1: setup +49.3 ps at SS, hold +5.1 ps at FF, 85,590 logic cells, mutants 27 of 30 and 19 of
-20. [runs/README.rst](runs/README.rst) gives all three, and the runs that closed the grade
-(grade-0 to grade-2) with the worst paths by class before and after.
+Figures whose run column names an own check come from that check on the build of release-4, the
+fix's on its layout. Release 1.2's own-check figures are from release-3's build.
 
 ### What stays open or rests on an estimate
 
+- The fix changes the masks M1 to M7 and V1 to V6. The router joins the new pins on whatever layers
+  its guides give, and narrowing its layers or its guides to M4 did not hold it there (run metal1-1).
+  Holding M5 and up would need every other net's wiring held as special wiring in a session of its
+  own and the new wires spliced back, which was not done.
+- The team's equivalence checker gives no verdict on the fix's routed netlist against the
+  twice-patched RTL (four tries, run signoff-11), so `make metal1-checks` leaves it out and the own
+  check stands unmet for the fix. Sign-off's equiv and rtl checks prove the fix.
+- The reading of the changed interface and of the plan's new sections came after the first layout
+  runs of the base and the fix, not before them. Two of its findings on text that dates from
+  release 1.0 (port 0's holds before a `CONTROL` write, a port 1 block when `ENABLE` falls) are not
+  resolved ([doc/design_review.rst](doc/design_review.rst), S2 and S3).
+- The spare flops are scan flops on the chains, so their outputs drive the next link of a chain and
+  are not left open as the gates' are. The fix's flop is therefore already on a chain.
+- The spares cost release 1.2's layout 16.2 ps of setup at SS (+4.2 ps left on the base) and double
+  the port register skew to 38.2 ps of the 50 ps allowed; why the skew grew was not analysed.
+- The records of the base and the fix come from sign-off runs of the checks that give the record's
+  figures (run signoff-11), not from whole runs. The whole runs are those of release-4.
+- Release 1.2's worst port path carries five hold buffers more than its routed layout needs at FF
+  (run spare-1, hold origin). The hold repair after the clock tree placed them, and they were left
+  as they are.
 - Paths through the SRAMs rest on the kit's typical-only SRAM views, which every corner takes with
   twice the derate, so their slack, among them the read-compare paths, is an estimate. Power and IR
   drop take each SRAM at 3 mW for the same reason, and the SRAMs' leakage comes from the typical
