@@ -119,3 +119,15 @@ SIGNOFF_STAGES += bench-internal bench-cases
 
 clean::
 	rm -rf $(BENCH_CASE_DIR)
+
+# interface cases in Poppy
+# One run is one case of the interface bench. A run that hangs or floods its log is cut off, and
+# ends without its verdict line.
+INTERFACE_TIMEOUT ?= 60
+INTERFACE_SIMULATOR = timeout $(INTERFACE_TIMEOUT) prlimit --fsize=20000000 poppy sim --threads 1 --timescale 1ns/1ps
+
+# Usage: $(call interface_run,LOG,CASE,SOURCES)
+define interface_run
+[ -n "$(ASAP7_CLOCK_GATE_MODEL)" ] || { echo "interface: no clock gate model in $(ASAP7_CELL_DIR)"; exit 1; }; \
+$(INTERFACE_SIMULATOR) --top dwb_interface_tb -v $(ASAP7_CLOCK_GATE_MODEL) $(BENCH_MEMORIES) $(3) +case=$(2) > $(1) 2>&1
+endef
