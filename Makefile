@@ -76,6 +76,7 @@ include grade.mk
 include spare.mk
 include spares.mk
 include metal1.mk
+include interface.mk
 
 # placed design checks
 # The flow's form of the functional constraints and sign-off's form of both modes are read on the

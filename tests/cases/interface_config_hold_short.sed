@@ -1,0 +1,1 @@
+s/config_hold <= 3'd4;/config_hold <= 3'd1;/
