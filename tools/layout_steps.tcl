@@ -32,3 +32,11 @@ proc repair_on_extracted_wires {setup_margin hold_margin rules top_layer} {
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# stored in the design, so that later stages keep it
+proc give_slack_to_area {power_weight} {
+  set_opt_config -spend_slack 1
+  if {$power_weight > 0} {
+    set_opt_config -area_per_power $power_weight
+  }
+}
