@@ -5,6 +5,9 @@ source $flow_dir/settings.tcl
 source $flow_dir/../tools/layout_steps.tcl
 source $flow_dir/../scripts/clock_report.tcl
 source $flow_dir/../scripts/timing_report.tcl
+if {[info exists ::env(RECOVERY)]} {
+  source $::env(RECOVERY)
+}
 read_db $::env(RESULTS)/3_place.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
@@ -46,6 +49,9 @@ estimate_parasitics -placement
 source $flow_dir/scan_reorder.tcl
 source $flow_dir/sram_clock.tcl
 estimate_parasitics -placement
+if {[info exists ::env(RECOVERY)]} {
+  source $flow_dir/port_clock.tcl
+}
 clock_report $reports/4_cts_clock_before_repair.rpt [dict keys $corners]
 
 # A port meets its block's logic through a buffer of its own, which later repairs keep.
@@ -55,7 +61,11 @@ detailed_placement
 
 # timing repair at both corners
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+if {[info exists ::env(RECOVERY)] && $setup_repair_keeps_tree} {
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1

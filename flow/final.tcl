@@ -6,7 +6,12 @@ source $flow_dir/../tools/layout_steps.tcl
 source $flow_dir/../scripts/clock_report.tcl
 source $flow_dir/../scripts/timing_report.tcl
 source $flow_dir/notch.tcl
-read_db $::env(RESULTS)/5_route.odb
+# A second base takes its routed layout from the hold trim.
+if {[info exists ::env(RECOVERY)]} {
+  read_db $::env(RESULTS)/5_trim.odb
+} else {
+  read_db $::env(RESULTS)/5_route.odb
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl

@@ -13,10 +13,15 @@ FLOW_SDC_FILES := $(FLOW_SDC) constraints/dwb_interfaces.sdc
 FLOW_COMMON := flow/load.tcl flow/settings.tcl
 FLOW_STEPS := tools/layout_steps.tcl
 
-# A base for metal-only fixes names its spare-cell script on make's command line.
+# A base for metal-only fixes names its spare-cell script on make's command line, and a base laid
+# out for power and area its recovery settings, which add the hold trim stage.
 SPARE_SCRIPT ?=
-FLOW_ENV = env -u SIGNOFF_MODE -u SPARE_SCRIPT PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) \
-  RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORTS) $(if $(SPARE_SCRIPT),SPARE_SCRIPT=$(SPARE_SCRIPT))
+RECOVERY ?=
+FLOW_ENV = env -u SIGNOFF_MODE -u SPARE_SCRIPT -u RECOVERY PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) \
+  RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORTS) $(if $(SPARE_SCRIPT),SPARE_SCRIPT=$(SPARE_SCRIPT)) \
+  $(if $(RECOVERY),RECOVERY=$(RECOVERY))
+RECOVERY_INPUTS := $(if $(RECOVERY),$(RECOVERY) flow/port_clock.tcl flow/hold_trim.tcl)
+FLOW_ROUTED := $(FLOW_RESULTS)/$(if $(RECOVERY),5_trim,5_route).odb
 FLOW_STAGE = mkdir -p $(FLOW_REPORTS); start=$$(date +%s); \
   $(FLOW_ENV) $(PNR_RUN) flow/$(1).tcl > $(FLOW_RESULTS)/$(2).log 2>&1 \
   || { grep -v '^\[INFO' $(FLOW_RESULTS)/$(2).log | tail -n 30; exit 1; }; \
@@ -46,7 +51,7 @@ $(FLOW_RESULTS)/2_power.odb $(FLOW_RESULTS)/2_power.def &: $(FLOW_RESULTS)/2_pow
 	grep -h 'PSM-0040\|PSM-00' $(FLOW_RESULTS)/2_power.log
 
 $(FLOW_RESULTS)/3_place.sha256: FORCE $(FLOW_RESULTS)/2_power.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/2_power.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(SPARE_SCRIPT),$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS) $(if $(SPARE_SCRIPT),spares $(SPARE_SCRIPT)))
+	$(call refresh_stamp,$(FLOW_RESULTS)/2_power.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(SPARE_SCRIPT) $(RECOVERY_INPUTS),$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS) $(if $(SPARE_SCRIPT),spares $(SPARE_SCRIPT)) $(if $(RECOVERY),recovery $(RECOVERY)))
 
 $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v &: $(FLOW_RESULTS)/3_place.sha256
 	$(call FLOW_STAGE,place,3_place)
@@ -55,7 +60,7 @@ $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.
 FLOW_REPORTING := scripts/clock_report.tcl scripts/timing_report.tcl
 
 $(FLOW_RESULTS)/4_cts.sha256: FORCE $(FLOW_RESULTS)/3_place.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/cts.tcl flow/scan_reorder.tcl flow/sram_clock.tcl,$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS))
+	$(call refresh_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/cts.tcl flow/scan_reorder.tcl flow/sram_clock.tcl $(RECOVERY_INPUTS),$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS) $(if $(RECOVERY),recovery $(RECOVERY)))
 
 $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.def &: $(FLOW_RESULTS)/4_cts.sha256
 	$(call FLOW_STAGE,cts,4_cts)
@@ -74,8 +79,19 @@ $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def &: $(FLOW_RESULTS)/5_rou
 	grep -h '^corner\|insertion delay\|on port paths' $(FLOW_REPORTS)/5_route_clock.rpt
 	cat $(FLOW_REPORTS)/5_route_timing.rpt
 
-$(FLOW_RESULTS)/6_final.sha256: FORCE $(FLOW_RESULTS)/5_route.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/final.tcl flow/notch.tcl,$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS))
+# hold cells that the extracted timing does not need leave the routed layout
+$(FLOW_RESULTS)/5_trim.sha256: FORCE $(FLOW_RESULTS)/5_route.odb
+	$(call refresh_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/hold_trim.tcl flow/notch.tcl $(RECOVERY),$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS))
+
+$(FLOW_RESULTS)/5_trim.odb $(FLOW_RESULTS)/5_trim.def &: $(FLOW_RESULTS)/5_trim.sha256
+	$(call FLOW_STAGE,hold_trim,5_trim)
+	grep -h '^hold trim\|DRT-9903' $(FLOW_RESULTS)/5_trim.log
+	head -n 1 $(FLOW_REPORTS)/5_trim_added_cells.rpt
+	grep -h '^corner\|insertion delay\|on port paths' $(FLOW_REPORTS)/5_trim_clock.rpt
+	cat $(FLOW_REPORTS)/5_trim_timing.rpt
+
+$(FLOW_RESULTS)/6_final.sha256: FORCE $(FLOW_ROUTED)
+	$(call refresh_stamp,$(FLOW_ROUTED) $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/final.tcl flow/notch.tcl,$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS))
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v &: $(FLOW_RESULTS)/6_final.sha256
 	$(call FLOW_STAGE,final,6_final)

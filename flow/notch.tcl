@@ -112,10 +112,13 @@ proc cover_notch {top_layer keepout} {
 # Sign-off's checker takes the notch for wide metal too, but passes the pins that end on its edge
 # and wires that reach it. A pin's own wire can end inside the pin short of the edge, so each notch
 # pin gets a wire of its net along its whole length.
-proc extend_notch_pins {} {
+proc extend_notch_pins {{only {}}} {
   set block [ord::get_db_block]
   set count 0
   foreach port [$block getBTerms] {
+    if {[llength $only] && [$port getName] ni $only} {
+      continue
+    }
     foreach pin [$port getBPins] {
       foreach shape [$pin getBoxes] {
         set layer [$shape getTechLayer]

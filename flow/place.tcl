@@ -26,6 +26,12 @@ while {[llength $nets] > 0} {
 if {[llength $earlier] > 0} {
   remove_buffers [get_cells $earlier]
 }
+# A second base gives placement's and setup repair's slack beyond the target to area and power.
+if {[info exists ::env(RECOVERY)]} {
+  source $::env(RECOVERY)
+  source $flow_dir/../tools/layout_steps.tcl
+  give_slack_to_area $power_weight
+}
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 global_placement -timing_driven -density $placement_density
 unset_dont_touch [get_nets -of_objects [get_ports scan_en]]

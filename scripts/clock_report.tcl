@@ -109,13 +109,19 @@ proc clock_report {file scenes} {
     puts $report [format "  largest slew at a flop clock pin, either corner: %.1f" [tcl::mathfunc::max {*}$slews]]
 
     set port_offsets {}
+    set farthest {}
     foreach flop [dict keys $port_flops] {
       if {[dict exists $latency $flop]} {
-        lappend port_offsets [expr {abs([dict get $latency $flop] - $average)}]
+        set offset [expr {[dict get $latency $flop] - $average}]
+        lappend port_offsets [expr {abs($offset)}]
+        if {![llength $farthest] || abs($offset) > abs([lindex $farthest 1])} {
+          set farthest [list $flop $offset]
+        }
       }
     }
     puts $report [format "  flops on port paths: %d, farthest from the mean %.1f" [llength $port_offsets] \
       [tcl::mathfunc::max {*}$port_offsets]]
+    puts $report [format "  farthest port flop: %s %+.1f" {*}$farthest]
 
     puts $report [format "  %-48s %8s %8s %8s %8s" sram latency early late feeding]
     foreach sram [lsort -index 0 $srams] {

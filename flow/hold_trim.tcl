@@ -1,0 +1,175 @@
+set flow_dir [file dirname [info script]]
+set corners {slow SS fast FF}
+source $flow_dir/load.tcl
+source $flow_dir/settings.tcl
+source $::env(RECOVERY)
+source $flow_dir/../tools/layout_steps.tcl
+source $flow_dir/../scripts/clock_report.tcl
+source $flow_dir/../scripts/timing_report.tcl
+source $flow_dir/notch.tcl
+read_db $::env(RESULTS)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set reports $::env(REPORTS)
+set block [ord::get_db_block]
+
+# The repairs pad hold on placement estimates and global routes, one buffer at a time, so many ends
+# leave routing with a buffer or more beyond the margin. On extracted wires, each hold cell whose
+# delay the worst path through it can spare at both corners, with the trim reserve on top of the
+# hold margin, is taken out.
+extract_for_timing $platform/rcx_patterns.rules
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+proc worst_min_path {pin scene} {
+  lindex [find_timing_paths -through $pin -path_delay min -scene $scene] 0
+}
+
+# delay from the cell's input to its output on the worst path through it
+proc cell_delay {path inst} {
+  set arrival_in ""
+  set arrival_out ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_full_name [get_property $pin instance]] ne $inst} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set arrival_in [get_property $point arrival]
+    } else {
+      set arrival_out [get_property $point arrival]
+    }
+  }
+  if {$arrival_in eq "" || $arrival_out eq ""} {
+    return ""
+  }
+  expr {$arrival_out - $arrival_in}
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match hold* $name] || ![[$inst getMaster] isCore]} {
+    continue
+  }
+  set output [get_pins $name/Y]
+  set spare_fast ""
+  set spare_slow ""
+  foreach {scene var} {fast spare_fast slow spare_slow} {
+    set path [worst_min_path $output $scene]
+    if {$path eq ""} {
+      continue
+    }
+    set delay [cell_delay $path $name]
+    if {$delay eq ""} {
+      continue
+    }
+    set $var [expr {[get_property $path slack] - $delay}]
+  }
+  if {$spare_fast ne "" && $spare_slow ne ""} {
+    lappend candidates [list $name $spare_fast $spare_slow]
+  }
+}
+puts "hold trim: [llength $candidates] hold cells timed"
+
+# The cells with the most to spare go first. After each removal the timer sees the joined net
+# without wires, which makes its data earlier, so later choices stay on the safe side for hold.
+set needed [expr {$hold_margin + $trim_reserve}]
+set removed {}
+set joined {}
+foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+  lassign $candidate name
+  set inst [$block findInst $name]
+  set output [get_pins $name/Y]
+  set keep 0
+  foreach scene {fast slow} {
+    set path [worst_min_path $output $scene]
+    set delay [cell_delay $path $name]
+    if {$delay eq "" || [get_property $path slack] - $delay < $needed} {
+      set keep 1
+      break
+    }
+  }
+  if {$keep} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  lappend joined [$input_net getName] [$output_net getName]
+  remove_buffers [get_cells $name]
+  lappend removed $name
+}
+puts "hold trim: [llength $removed] hold cells removed, [expr {$needed}] ps kept at every end"
+
+# wires of the port nets, whose notch pins get their extension again wherever these change
+proc port_wires {} {
+  set wires {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set wire [[$port getNet] getWire]
+    dict set wires [$port getName] [expr {$wire eq "NULL" ? {} : [list [$wire count] [$wire getLength]]}]
+  }
+  return $wires
+}
+set port_wires_before [port_wires]
+
+# reroute the joined nets
+cover_notch $top_routing_layer $notch_pin_keepout
+global_route -start_incremental
+set cleared 0
+foreach net_name [lsort -unique $joined] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_trim_congestion.rpt
+route_detailed $reports/5_trim_drc.rpt $top_routing_layer
+set antennas [check_antennas -report_file $reports/5_trim_antennas.rpt]
+if {$antennas > 0} {
+  error "$antennas nets break the antenna rules, and the kit has no diode cell to repair them"
+}
+puts "hold trim: $cleared nets rerouted"
+
+# Ends that the joined wires leave under the margin get their padding back on extracted wires.
+repair_on_extracted_wires $setup_margin $hold_margin $platform/rcx_patterns.rules $top_routing_layer
+added_cells_report $reports/5_trim_added_cells.rpt $before
+set rerouted_ports {}
+dict for {port wire} [port_wires] {
+  if {$wire ne [dict get $port_wires_before $port]} {
+    lappend rerouted_ports $port
+  }
+}
+if {[llength $rerouted_ports]} {
+  extend_notch_pins $rerouted_ports
+}
+drt::check_drc -output_file $reports/5_trim_markers.rpt
+uncover_notch
+check_placement
+global_connect
+
+write_db $::env(RESULTS)/5_trim.odb
+write_def $::env(RESULTS)/5_trim.def
+
+set trim_report [open $reports/5_trim_cells.rpt w]
+puts $trim_report "hold cells removed: [llength $removed]"
+foreach name $removed {
+  puts $trim_report $name
+}
+close $trim_report
+
+# reports
+extract_for_timing $platform/rcx_patterns.rules
+clock_report $reports/5_trim_clock.rpt [dict keys $corners]
+timing_summary $reports/5_trim_timing.rpt [dict keys $corners]

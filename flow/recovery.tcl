@@ -1,0 +1,32 @@
+# second base of the 1.1 GHz grade
+
+# hold trim
+# A hold cell leaves the routed layout only where the worst path through it keeps the hold margin and
+# this reserve at both corners without the cell's delay. The reserve covers the joined net's new wire.
+set trim_reserve 2
+
+# port clock
+# Gates of port registers move ahead by what their inputs lack against this reserve over the hold
+# margin, keep every port register within the skew target of the mean at both corners, and leave
+# the branch's inputs this much setup slack at SS. Taps lie within reach of the gate, and each um of
+# wire to them is taken at the given delay.
+set port_hold_reserve 0
+set port_skew_target 20
+set port_setup_reserve 60
+set port_tap_reach 60
+set port_tap_wire_delay 0.1
+
+# placement
+# Placement and setup repair give the slack beyond their target to area and power, with this
+# weight on power against area, which also prices the registers' clock pins.
+set power_weight 1
+
+# scan enable
+# scan_en is static in functional mode and shifts at 100 MHz, so each leaf buffer takes more pins.
+set scan_enable_leaf_fanout 48
+
+# setup repair at the tree
+# The last step of setup repair closes near misses partly by moving registers' clocks, which took
+# port registers up to 33 ps from the mean at SS. It is left out at the tree, where routing's
+# repairs still follow.
+set setup_repair_keeps_tree 1
