@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--drop-cell", action="append", default=[])
+    parser.add_argument("--rename", action="append", default=[], metavar="INSTANCE=REGISTER")
+    parser.add_argument("--ladder")
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -44,10 +46,48 @@ def main():
             kept.append(statement)
         body = "".join(kept)
 
+    renamed = []
+    if args.rename:
+        if not args.ladder:
+            sys.exit("--rename needs --ladder")
+        kept = ladder_instances(args.ladder)
+        for pair in args.rename:
+            instance, _, register = pair.partition("=")
+            if register not in kept:
+                sys.exit(f"{args.ladder}: no kept register {register}")
+            new_name = kept[register]
+            if instance_pattern(new_name).search(body):
+                sys.exit(f"{args.source}: {new_name} is already an instance")
+            pattern = instance_pattern(instance)
+            if len(pattern.findall(body)) != 1:
+                sys.exit(f"{args.source}: expected one instance {instance}")
+            body = pattern.sub(lambda match: match.group(1) + verilog_name(new_name) + match.group(2), body)
+            renamed.append(f"{instance} as {new_name}")
+
     header = f"module {args.top} (" + ",\n    ".join(ports) + ");"
     with open(args.target, "w") as out:
         out.write(text[:head.start()] + header + body + text[end:])
     print(f"{args.target}: removed ports {' '.join(args.remove_port) or 'none'}, dropped {dropped} cells")
+    for line in renamed:
+        print(f"{args.target}: renamed {line}")
+
+
+# source register, fate, instance, pin, polarity, detail
+def ladder_instances(path):
+    kept = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) == 6 and fields[1] == "kept":
+            kept[fields[0]] = fields[2]
+    return kept
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+
+
+def instance_pattern(name):
+    return re.compile(r"^(\s*[A-Za-z_]\w*\s+)" + re.escape(verilog_name(name).rstrip()) + r"(\s*\()", re.M)
 
 
 if __name__ == "__main__":

@@ -36,6 +36,19 @@ EQUIV_NAME ?= eqcheck
 EQUIV_DIR := $(BUILD)/$(EQUIV_NAME)
 EQUIV_RUN = $(realpath $(BUILD))/$(EQUIV_NAME)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIV_THREADS ?= 8
+EQUIV_CASE ?= tests/cases/equivalence_inverter_as_buffer.sed
+
+# A case passes when the check ends unequal (exit 1), or also with no answer (exit 2) where
+# EQUIV_CASE_UNDECIDED is set, for a fault that no port shows within the search.
+EQUIV_CASE_UNDECIDED ?=
+EQUIV_CASE_EXITS = 1 $(if $(EQUIV_CASE_UNDECIDED),2)
+
+# A register that layout built from a spare flop keeps the spare's name, which the search can't pair
+# with the RTL's register. Each INSTANCE=REGISTER renames the instance in the copy to the name that
+# synthesis gave REGISTER (stages/ladder.txt). The proof does not rest on names, so this only guides
+# the search.
+EQUIV_RENAME ?=
 
 .PHONY: eqcheck eqcheck-case eqcheck-final
 eqcheck: $(EQUIV_DIR)/pass
@@ -45,7 +58,7 @@ eqcheck-final: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory eqcheck PLACED_NETLIST=$< EQUIV_NAME=eqcheck-final
 
 $(EQUIV_DIR)/inputs.sha256: FORCE $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	$(call refresh_stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/netlist_copy.py,$(EQUIV_VERSION) $(SYNTH_VERSION) include $(RTL_INCLUDE))
+	$(call refresh_stamp,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/netlist_copy.py,$(EQUIV_VERSION) $(SYNTH_VERSION) include $(RTL_INCLUDE) rename $(EQUIV_RENAME))
 
 # The reference is read from a copy of the RTL that must hash as the synthesized one did, so an edit
 # made while the stages ran can't pair a netlist with other RTL.
@@ -61,21 +74,29 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	  --remove-port scan_out --findings $(EQUIV_RUN)/in/ref.findings -o $(EQUIV_RUN)/in/ref.v \
 	  $(addprefix $(EQUIV_RUN)/rtl/,$(RTL_FILES)) > $(EQUIV_RUN)/ref.log 2>&1 || { tail -n 20 $(EQUIV_RUN)/ref.log; exit 1; }
 	python3 tools/netlist_copy.py $(PLACED_NETLIST) $(EQUIV_RUN)/in/net.v --top dwb --remove-port scan_out \
-	  --drop-cell 'TAPCELL_*' --drop-cell 'FILLER*' --drop-cell 'DECAP*'
+	  --drop-cell 'TAPCELL_*' --drop-cell 'FILLER*' --drop-cell 'DECAP*' \
+	  $(if $(EQUIV_RENAME),--ladder $(SYNTH_DIR)/stages/ladder.txt $(addprefix --rename ,$(EQUIV_RENAME)))
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_RUN)/in/stages
-	@sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)|; s|,]|]|" tools/eqcheck.yaml > $(EQUIV_RUN)/job.yaml
-	cd $(EQUIV_RUN) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 5 eqcheck.out; exit 1; }
+	@sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)|; s|,]|]|; s|^threads: .*|threads: $(EQUIV_THREADS)|" \
+	  tools/eqcheck.yaml > $(EQUIV_RUN)/job.yaml
+	cd $(EQUIV_RUN) && start=$$(date +%s) && status=0 && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } \
+	  && echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s on $(EQUIV_THREADS) threads" \
+	  && [ $$status -eq 0 ] || { tail -n 5 $(EQUIV_RUN)/eqcheck.out; exit 1; }
 	tail -n 1 $(EQUIV_RUN)/eqcheck.out
 	cp $< $@
 
-# The same job on a copy with one inverter turned into a buffer must fail.
+# The same job on a faulty copy of the netlist must fail, by default with one inverter turned into
+# a buffer.
 eqcheck-case: $(EQUIV_DIR)/pass
-	sed -f tests/cases/equivalence_inverter_as_buffer.sed $(EQUIV_RUN)/in/net.v > $(EQUIV_RUN)/in/broken.v
+	sed -f $(EQUIV_CASE) $(EQUIV_RUN)/in/net.v > $(EQUIV_RUN)/in/broken.v
 	cmp -s $(EQUIV_RUN)/in/net.v $(EQUIV_RUN)/in/broken.v && { echo "eqcheck-case: the case changed nothing"; exit 1; } || true
 	sed -e "s|in/net.v|in/broken.v|; s|'eqcheck.log'|'broken.log'|; s|'report.json'|'broken.json'|" $(EQUIV_RUN)/job.yaml > $(EQUIV_RUN)/broken.yaml
 	cd $(EQUIV_RUN) && { eqcheck --config broken.yaml > broken.out 2>&1 && status=0 || status=$$?; }; \
 	  tail -n 1 broken.out; \
-	  if [ $$status -eq 1 ]; then echo "eqcheck-case: the broken netlist was found unequal"; else echo "eqcheck-case: exit $$status, expected 1"; exit 1; fi
+	  case " $(strip $(EQUIV_CASE_EXITS)) " in \
+	    *" $$status "*) echo "eqcheck-case: $(notdir $(EQUIV_CASE)) failed the check with exit $$status";; \
+	    *) echo "eqcheck-case: exit $$status, expected $(strip $(EQUIV_CASE_EXITS))"; exit 1;; \
+	  esac
 
 SIGNOFF_STAGES += $(if $(wildcard flow/flow.mk),eqcheck eqcheck-final)
 
