@@ -101,24 +101,36 @@ FIX_CHECK_FILES = FINAL_DEF=$(abspath $(FIX_FINAL_DEF)) FINAL_SPEF=$(abspath $(F
   FINAL_NETLIST=$(abspath $(FIX_FINAL_DEF:.def=.v)) FINAL_GDS=$(abspath $(FIX_FINAL_GDS)) \
   HOLD_FLOW=$(abspath $(SPARE_RESULTS)) HOLD_DEF=$(abspath $(FIX_FINAL_DEF)) HOLD_SPEF=$(abspath $(FIX_FINAL_DEF:.def=.spef)) \
   'HOLD_NETLIST=$(abspath $(SPARE_DIR)/synth/dwb.synth.v) $(abspath $(FIX_SYNTH_NETLIST))' \
-  BANK_BENCH=$(abspath $(FIX_BENCH)) SPARE_PLACED_DEF=$(abspath $(SPARE_BASE_PLACED)) SPARE_USED_MAX=7
+  BANK_BENCH=$(abspath $(FIX_BENCH)) SPARE_PLACED_DEF=$(abspath $(SPARE_BASE_PLACED)) SPARE_USED_MAX=7 \
+  EQUIV_RENAME=$(FIX_FLOP)=u_config.count_config_errors
+
+# The spare flop that holds count_config_errors, as the fix's spare report names it. The equivalence
+# check pairs it with the RTL's register by the synthesized name, since its own name pairs with none.
+FIX_FLOP = $(shell awk '$$1 ~ /_flop_/ && $$NF == "count_config_errors" {print $$1}' $(FIX_REPORTS)/metal1_spares.rpt 2>/dev/null)
 
 $(FIX_BENCH)/report.json: $(FIX_DIR)/patch.log $(FIX_SIGNOFF_CONFIG)
 	signoff run $(FIX_SIGNOFF_CONFIG) --only lock,design,bench --out $(FIX_BENCH)
 
 metal1-bench: $(FIX_BENCH)/report.json
 
-# The team's equivalence checker gives no verdict on the fixed netlist against the twice-patched RTL:
-# the spare flop that holds the new bit shares no name with the RTL's register, and the checker
-# relates none of the 69 registers that depend on it, with the synthesis hints of either netlist, in
-# its replace and settled modes, and with the reset named. Sign-off's equiv and rtl checks prove the
-# fix instead, and make metal1-eqcheck runs the checker alone, where an undecided proof fails.
 metal1-checks: metal1-synth metal1-layout $(FIX_BENCH)/report.json
-	$(FIX_MAKE) $(FIX_CHECK_FILES) $(filter-out $(PLACED_CHECKS) eqcheck-final,$(SIGNOFF_STAGES)) check-spares
+	$(FIX_MAKE) $(FIX_CHECK_FILES) $(filter-out $(PLACED_CHECKS),$(SIGNOFF_STAGES)) check-spares
+	$(MAKE) --no-print-directory metal1-eqcheck-case
 
-.PHONY: metal1-eqcheck
+# equivalence of the fixed netlist with the twice-patched RTL, and its case, the flop fed from ahead
+# of the reset gate
+# No port shows that fault within the search, so the check ends undecided rather than unequal, and
+# either fails it.
+FIX_EQUIV_CASE := tests/cases/equivalence_metal1_flop_unreset.sed
+
+.PHONY: metal1-eqcheck metal1-eqcheck-case
 metal1-eqcheck: metal1-synth metal1-layout
+	@[ "$(words $(FIX_FLOP))" = 1 ] || { echo "metal1-eqcheck: $(FIX_REPORTS)/metal1_spares.rpt names no single flop for count_config_errors"; exit 1; }
 	$(FIX_MAKE) $(FIX_CHECK_FILES) eqcheck-final
+
+metal1-eqcheck-case: metal1-eqcheck
+	$(FIX_MAKE) $(FIX_CHECK_FILES) eqcheck-case EQUIV_NAME=eqcheck-final PLACED_NETLIST=$(abspath $(FIX_FINAL_DEF:.def=.v)) \
+	  EQUIV_CASE=$(FIX_EQUIV_CASE) EQUIV_CASE_UNDECIDED=1
 
 metal1-handoff: metal1-layout
 	$(FIX_MAKE) $(FIX_CHECK_FILES) handoff handoff-check handoff-check-case
