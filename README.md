@@ -80,7 +80,7 @@ The figures of release 1.3's fix beside release 1.2's, from sign-off of `dwb-110
 | DRC, LVS | no error beyond a stock block's | pass, SRAMs as black boxes | same | release-4 |
 | Line and branch coverage | >= 90% | 100% and 100% | same | release-4 |
 | Mutants over all modules, control | >= 85%, >= 70% | 28 of 30 (93%), 20 of 20; both survivors outside the changed module | 28 of 30 (93%), 20 of 20 | release-4 |
-| Equivalence of the routed netlist with the RTL | proved | sign-off's equiv and rtl pass; the team's checker gave no verdict (open) | proved by both | release-4, signoff-11 |
+| Equivalence of the routed netlist with the RTL | proved | proved by sign-off's equiv and rtl and by the team's checker | proved by both | release-4, metal1-eq |
 | Scan shift through every chain, routed netlist | every chain shifts | 16 chains, 24,934 flops with the spare flops, no mismatch | 16 chains, 24,786 flops | scan-shift |
 | Power of the workload, TT | (recorded) | 180.7 mW | 180.3 mW | release-4 |
 | Leakage of the standard cells, SS | (recorded) | 0.370 mW | 0.370 mW | leakage-report |
@@ -96,9 +96,6 @@ fix's on its layout. Release 1.2's own-check figures are from release-3's build.
   its guides give, and narrowing its layers or its guides to M4 did not hold it there (run metal1-1).
   Holding M5 and up would need every other net's wiring held as special wiring in a session of its
   own and the new wires spliced back, which was not done.
-- The team's equivalence checker gives no verdict on the fix's routed netlist against the
-  twice-patched RTL (four tries, run signoff-11), so `make metal1-checks` leaves it out and the own
-  check stands unmet for the fix. Sign-off's equiv and rtl checks prove the fix.
 - The reading of the changed interface and of the plan's new sections came after the first layout
   runs of the base and the fix, not before them. Two of its findings on text that dates from
   release 1.0 (port 0's holds before a `CONTROL` write, a port 1 block when `ENABLE` falls) are not
@@ -210,8 +207,9 @@ RTL, model and test changes are a second patch, `eco/config_errors.patch`, which
 metal1-source` applies after `eco/counters.patch` to a copy in `build/metal1/src`. The copy is
 synthesized at 909 ps, which sign-off's equivalence compares the fix with, and `eco/metal1.tcl` makes
 the fixed layout in `build/metal1/layout` from the base's routed database (`make metal1-layout`).
-`make metal1-eqcheck` runs the team's equivalence checker on the fix alone. `make hold-origin`
-reports the hold check of one port path with both clock paths at FF and SS.
+`make metal1-eqcheck` runs the team's equivalence checker on the fix alone, and `make metal1-checks`
+runs it with the other own checks. `make hold-origin` reports the hold check of one port path with
+both clock paths at FF and SS.
 
 The project needs the installed sign-off command `signoff`, OpenROAD, KLayout, Verilator and the ASAP7
 platform in `$FLOW_HOME`, besides the synthesis, layout, simulation and equivalence tools named in
