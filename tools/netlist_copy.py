@@ -50,12 +50,12 @@ def main():
     if args.rename:
         if not args.ladder:
             sys.exit("--rename needs --ladder")
-        kept = ladder_instances(args.ladder)
+        synthesized = ladder_instances(args.ladder)
         for pair in args.rename:
             instance, _, register = pair.partition("=")
-            if register not in kept:
+            if register not in synthesized:
                 sys.exit(f"{args.ladder}: no kept register {register}")
-            new_name = kept[register]
+            new_name = synthesized[register]
             if instance_pattern(new_name).search(body):
                 sys.exit(f"{args.source}: {new_name} is already an instance")
             pattern = instance_pattern(instance)
