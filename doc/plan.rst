@@ -700,8 +700,8 @@ session of its own and the new wires spliced back, which was not done.
 ``make metal1-checks`` runs the own checks on the fixed layout, the spare check among them with at
 most seven spares in use and every spare in its place. Its equivalence check compares the fixed
 netlist with the twice-patched RTL, and the copy of the netlist that it reads gives the spare flop
-the synthesized name of ``count_config_errors``, since the checker pairs registers by name. The fix's sign-off
-configuration (``dwb-1100mhz-metal1``) includes every limit of the block and compares the fixed
+the synthesized name of ``count_config_errors``, since the checker pairs registers by name.
+The fix's sign-off configuration (``dwb-1100mhz-metal1``) includes every limit of the block and compares the fixed
 layout with the base's final DEF, keeping the base layers, ports, pins, pin order and outline, and its goals are no cell
 added, removed, moved or resized, a period of at most 0.909 ns, and setup and hold slack of 0 or
 more.
