@@ -705,3 +705,202 @@ The fix's sign-off configuration (``dwb-1100mhz-metal1``) includes every limit o
 layout with the base's final DEF, keeping the base layers, ports, pins, pin order and outline, and its goals are no cell
 added, removed, moved or resized, a period of at most 0.909 ns, and setup and hold slack of 0 or
 more.
+
+Power and area recovery
+=======================
+
+Release 1.4 is the product's second base: the twice-patched RTL of release 1.3, laid out anew at
+909 ps with the grade's floorplan, pins, pin order, grid and clock plan, and with the spare clusters
+of the section on spare cells, so that a later fix can again be made in metal (``make
+rev2-layout``). Release 1.3's fix needs no spares here, since its logic is synthesized. The function
+is release 1.3's, and every limit stands as the grade has it. The flow takes its recovery settings
+from ``flow/recovery.tcl``, which only this base reads, so releases 1.0 to 1.3 build as before.
+
+Where the power and area go
+---------------------------
+
+Sign-off gives release 1.3's fix 180.7 mW at TT with the workload's activity, and 16,041 um2 of
+logic cells. ``make power-breakdown`` divides both by the groups below, from sign-off's power of each
+instance (release-4) and the cells of the final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - Power (mW)
+     - Share
+     - Area (um2)
+     - Share
+   * - SRAM macros, 3 mW each and their Liberty power
+     - 147.5
+     - 81.6%
+     - 
+     - 
+   * - Registers, clock pins included
+     - 12.3
+     - 6.8%
+     - 9,088.6
+     - 56.7%
+   * - Combinational logic
+     - 13.5
+     - 7.5%
+     - 5,459.6
+     - 34.0%
+   * - Clock tree buffers, SRAM clock buffers and clock gates
+     - 5.6
+     - 3.1%
+     - 404.3
+     - 2.5%
+   * - Hold cells
+     - 1.16
+     - 0.6%
+     - 534.8
+     - 3.3%
+   * - Port buffers
+     - 0.63
+     - 0.3%
+     - 114.5
+     - 0.7%
+   * - Scan enable tree
+     - 0.00
+     - 
+     - 300.3
+     - 1.9%
+   * - Spare cells (148 spare flops among the registers)
+     - 0.00
+     - 
+     - 139.2
+     - 0.9%
+
+The SRAMs' power is fixed by the function: each macro's clock pin takes the same energy in every
+cycle, whether it is enabled or not, and the specification adds 3 mW for each. The registers' power
+is mostly their clock pins' internal energy, which follows the register count and the RTL's clock
+gates, and both are locked. What the layout can recover lies in the standard cells that the flow
+adds: hold cells, clock tree buffers, the scan enable tree and repair buffers, about 1,350 um2 and
+7.4 mW together.
+
+Hold cells
+----------
+
+Release 1.3's layout has 6,521 hold cells (``make hold-report`` on the spare base, which the fix
+leaves unchanged). Slack is timed with every hold cell removed (before) and with them, on the
+router's parasitics, with the repair's margin of 10 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 13 13 13 13
+
+   * - Class
+     - Cells
+     - Before, FF (ps)
+     - Before, SS (ps)
+     - With, FF (ps)
+     - With, SS (ps)
+   * - Input ports, minimum delay 0
+     - 3,211
+     - -66.5
+     - -85.0
+     - 13.9
+     - 57.6
+   * - SRAM inputs, 50 ps of hold in the macro's view
+     - 1,604
+     - -14.4
+     - 57.5
+     - 12.2
+     - 106.0
+   * - Scan links
+     - 1,093
+     - -23.9
+     - -7.3
+     - 8.3
+     - 39.8
+   * - Short register paths in one unit
+     - 431
+     - -12.1
+     - -4.2
+     - 8.1
+     - 36.2
+   * - Other
+     - 182
+     - -0.7
+     - 19.1
+     - 14.8
+     - 43.6
+
+The input ports carry half the cells. Their minimum delay of 0 counts from the reference register
+nearest the mean clock arrival, taken early, while the capturing register's clock is taken late, and
+the two clock paths share no credit for their common part. On the worst port path of the spare base
+(``inv_data[16]`` into ``u_fp_xbar.input_data[16]``) the clock gate's branch of the capturing register
+arrives about 25 ps after the mean at FF, the OCV of 5% on both clocks' 190 to 210 ps of latency
+takes about 20 ps, and the uncertainty (10 ps) and the register's library hold (about 7 ps) add to
+that, against a port buffer of about 13 ps. The SRAM inputs need the macro's 50 ps of hold beyond
+their clock's place in the tree, which the SRAM clock plan already moves ahead as far as the read
+paths' setup allows. Scan links and short paths need the uncertainty and the library hold where the
+two registers' clocks differ by a few picoseconds.
+
+The repairs pad hold before routing, on placement estimates and global routes, one buffer of 12 to
+17 ps at FF at a time. On the spare base's routed layout 2,361 of the 3,891 endpoints with hold cells
+keep more than 20 ps at FF, so they hold at least one buffer that the extracted timing does not
+need. The flow's extraction reads hold 2.7 ps better than sign-off at FF (release-4: 10.1 against
+7.4 ps), and a top's flat timing reads a block's hold 4 to 6 ps worse than the block alone, so the
+margin of 10 ps stands.
+
+Levers
+------
+
+Each lever was tried on release 1.3's base netlist before the second base was laid out (runs
+recovery-1 to recovery-9), and the table gives what it recovered there against the spare base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Lever
+     - Recovered on release 1.3's netlist
+     - Why every limit holds
+   * - Hold trim on the routed layout (``flow/hold_trim.tcl``)
+     - 1,325 of 6,521 hold cells on the spare base's own routed layout (recovery-1), and 733 to
+       1,106 of about 5,000 after the other levers (recovery-4 to recovery-9). Hold cells took
+       0.39 mW less with all levers in recovery-4
+     - A cell leaves only where the worst path through it keeps the 10 ps margin and 2 ps more at FF
+       and at SS without the cell's delay. The joined nets are routed again, and repair on the
+       extracted wires pads any end that falls under the margin. Removing a buffer only shortens
+       setup paths.
+   * - Placement and setup repair give spare slack to area and power, with the registers' clock
+       pins priced
+     - Clock buffers 1,764 to 1,491 (51 um2), clock network 5.59 to 5.22 mW and combinational logic
+       13.52 to 13.27 mW (recovery-6), setup at SS in the flow +6.0 to between +12 and +30 ps
+     - The repairs keep their setup target of 0 ps and the hold margin, and the clock tree keeps its
+       skew bound and slew.
+   * - Scan enable leaf fanout 24 to 48
+     - Scan enable buffers 1,825 to 1,167, 113 um2
+     - ``scan_en`` is held at 0 in functional mode and shifts at 100 MHz. Each leaf buffer
+       (``BUFx6f``) drives at most 48 scan enable pins, within the Liberty limits of slew and
+       capacitance, which sign-off's electrical check holds.
+   * - Port clock: branches of port registers move back to within 20 ps of the mean
+       (``flow/port_clock.tcl``)
+     - Port register skew 39.1 to 18.0 ps at SS
+     - Each move keeps the branch's inputs 60 ps of setup at SS and its port registers within 20 ps
+       of the mean at both corners. A move for the inputs' hold alone is taken only as far as the
+       branch's own outputs keep the hold margin, so no padding moves to them.
+   * - Setup repair at the tree without clock changes
+     - One port register that repair had moved 33 ps ahead of the mean stays in the tree's place
+     - Routing's repairs still close setup, and the clock tree keeps its skew bound.
+
+Levers that the breakdown does not support are left out. Moving the input ports' clock gates ahead
+for hold beyond what their outputs allow would only give the padding to those outputs, whose hold
+before repair was 1.6 to 13 ps at FF on the ingest and crossbar gates. Downsizing by power recovery after the tree's repair was tried and taken back by the
+repair itself, which found no area to save at the tree's slack. The registers and the SRAMs are set
+by the locked RTL.
+
+Goals
+-----
+
+The goals of the second base (``dwb-1100mhz-rev2``) follow from the levers, with about half of what
+the trials recovered kept in hand for the differences between layouts: power at most 180.4 mW
+(release 1.3: 180.7 mW, trials 180.09 and 180.10 mW), logic cell area at most 15,890 um2 (16,041 um2,
+trials 15,741 to 15,848 um2), a period of at most
+0.909 ns, and setup and hold slack of 0 or more. The own checks hold the routed layout to at most
+5,600 hold cells (6,521, trials 3,829 to 4,740) and a port register skew of at most 25 ps at every corner (38.2 ps at
+SS; the limit is 5% of the period, 45 ps), with ``make check-recovery``.
