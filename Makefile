@@ -77,6 +77,8 @@ include spare.mk
 include spares.mk
 include metal1.mk
 include interface.mk
+include recovery.mk
+include rev2.mk
 
 # placed design checks
 # The flow's form of the functional constraints and sign-off's form of both modes are read on the
@@ -112,7 +114,7 @@ check-constraint-cases: $(SYNTH_NETLIST)
 	  echo "$$case: fails as it must ($$(grep '^FAIL' $(BUILD)/constraints/$$name.log | head -n 1))"; \
 	done
 
-.PHONY: model bench signoff signoff-dwb signoff-dwb-eco1 signoff-dwb-1100mhz signoff-dwb-1100mhz-spare signoff-dwb-1100mhz-metal1 clean
+.PHONY: model bench signoff signoff-dwb signoff-dwb-eco1 signoff-dwb-1100mhz signoff-dwb-1100mhz-spare signoff-dwb-1100mhz-metal1 signoff-dwb-1100mhz-rev2 clean
 
 model:
 	@if [ -f model/Makefile ]; then $(MAKE) -C model; \
@@ -122,43 +124,52 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
-# Builds release 1.0's layout, then runs the own checks in two lanes side by side: release 1.0's
-# with those of release 1.3's spare base and metal fix, and those of release 1.1's ECO with the grade
-# of release 1.2 and release 1.1's layout timed at the grade's period. Each configuration's sign-off
-# starts once its own checks have passed, one at a time while the lanes still run and two at a time
-# after, on six threads each: a sign-off holds 15 to 20 GB at its peak, and three at once ran out of
-# the machine's 47 GB. SIGNOFF_FLAGS goes to all five, unless SIGNOFF_FLAGS_DWB, _ECO, _GRADE, _SPARE
-# or _FIX names one's own, and --record renews runs/signoff.csv, one run after another.
+# Builds release 1.0's layout, then runs the own checks in three lanes side by side: release 1.0's
+# with those of release 1.3's spare base and metal fix, those of release 1.1's ECO with the grade of
+# release 1.2 and release 1.1's layout timed at the grade's period, and those of release 1.4's second
+# base. Each configuration's sign-off starts once its own checks have passed, on six threads. One
+# runs at a time until the first lane ends, and two after that while the machine has
+# SIGNOFF_SLOT_GB of memory free: a sign-off holds 15 to 20 GB at its peak, and three at once ran out
+# of the machine's 47 GB. SIGNOFF_FLAGS goes to all six, unless SIGNOFF_FLAGS_DWB, _ECO, _GRADE,
+# _SPARE, _FIX or _REV2 names one's own, and --record renews runs/signoff.csv, one run after another.
 # signoff-NAME runs one alone.
 FLOW_LAST ?= $(if $(wildcard flow/flow.mk),place)
 RELEASE_STAGES = synth $(FLOW_LAST) $(SIGNOFF_STAGES)
 SIGNOFF_JOBS ?= 6
+SIGNOFF_SLOT_GB ?= 24
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_DWB ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_ECO ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_GRADE ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_SPARE ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_FIX ?= $(SIGNOFF_FLAGS)
-SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) $(SPARE_SIGNOFF_CONFIG) $(FIX_SIGNOFF_CONFIG)
+SIGNOFF_FLAGS_REV2 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) $(SPARE_SIGNOFF_CONFIG) $(FIX_SIGNOFF_CONFIG) \
+  $(REV2_SIGNOFF_CONFIG)
 SIGNOFF_CHECKS_DWB ?= $(RELEASE_STAGES)
 SIGNOFF_CHECKS_ECO ?= eco-checks
 SIGNOFF_CHECKS_GRADE ?= grade-checks grade-before
 SIGNOFF_CHECKS_SPARE ?= spare-checks
-SIGNOFF_CHECKS_FIX ?= metal1-checks
+SIGNOFF_CHECKS_FIX ?= metal1-checks interface-cases interface-cases-case
+SIGNOFF_CHECKS_REV2 ?= rev2-checks
 
 # Usage: $(call signoff_run,CONFIG,FLAGS)
 signoff_run = ( signoff run $(1) -j $(SIGNOFF_JOBS) $(2) 2>&1 \
   | tee $(BUILD)/signoff-$(basename $(notdir $(1))).log | sed -u 's/^/$(basename $(notdir $(1))): /' )
 
-# A sign-off takes slot 1, or slot 2 once both lanes have ended, and holds its lock until it ends.
-# Each run leaves its exit status beside its log, and a lane's make its output in one piece.
+# A sign-off takes slot 1, or slot 2 once a lane has ended and enough memory is free, and holds its
+# lock until it ends. Each run leaves its exit status beside its log, and a lane's make its output in
+# one piece.
 signoff: synth $(FLOW_LAST)
 	@$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.def
-	@rm -f $(BUILD)/signoff-*.status $(BUILD)/signoff-*.checked $(BUILD)/signoff-lanes.done; \
+	@rm -f $(BUILD)/signoff-*.status $(BUILD)/signoff-*.checked; \
 	slot() { \
 	  while true; do \
 	    for number in 1 2; do \
-	      [ $$number -eq 1 ] || [ -f $(BUILD)/signoff-lanes.done ] || continue; \
+	      if [ $$number -eq 2 ]; then \
+	        ls $(BUILD)/signoff-*.checked > /dev/null 2>&1 || continue; \
+	        [ $$(awk '/^MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo) -ge $(SIGNOFF_SLOT_GB) ] || continue; \
+	      fi; \
 	      exec {lock}> $(BUILD)/signoff-slot-$$number.lock; \
 	      if flock -n $$lock; then return 0; fi; \
 	      exec {lock}>&-; \
@@ -189,9 +200,9 @@ signoff: synth $(FLOW_LAST)
 	( if checks eco $(SIGNOFF_CHECKS_ECO); then start_signoff $(ECO_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_ECO)"; fi; \
 	  if checks grade $(SIGNOFF_CHECKS_GRADE); then start_signoff $(GRADE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_GRADE)"; fi; \
 	  touch $(BUILD)/signoff-eco.checked; wait ) & second=$$!; \
-	until [ -f $(BUILD)/signoff-release.checked ] && [ -f $(BUILD)/signoff-eco.checked ]; do sleep 10; done; \
-	touch $(BUILD)/signoff-lanes.done; \
-	wait $$first $$second || true; \
+	( if checks rev2 $(SIGNOFF_CHECKS_REV2); then start_signoff $(REV2_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_REV2)"; fi; \
+	  touch $(BUILD)/signoff-rev2.checked; wait ) & third=$$!; \
+	wait $$first $$second $$third || true; \
 	failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  status=$$(cat $(BUILD)/signoff-$$(basename $$config .toml).status 2>/dev/null || echo "without a run"); \
@@ -214,6 +225,9 @@ signoff-dwb-1100mhz-spare: spare-checks
 
 signoff-dwb-1100mhz-metal1: metal1-checks
 	@$(call signoff_run,$(FIX_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_FIX))
+
+signoff-dwb-1100mhz-rev2: rev2-checks
+	@$(call signoff_run,$(REV2_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_REV2))
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/signoff $(BUILD)/signoff-bench $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/constraints \
