@@ -166,16 +166,21 @@ with each:
        a hold after acceptance delays the write, the block's first beat may pass before ``ENABLE``
        falls, although it stands behind the write in the stream.
      - Moderate
-     - Not changed in release 1.3. The text on holds dates from release 1.0, where port 0 holds a
-       packet at ``tready``.
-     - Bench ``config`` places blocks right behind ``ENABLE`` writes without outstanding answers. The
-       case with two answers outstanding is not run.
+     - Not changed. The RTL keeps the block behind the write (discarded with code 2 after the
+       answers), but it holds the write only while answers wait in the descriptor unit, not while
+       they wait in its output buffer for ``dsc_ready``, so the write takes effect up to 31 edges
+       earlier than the interface states. Listed as misses.
+     - ``make interface-cases``: cases ``s2_*``, with ``s2_two_answers``, ``s2_counter_two_answers``
+       and ``s2_counter_answers_in_flight`` listed as misses (runs/interface-cases.rst)
    * - S3
      - Port 1 holds ``tready`` low while ``ENABLE`` is 0, and ``ENABLE`` is sampled at a block's first
        beat, so a port 1 block in flight when ``ENABLE`` falls is not clearly specified.
      - Moderate
-     - Not changed in release 1.3.
-     - Not run
+     - Not changed. A block in flight runs to its end, as the interface's sampling rule gives. Port 1
+       loads ``tready`` from ``ENABLE`` before its fall, so it takes one more first beat at ``W + 1``.
+       Listed as misses.
+     - ``make interface-cases``: cases ``s3_*``, with ``s3_fall_at_last_beat`` and ``s3_port1_idle``
+       listed as misses
    * - S4
      - With ``ENABLE`` at 0, a short block could leave code 1 or code 2. If a code 1 answer passed
        through the answer path while ``third_select[0]`` held 1, the fix's read-back term would force
@@ -229,3 +234,83 @@ with each:
      - Bench ``config``: bad packets of one and two beats right ahead of the writes that set and
        clear the bit, and a two-beat bad packet right ahead of an ``ERROR_COUNT`` write was tried once
        by hand
+
+Release 1.4
+===========
+
+The plan's section on power and area recovery, with the interface, was read against concrete cases
+with nothing else of the project at hand, after the levers' trials on release 1.3's netlist and
+before the second base's first layout run. Its tables add up to 180.7 mW and 16,041 um2. The
+findings and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Slack given to area and power can leave a control path too little for a later metal-only fix:
+       a path at 50 ps cut to 10 ps fails by 25 ps once a spare inverter's 35 ps detour is added, and
+       no goal or check held that slack. The spare section's 50 ps was not true of release 1.3
+       either (31.8 ps in the descriptor unit).
+     - Major
+     - The plan states the measured 30 to 500 ps, and the recovery check holds each control unit with
+       a cluster of its own to at least 30 ps at SS on its register paths.
+     - ``make check-recovery`` on the second base, and ``make check-spares``
+   * - R2
+     - A removed hold cell hands its wire and load to the driver, which slows the driver's other
+       paths, by about 22 ps at SS for 20 um on an ``INVx1``, so removal does not only shorten setup
+       paths.
+     - Moderate
+     - The trim keeps any cell whose driver's paths have under 30 ps of setup at SS, and repair on the
+       extracted wires follows.
+     - The trim stage's timing report, and sign-off's setup at SS
+   * - R3
+     - A move of a port branch for skew was not checked against its outputs' hold, moves later were
+       not excluded, clock slew was not named, and the skew was not defined.
+     - Moderate
+     - Branches move only ahead, to taps earlier at both corners, before hold repair, which pads the
+       outputs. The skew is defined as sign-off's, and ``make clock-slew`` measures the slew.
+     - ``4_cts_port_clock.rpt``, ``make clock-slew``, ``make check-recovery``
+   * - R4
+     - The scan enable lever did not say how ``scan_en`` is timed with 48 loads (about 49 fF, 130 ps at
+       SS on ``BUFx6f``).
+     - Moderate
+     - The plan states that sign-off holds ``scan_en`` at 0 in functional mode and times it in the
+       shift mode at 100 MHz, and gives the load and delay.
+     - Sign-off's electrical and timing checks in the shift mode
+   * - R5
+     - The 2,361 endpoints with over 20 ps overstated what the trim can remove, which needs the
+       margin, the reserve and the cell's delay at both corners.
+     - Minor
+     - The plan gives the trim's own count on release 1.3's layout (1,325 cells).
+     - recovery-1
+   * - R6
+     - The 1,350 um2 and 7.4 mW named repair buffers but were the port buffers, and counted the clock
+       gates, which the RTL sets.
+     - Minor
+     - The plan names the groups and leaves the clock gates out (1,314 um2, 7.3 mW).
+     - ``make power-breakdown``
+   * - R7
+     - The worst port path's parts (25, 20, 10 and 7 ps against a 13 ps buffer) did not add up to its
+       -66.5 ps.
+     - Minor
+     - The plan gives the path's parts from its timing report.
+     - ``make hold-causes``
+   * - R8
+     - The goals were taken from different trials: the area goal from the best, the hold count from
+       the poorest, and the power figures of the levers summed to 1.0 mW against 0.6 mW recovered.
+     - Minor
+     - Each goal keeps about half of what the poorer trial recovered (area 15,940 um2), and the
+       plan says which trial each group's figure comes from.
+     - Runs recovery-4 to recovery-9
+   * - R9
+     - The SLVT share, the skew at FF and the trim's hold in scan shift had no figure.
+     - Minor
+     - The recovery check holds the skew at both corners, ``make check-final`` the SLVT share, and the
+       plan states that the flow times both modes at once, so the trim keeps the margin on scan links.
+     - ``make check-recovery``, ``make check-final``, sign-off's hold in the shift mode

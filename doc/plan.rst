@@ -586,8 +586,8 @@ Place and count
 ---------------
 
 A fix taps existing nets and drives existing pins, so the wire that it adds runs from the taps to
-the nearest cluster and back. At 909 ps a control path of the grade keeps between 50 and 500 ps
-at SS (``make path-classes``), and a fix must not take much of a path with little to spare. With the
+the nearest cluster and back. At 909 ps a control unit's register paths keep between 30 and 500 ps
+at SS (``make path-classes``, 31.8 ps in the descriptor unit of release 1.3), and a fix must not take much of a path with little to spare. With the
 flow's wire figures (32 ohm and 0.173 fF per um) a 65 um detour is about 2.1 kohm and 11 fF, whose
 own delay is about 12 ps, and an inverter of the mix at SS drives it in about 35 ps, wire included.
 The stacked gates of the mix drive more weakly, and a tap that has to cross more than a pitch takes
@@ -776,9 +776,9 @@ instance (release-4) and the cells of the final DEF.
 The SRAMs' power is fixed by the function: each macro's clock pin takes the same energy in every
 cycle, whether it is enabled or not, and the specification adds 3 mW for each. The registers' power
 is mostly their clock pins' internal energy, which follows the register count and the RTL's clock
-gates, and both are locked. What the layout can recover lies in the standard cells that the flow
-adds: hold cells, clock tree buffers, the scan enable tree and repair buffers, about 1,350 um2 and
-7.4 mW together.
+gates, and both are locked. What the layout can recover lies in the cells that the flow adds and
+sizes: hold cells, clock tree buffers, the scan enable tree and port buffers (1,314 um2 and 7.3 mW
+together, clock gates left out), and the sizes of the combinational logic and its repair buffers.
 
 Hold cells
 ----------
@@ -841,8 +841,8 @@ two registers' clocks differ by a few picoseconds.
 
 The repairs pad hold before routing, on placement estimates and global routes, one buffer of 12 to
 17 ps at FF at a time. On the spare base's routed layout 2,361 of the 3,891 endpoints with hold cells
-keep more than 20 ps at FF, so they hold at least one buffer that the extracted timing does not
-need. The flow's extraction reads hold 2.7 ps better than sign-off at FF (release-4: 10.1 against
+keep more than 20 ps at FF. A cell can only go where its path keeps the margin and the trim's
+reserve at both corners without it, and 1,325 cells passed that test there (recovery-1). The flow's extraction reads hold 2.7 ps better than sign-off at FF (release-4: 10.1 against
 7.4 ps), and a top's flat timing reads a block's hold 4 to 6 ps worse than the block alone, so the
 margin of 10 ps stands.
 
@@ -864,9 +864,11 @@ recovery-1 to recovery-9), and the table gives what it recovered there against t
        1,106 of about 5,000 after the other levers (recovery-4 to recovery-9). Hold cells took
        0.39 mW less with all levers in recovery-4
      - A cell leaves only where the worst path through it keeps the 10 ps margin and 2 ps more at FF
-       and at SS without the cell's delay. The joined nets are routed again, and repair on the
-       extracted wires pads any end that falls under the margin. Removing a buffer only shortens
-       setup paths.
+       and at SS without the cell's delay, and where the paths through its driver keep 30 ps of
+       setup at SS, which covers the wire and pins that the driver takes on. The flow times both
+       modes at once, since it leaves ``scan_en`` free, so the scan links keep the margin too. The
+       joined nets are routed again, and repair on the extracted wires pads any end that falls under
+       the margin.
    * - Placement and setup repair give spare slack to area and power, with the registers' clock
        pins priced
      - Clock buffers 1,764 to 1,491 (51 um2), clock network 5.59 to 5.22 mW and combinational logic
@@ -875,15 +877,20 @@ recovery-1 to recovery-9), and the table gives what it recovered there against t
        skew bound and slew.
    * - Scan enable leaf fanout 24 to 48
      - Scan enable buffers 1,825 to 1,167, 113 um2
-     - ``scan_en`` is held at 0 in functional mode and shifts at 100 MHz. Each leaf buffer
-       (``BUFx6f``) drives at most 48 scan enable pins, within the Liberty limits of slew and
-       capacitance, which sign-off's electrical check holds.
+     - Sign-off holds ``scan_en`` at 0 in functional mode, so its path is timed in the shift mode
+       alone, at 100 MHz. Each leaf buffer (``BUFx6f``) drives at most 48 scan enable pins, about
+       49 fF and 130 ps at SS, within the Liberty limits of slew and capacitance, which sign-off's
+       electrical check holds.
    * - Port clock: branches of port registers move back to within 20 ps of the mean
        (``flow/port_clock.tcl``)
      - Port register skew 39.1 to 18.0 ps at SS
-     - Each move keeps the branch's inputs 60 ps of setup at SS and its port registers within 20 ps
-       of the mean at both corners. A move for the inputs' hold alone is taken only as far as the
-       branch's own outputs keep the hold margin, so no padding moves to them.
+     - A branch only moves ahead, to a tap that is earlier at both corners, and before hold repair,
+       which pads whatever the move takes from the branch's outputs. Each move keeps the branch's
+       inputs 60 ps of setup at SS and its port registers within 20 ps of the mean at both
+       corners. A move for the inputs' hold alone is taken only as far as the branch's own outputs
+       keep the hold margin. The port register skew is the largest distance of a port register from
+       the mean at one corner, as sign-off measures it, and ``make clock-slew`` measures the clock
+       pins' slew after the moves.
    * - Setup repair at the tree without clock changes
      - One port register that repair had moved 33 ps ahead of the mean stays in the tree's place
      - Routing's repairs still close setup, and the clock tree keeps its skew bound.
@@ -897,10 +904,18 @@ by the locked RTL.
 Goals
 -----
 
-The goals of the second base (``dwb-1100mhz-rev2``) follow from the levers, with about half of what
-the trials recovered kept in hand for the differences between layouts: power at most 180.4 mW
-(release 1.3: 180.7 mW, trials 180.09 and 180.10 mW), logic cell area at most 15,890 um2 (16,041 um2,
-trials 15,741 to 15,848 um2), a period of at most
-0.909 ns, and setup and hold slack of 0 or more. The own checks hold the routed layout to at most
-5,600 hold cells (6,521, trials 3,829 to 4,740) and a port register skew of at most 25 ps at every corner (38.2 ps at
-SS; the limit is 5% of the period, 45 ps), with ``make check-recovery``.
+The goals of the second base (``dwb-1100mhz-rev2``) keep about half of what the poorer trial
+recovered in hand for the differences between layouts. Power in the trials was 180.09 and
+180.10 mW, against 180.7 mW, so the goal is at most 180.4 mW. The groups differ between trials
+(hold cells 0.39 mW less in recovery-4, the clock network 0.37 mW and combinational logic 0.26 mW
+less in recovery-6), and each trial's total came to 0.6 mW less. Logic cell area in the trials was
+15,741 to 15,848 um2, against 16,041 um2, so the goal is at most 15,940 um2. The period is at most
+0.909 ns, and setup and hold slack 0 or more.
+
+``make check-recovery`` holds the routed layout to the plan's own figures: at most 5,600 hold cells
+(6,521 in release 1.3, 3,829 to 4,740 in the trials), a port register skew of at most 25 ps at each
+corner (38.2 ps at SS in release 1.3's sign-off and 39.1 ps in the flow's report, 17.9 ps in
+recovery-9, against the limit of 5% of the period, 45 ps), and at least 30 ps of setup slack at SS on
+the register paths of each control unit that has a spare cluster of its own, the room that a later
+metal-only fix needs (31.8 ps in release 1.3's descriptor unit). The SLVT share is held to its limit
+by ``make check-final``.

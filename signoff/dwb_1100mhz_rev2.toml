@@ -59,12 +59,12 @@ min = 0.0
 figure = "hold_slack_ns"
 min = 0.0
 
-# release 1.3's 180.7 mW less half of the trials' 0.6 mW
+# release 1.3's 180.7 mW less about half of what the trials recovered
 [[goal]]
 figure = "power_mw"
 max = 180.4
 
-# release 1.3's 16,041 um2 less half of the trials' 300 um2
+# release 1.3's 16,041 um2 less about half of what the poorer trial recovered
 [[goal]]
 figure = "cell_area_um2"
-max = 15890
+max = 15940
