@@ -17,6 +17,7 @@ REV2_MAKE = $(MAKE) --no-print-directory -C $(REV2_SOURCE) BUILD=$(abspath $(REV
 # plan figures of the second base
 REV2_HOLD_CELLS_MAX := 5600
 REV2_PORT_SKEW_MAX := 25
+REV2_UNIT_SLACK_MIN := 30
 
 .PHONY: rev2-design rev2-synth rev2-place rev2-layout rev2-bench rev2-checks rev2-handoff rev2-ci
 
@@ -47,7 +48,7 @@ rev2-bench: $(REV2_BENCH)/report.json
 # own checks, the spare base's set with the recovery check of the routed layout
 rev2-checks: rev2-layout $(REV2_BENCH)/report.json
 	$(REV2_MAKE) BANK_BENCH=$(abspath $(REV2_BENCH)) $(SIGNOFF_STAGES) check-layout check-layout-cases \
-	  check-spares check-spares-case HOLD_CELLS_MAX=$(REV2_HOLD_CELLS_MAX) PORT_SKEW_MAX=$(REV2_PORT_SKEW_MAX) \
+	  check-spares check-spares-case HOLD_CELLS_MAX=$(REV2_HOLD_CELLS_MAX) PORT_SKEW_MAX=$(REV2_PORT_SKEW_MAX) UNIT_SLACK_MIN=$(REV2_UNIT_SLACK_MIN) \
 	  check-recovery check-recovery-case
 
 rev2-handoff: rev2-layout

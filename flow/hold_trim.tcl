@@ -99,7 +99,21 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
   if {$keep} {
     continue
   }
+
+  # The driver takes on the cell's wire and loads, which slows its other paths at SS.
   set input_net [[$inst findITerm A] getNet]
+  set driver ""
+  foreach pin [$input_net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+    }
+  }
+  if {$driver ne ""} {
+    set late [lindex [find_timing_paths -through $driver -path_delay max -scene slow] 0]
+    if {$late ne "" && [get_property $late slack] < $trim_setup_reserve} {
+      continue
+    }
+  }
   set output_net [[$inst findITerm Y] getNet]
   lappend joined [$input_net getName] [$output_net getName]
   remove_buffers [get_cells $name]

@@ -4,6 +4,9 @@
 # A hold cell leaves the routed layout only where the worst path through it keeps the hold margin and
 # this reserve at both corners without the cell's delay. The reserve covers the joined net's new wire.
 set trim_reserve 2
+# A cell also stays where the setup slack at SS through its driver is under this reserve, which
+# covers the driver's added load of wire and pins.
+set trim_setup_reserve 30
 
 # port clock
 # Gates of port registers move ahead by what their inputs lack against this reserve over the hold
