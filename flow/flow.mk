@@ -70,7 +70,7 @@ $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.def &: $(FLOW_RESULTS)/4_cts.sha
 	cat $(FLOW_REPORTS)/4_cts_timing.rpt
 
 $(FLOW_RESULTS)/5_route.sha256: FORCE $(FLOW_RESULTS)/4_cts.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/route.tcl flow/notch.tcl,$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS))
+	$(call refresh_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/route.tcl flow/notch.tcl $(RECOVERY),$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS))
 
 $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.def &: $(FLOW_RESULTS)/5_route.sha256
 	$(call FLOW_STAGE,route,5_route)

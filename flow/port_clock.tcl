@@ -138,7 +138,8 @@ dict for {branch members} $branches {
       set ahead_ff [expr {$here_ff - $tap_ff - $port_tap_wire_delay * $distance}]
       set ahead_ss [expr {$here_ss - $tap_ss - $port_tap_wire_delay * $distance}]
       set error [expr {max(abs($ahead_ff - $want_ff), abs($ahead_ss / $ratio - $want_ff))}]
-      if {$ahead_ff <= 0 || $ahead_ss <= 0 || $ahead_ff > $allow_ff || $ahead_ss > $allow_ff * $ratio || $error >= $best_error} {
+      if {$ahead_ff < $port_least_gain || $ahead_ss < $port_least_gain || $ahead_ff > $allow_ff || $ahead_ss > $allow_ff * $ratio \
+          || $error >= $best_error} {
         continue
       }
       set best $net

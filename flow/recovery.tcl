@@ -13,11 +13,20 @@ set trim_setup_reserve 30
 # margin, keep every port register within the skew target of the mean at both corners, and leave
 # the branch's inputs this much setup slack at SS. Taps lie within reach of the gate, and each um of
 # wire to them is taken at the given delay.
+# A move must gain at least the least gain at both corners, since the routed wire to a far tap
+# took 17 ps more at SS than its estimate (rev2-1).
 set port_hold_reserve 0
 set port_skew_target 20
 set port_setup_reserve 60
-set port_tap_reach 60
+set port_tap_reach 30
 set port_tap_wire_delay 0.1
+set port_least_gain 5
+
+# setup margin
+# The flow's extraction read setup 1.8 ps better than sign-off at SS on release 1.3's base (6.0
+# against 4.2 ps), and placement that gives slack away leaves many paths near the target, so the
+# repairs aim 5 ps past 0.
+set setup_margin 5
 
 # placement
 # Placement and setup repair give the slack beyond their target to area and power, with this

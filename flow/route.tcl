@@ -6,6 +6,9 @@ source $flow_dir/../tools/layout_steps.tcl
 source $flow_dir/../scripts/clock_report.tcl
 source $flow_dir/../scripts/timing_report.tcl
 source $flow_dir/notch.tcl
+if {[info exists ::env(RECOVERY)]} {
+  source $::env(RECOVERY)
+}
 read_db $::env(RESULTS)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
