@@ -31,7 +31,7 @@ if {$unmodelled > 0} {
 }
 
 set report $::env(OUTPUT).power
-report_power > $report
+report_power -digits 6 > $report
 set groups {}
 set file [open $report]
 foreach line [split [read $file] "\n"] {
@@ -45,6 +45,22 @@ foreach group {Sequential Combinational Clock Macro Total} {
     error "FAIL leakage: no $group row in $report"
   }
 }
+# leakage of each instance, which the power breakdown sums by group
+if {[info exists ::env(INSTANCES)] && $::env(INSTANCES) ne ""} {
+  set table [open $::env(INSTANCES) w]
+  puts $table [join {instance cell leakage_w} \t]
+  set scene [sta::cmd_scene]
+  foreach inst [sta::network_leaf_instances] {
+    if {[$inst liberty_cell] eq "NULL"} {
+      continue
+    }
+    puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] \
+      [lindex [sta::instance_power $inst $scene] 2]] \t]
+  }
+  puts $table complete
+  close $table
+}
+
 set cells_mw [expr {1e3 * ([dict get $groups Total] - [dict get $groups Macro])}]
 set macros_mw [expr {1e3 * [dict get $groups Macro]}]
 if {$cells_mw <= 0} {
