@@ -533,6 +533,261 @@ def report(arguments):
     Path(arguments.output).write_text("\n".join(lines))
     print(f"hold report: {len(cells)} hold cells, {len(endpoints)} endpoints, {arguments.output}")
 
+    # classes of each cell and endpoint, for the power breakdown and the hold causes
+    if arguments.classes:
+        folder = Path(arguments.classes)
+        folder.mkdir(parents=True, exist_ok=True)
+        with open(folder / "cell_classes.tsv", "w") as output:
+            output.write("cell\tmaster\tclass\n")
+            for name, cell in sorted(cells.items()):
+                output.write(f"{name}\t{cell['master']}\t{cell['class']}\n")
+            output.write("complete\n")
+        with open(folder / "endpoint_classes.tsv", "w") as output:
+            output.write("endpoint\tclass\tstart\tworst_before\twith_fast\twith_slow\tcells\tcell_names\n")
+            for endpoint in sorted(endpoints.values(), key=lambda item: item["name"]):
+                output.write("\t".join([endpoint["name"], endpoint["class"], endpoint["start"],
+                                        slack_text(endpoint["worst"]), slack_text(endpoint[("with", "fast")]),
+                                        slack_text(endpoint[("with", "slow")]), str(len(served_by[endpoint["name"]])),
+                                        " ".join(served_by[endpoint["name"]])]) + "\n")
+            output.write("complete\n")
+
+
+# hold causes: the worst endpoint of each class, timed at FF and SS with and without the hold cells
+
+ENDPOINT_COLUMNS = ["endpoint", "class", "start", "worst_before", "with_fast", "with_slow", "cells", "cell_names"]
+PATH_LINE = re.compile(r"^\s*(-?\d+\.\d+)?\s+(-?\d+\.\d+)\s+([\^v]\s+)?(.+?)\s*$")
+THRESHOLDS = [10, 20, 40]
+
+
+def read_endpoint_classes(path):
+    rows = []
+    for line, row in read_table(path, ENDPOINT_COLUMNS):
+        if row["class"] not in dict(CLASSES):
+            raise Failure(f"{path}:{line}: unparsed line, class '{row['class']}'")
+        for column in ("worst_before", "with_fast", "with_slow"):
+            row[column] = None if row[column] == "-" else number(path, line, row[column])
+        row["cell_names"] = row["cell_names"].split(" ") if row["cell_names"] else []
+        rows.append(row)
+    if not rows:
+        raise Failure(f"{path}: no endpoints")
+    return rows
+
+
+def worst_endpoints(arguments):
+    rows = read_endpoint_classes(arguments.classes)
+    lines = []
+    for key, _ in CLASSES:
+        members = [row for row in rows if row["class"] == key and row["worst_before"] is not None]
+        if members:
+            worst_row = min(members, key=lambda row: (row["worst_before"], row["endpoint"]))
+            lines.append(f"{key}\t{worst_row['endpoint']}")
+    Path(arguments.output).write_text("\n".join(lines) + "\n")
+    print(f"hold causes: {len(lines)} classes, {arguments.output}")
+
+
+def clock_cell(description):
+    """(instance, master) of a clock path line such as 'clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_L)'."""
+    match = re.match(r"^(\S+)/\w+ \((\S+)\)$", description)
+    return (match.group(1), match.group(2)) if match else None
+
+
+def parse_path(text, source):
+    """Figures of one report_checks path in full_clock_expanded form, in ps."""
+    start = re.search(r"^Startpoint: (\S+)( \(input port)?", text, re.M)
+    if not start:
+        raise Failure(f"{source}: no Startpoint line")
+    startpoint = start.group(1)
+    port = bool(start.group(2))
+    figures = {"start": startpoint, "port": port, "launch": [], "capture": [], "crpr": 0.0}
+    state = "head"
+    previous = None
+    for line in text.splitlines():
+        if state == "head":
+            if line.strip().startswith("Delay") and "Description" in line:
+                state = "launch"
+            continue
+        if not line.strip() or set(line.strip()) == {"-"}:
+            if state == "capture_done":
+                state = "tail"
+            continue
+        match = PATH_LINE.match(line)
+        if not match:
+            raise Failure(f"{source}: unparsed line '{line}'")
+        delay, time, _, description = match.groups()
+        time = float(time)
+        if state == "launch":
+            if description == "input external delay" and port:
+                figures["reference"] = previous
+                state = "data"
+            elif description.startswith(startpoint + "/") and not port:
+                figures["reference"] = (description.split(" ")[0], time)
+                state = "data"
+            else:
+                cell = clock_cell(description)
+                if cell:
+                    figures["launch"].append((*cell, time))
+                previous = (description.split(" ")[0], time)
+        elif state == "data":
+            if re.match(r"^hold\d+/", description):
+                figures["hold_cells"] = figures.get("hold_cells", 0) + 1
+            if description == "data arrival time":
+                figures["arrival"] = time
+                state = "capture"
+        elif state == "capture":
+            if description == "clock uncertainty":
+                figures["uncertainty"] = float(delay)
+                state = "capture_done"
+            else:
+                cell = clock_cell(description)
+                if cell:
+                    figures["capture"].append((*cell, time))
+                figures["capture_pin"] = (description.split(" ")[0], time)
+        elif state == "capture_done":
+            if description == "clock reconvergence pessimism":
+                figures["crpr"] = float(delay)
+            elif description == "library hold time":
+                figures["hold"] = float(delay)
+            elif description == "data required time":
+                figures["required"] = time
+        elif state == "tail":
+            if description.startswith("slack"):
+                figures["slack"] = time
+    for name in ("reference", "arrival", "uncertainty", "hold", "required", "slack", "capture_pin"):
+        if name not in figures:
+            raise Failure(f"{source}: no {name} in the path")
+    figures["capture_time"] = figures["capture_pin"][1]
+    figures["reference_time"] = figures["reference"][1]
+    figures["path"] = figures["arrival"] - figures["reference_time"]
+    figures["need"] = figures["required"] - figures["reference_time"]
+    return figures
+
+
+def read_causes(path):
+    text = "\n".join(read_lines(path))
+    if not text.endswith("complete"):
+        raise Failure(f"{path} was cut short")
+    references = {}
+    for match in re.finditer(r"^reference (session|signoff) (\S+) (\S+) (\S+)$", text, re.M):
+        references[match.group(1)] = (match.group(2), number(path, 0, match.group(3)), number(path, 0, match.group(4)))
+    if "session" not in references:
+        raise Failure(f"{path}: no reference line")
+    paths = {}
+    for match in re.finditer(r"^path (\S+) (with|without) (\S+)\n(.*?)^end path$", text, re.M | re.S):
+        paths[(match.group(1), match.group(2))] = (match.group(3), parse_path(match.group(4), f"{path} {match.group(1)}"))
+    if not paths:
+        raise Failure(f"{path}: no paths")
+    return references, paths
+
+
+def tree_text(cells):
+    tree = sum(name.startswith("clkbuf_") for name, _, _ in cells)
+    sram = sum(name.startswith("clock_") for name, _, _ in cells)
+    gates = [f"{name} {time:.1f}" for name, master, time in cells if master.startswith("ICG")]
+    text = f"{len(cells)} ({tree} tree, {sram} SRAM buffer)"
+    return text, (", ".join(gates) if gates else "none")
+
+
+def branch_point(launch, capture):
+    common = None
+    for first, second in zip(launch, capture):
+        if first[0] != second[0]:
+            break
+        common = first
+    return f"{common[0]} ({common[2]:.1f})" if common else "clk"
+
+
+def causes(arguments):
+    rows = read_endpoint_classes(arguments.classes)
+    titles = dict(CLASSES)
+    lines = [f"hold causes of {arguments.layout}", "",
+             "The worst endpoint of each class before repair (as in the hold report) is timed at FF and SS on the",
+             "router's SPEF with the hold cells, then with them removed on the hold report's before-repair SPEF.",
+             "Times are in ps. The reference is the launching register's clock pin, or for a port the register",
+             "that the constraints' at_mean_arrival picks, whose clock arrival the input delay counts from.",
+             "The skew is the capture clock less the reference. The need is the data path delay that the hold",
+             "check asks for: skew, uncertainty, reconvergence pessimism and the library hold. Slack with the",
+             "hold cells is what the repair added beyond the routed need.", ""]
+    for corner, report_path in (("FF", arguments.fast), ("SS", arguments.slow)):
+        references, paths = read_causes(report_path)
+        session = references["session"]
+        clock_rows = []
+        budget_rows = []
+        for key, title in CLASSES:
+            if (key, "with") not in paths:
+                continue
+            if (key, "without") not in paths:
+                raise Failure(f"{report_path}: {key} has no path without hold cells")
+            name, with_cells = paths[(key, "with")]
+            _, without = paths[(key, "without")]
+            levels, gates = tree_text(without["capture"])
+            if without["port"] and without["reference"][0] != session[0]:
+                raise Failure(f"{report_path}: the {key} path counts from {without['reference'][0]}, "
+                              f"not from the session's reference pin {session[0]}")
+            cells = with_cells.get("hold_cells", 0)
+            added = with_cells["path"] - without["path"]
+            clock_rows.append([titles[key], name, without["start"], f"{without['reference_time']:.1f}",
+                               f"{without['capture_time']:.1f}",
+                               f"{without['capture_time'] - without['reference_time']:.1f}", levels, gates,
+                               "-" if without["port"] else branch_point(without["launch"], without["capture"])])
+            budget_rows.append([titles[key], f"{without['capture_time'] - without['reference_time']:.1f}",
+                                f"{without['uncertainty']:.1f}", f"{without['crpr']:.1f}", f"{without['hold']:.1f}",
+                                f"{without['need']:.1f}", f"{without['path']:.1f}", f"{without['slack']:.1f}",
+                                f"{added:.1f}", cells, f"{added / cells:.1f}" if cells else "-",
+                                f"{with_cells['path']:.1f}", f"{with_cells['slack']:.1f}"])
+        lines.append(f"{corner}: capture clock and reference, without hold cells")
+        lines += table(["class", "endpoint", "start", "reference", "capture", "skew", "capture levels",
+                        "clock gates (arrival)", "launch and capture part after"], clock_rows)
+        lines.append("")
+        lines.append(f"{corner}: hold budget")
+        lines += table(["class", "skew", "uncertainty", "pessimism", "library hold", "need", "path without",
+                        "slack without", "repair added", "hold cells", "per cell", "path with", "slack with"],
+                       budget_rows)
+        lines.append("")
+        lines.append(f"{corner}: reference pin of the input delays, {session[0]}, clock arrival "
+                     f"{session[1]:.1f} early, {session[2]:.1f} late")
+        if "signoff" in references:
+            signoff = references["signoff"]
+            same = "the same pin" if signoff[0] == session[0] else "another pin"
+            lines.append(f"{corner}: sign-off's reference pin ({same}), {signoff[0]}, clock arrival here "
+                         f"{signoff[1]:.1f} early, {signoff[2]:.1f} late. Against it every port path has "
+                         f"{signoff[1] - session[1]:+.1f} ps of slack.")
+        lines.append("")
+
+    # slack with the hold cells at FF, and the cells whose every endpoint keeps more
+    served = {}
+    for row in rows:
+        for cell in row["cell_names"]:
+            served.setdefault(cell, []).append(row)
+    cell_class = {}
+    for line, row in read_table(Path(arguments.classes).parent / "cell_classes.tsv", ["cell", "master", "class"]):
+        cell_class[row["cell"]] = row["class"]
+    if set(cell_class) != set(served):
+        raise Failure("the hold cells of the class tables differ")
+    distribution = []
+    totals = [0] * (2 + 2 * len(THRESHOLDS))
+    for key, title in CLASSES:
+        members = [row for row in rows if row["class"] == key and row["with_fast"] is not None]
+        cells = [cell for cell, kind in cell_class.items() if kind == key]
+        if not members and not cells:
+            continue
+        counts = [len(members), len(cells)]
+        counts += [sum(row["with_fast"] > threshold for row in members) for threshold in THRESHOLDS]
+        counts += [sum(all(row["with_fast"] is not None and row["with_fast"] > threshold for row in served[cell])
+                       for cell in cells) for threshold in THRESHOLDS]
+        totals = [total + count for total, count in zip(totals, counts)]
+        distribution.append([title] + counts)
+    distribution.append(["all"] + totals)
+    lines.append("slack with the hold cells at FF, by class")
+    lines += table(["class", "endpoints", "cells"] + [f"endpoints > {threshold}" for threshold in THRESHOLDS] +
+                   [f"cells, all > {threshold}" for threshold in THRESHOLDS], distribution)
+    lines += ["",
+              "A cell counts under 'all > N' when every endpoint that it serves has more than N ps of slack at FF",
+              "with the hold cells. The repair aims at 10 ps, and one hold cell delays a path by the per cell figure",
+              "above, so a cell counted under a threshold above 10 ps plus its own delay is not needed by the routed,",
+              "extracted timing.", ""]
+    Path(arguments.output).write_text("\n".join(lines))
+    print(f"hold causes: {arguments.output}")
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -552,9 +807,20 @@ def main():
     rpt.add_argument("--liberty", nargs="+", required=True)
     rpt.add_argument("--worst", type=int, default=5)
     rpt.add_argument("--output", required=True)
+    rpt.add_argument("--classes", help="folder for the class of each hold cell and endpoint")
+    worst_parser = commands.add_parser("worst")
+    worst_parser.add_argument("--classes", required=True, help="endpoint_classes.tsv of the hold report")
+    worst_parser.add_argument("--output", required=True)
+    causes_parser = commands.add_parser("causes")
+    causes_parser.add_argument("--classes", required=True, help="endpoint_classes.tsv of the hold report")
+    causes_parser.add_argument("--fast", required=True, help="hold origin paths at FF")
+    causes_parser.add_argument("--slow", required=True, help="hold origin paths at SS")
+    causes_parser.add_argument("--layout", required=True)
+    causes_parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
+    commands = {"spef": merge_spef, "report": report, "worst": worst_endpoints, "causes": causes}
     try:
-        merge_spef(arguments) if arguments.command == "spef" else report(arguments)
+        commands[arguments.command](arguments)
     except Failure as failure:
         print(f"FAIL {failure}")
         sys.exit(1)
