@@ -18,8 +18,15 @@ source $scripts_dir/../flow/settings.tcl
 source $scripts_dir/clock_report.tcl
 read_def $::env(DEF)
 set ::clock_tree_built 1
+
+# A SPEF read without a corner annotates one corner alone, and the other then times without the
+# router's parasitics (at FF, 10.8 ps of hold slack on a path that has 12.6 ps), so each corner
+# reads it. The parasitics go in ahead of the constraints, as in sign-off's sessions, because the
+# input delays count from the register that at_mean_arrival picks when the constraints are read.
+foreach scene [dict keys $corners] {
+  read_spef -corner $scene $::env(SPEF)
+}
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
@@ -240,7 +247,9 @@ if {![regexp {: (\d+) nets from the router, (\d+) from placement} $merged -> rou
   error "FAIL unparsed line from the SPEF merge: $merged"
 }
 file delete {*}[glob $output/placement*.spef]
-read_spef $output/before.spef
+foreach scene [dict keys $corners] {
+  read_spef -corner $scene $output/before.spef
+}
 
 set without_hold {}
 foreach scene [dict keys $corners] {
