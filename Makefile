@@ -70,6 +70,7 @@ include paths.mk
 include leakage.mk
 include slew.mk
 include hold.mk
+include power.mk
 include handoff.mk
 include eco.mk
 include grade.mk

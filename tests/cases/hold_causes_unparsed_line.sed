@@ -1,0 +1,1 @@
+/library hold time/s/^\( *\)[-0-9.]*/\1x.yz/

@@ -1,0 +1,1 @@
+0,/\tfakeram/{/\tfakeram/s/\t[^\t]*$/\t1.0/}

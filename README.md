@@ -213,6 +213,14 @@ the fixed layout in `build/metal1/layout` from the base's routed database (`make
 `make metal1-eqcheck` runs the team's equivalence checker on the fix alone. `make hold-origin`
 reports the hold check of one port path with both clock paths at FF and SS.
 
+`make power-breakdown` splits a signed-off layout's power at TT and its cell area by group (clock
+network, registers, logic, hold cells by cause, port buffers, spares and SRAMs), with the leakage at
+SS by the same groups, and holds the totals to sign-off's. `make hold-causes` gives the hold budget
+of the worst endpoint of each hold class at FF and SS, with and without the hold cells. Both read the
+layout that `HOLD_FLOW`, `HOLD_DEF`, `HOLD_SPEF` and `HOLD_NETLIST` name, its hold timing tables in
+`HOLD_TIMING`, and sign-off's run folder in `POWER_SIGNOFF`, and write to `POWER_DIR`. They run after
+sign-off, so `make signoff` does not run them.
+
 The project needs the installed sign-off command `signoff`, OpenROAD, KLayout, Verilator and the ASAP7
 platform in `$FLOW_HOME`, besides the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each step.
