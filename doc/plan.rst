@@ -737,21 +737,26 @@ instance (release-4) and the cells of the final DEF.
      - 81.6%
      - 
      - 
-   * - Registers, clock pins included
-     - 12.3
-     - 6.8%
-     - 9,088.6
-     - 56.7%
-   * - Combinational logic
-     - 13.5
-     - 7.5%
-     - 5,459.6
-     - 34.0%
-   * - Clock tree buffers, SRAM clock buffers and clock gates
-     - 5.6
-     - 3.1%
+   * - Clock network: tree buffers, SRAM clock buffers, clock gates
+     - 4.50
+     - 2.5%
      - 404.3
      - 2.5%
+   * - Clock network: register clock pins (derived)
+     - 6.48
+     - 3.6%
+     - 
+     - 
+   * - Registers, less their clock pins
+     - 6.69
+     - 3.7%
+     - 9,034.6
+     - 56.3%
+   * - Combinational logic
+     - 13.53
+     - 7.5%
+     - 5,759.8
+     - 35.9%
    * - Hold cells
      - 1.16
      - 0.6%
@@ -762,22 +767,23 @@ instance (release-4) and the cells of the final DEF.
      - 0.3%
      - 114.5
      - 0.7%
-   * - Scan enable tree
-     - 0.00
-     - 
-     - 300.3
-     - 1.9%
-   * - Spare cells (148 spare flops among the registers)
-     - 0.00
-     - 
-     - 139.2
-     - 0.9%
+   * - Spare cells, 148 flops among them
+     - 0.20
+     - 0.1%
+     - 193.1
+     - 1.2%
+
+The register clock pins' power is derived from the Liberty's clock-pin energy at each register's
+own clock rate in the workload and from their share of the leaf nets' capacitance (``make
+power-breakdown``, run power-1). The combinational logic includes the scan enable tree (1,825
+buffers, 300.3 um2, no power in the workload) and the repair buffers. Leakage at SS is 3.46 mW, of
+which the SRAMs' typical view gives 3.09 mW and the standard cells 0.37 mW.
 
 The SRAMs' power is fixed by the function: each macro's clock pin takes the same energy in every
 cycle, whether it is enabled or not, and the specification adds 3 mW for each. The registers' power
 is mostly their clock pins' internal energy, which follows the register count and the RTL's clock
 gates, and both are locked. What the layout can recover lies in the cells that the flow adds and
-sizes: hold cells, clock tree buffers, the scan enable tree and port buffers (1,314 um2 and 7.3 mW
+sizes: hold cells, clock tree buffers, the scan enable tree and port buffers (1,314 um2 and 6.2 mW
 together, clock gates left out), and the sizes of the combinational logic and its repair buffers.
 
 Hold cells
@@ -785,7 +791,7 @@ Hold cells
 
 Release 1.3's layout has 6,521 hold cells (``make hold-report`` on the spare base, which the fix
 leaves unchanged). Slack is timed with every hold cell removed (before) and with them, on the
-router's parasitics, with the repair's margin of 10 ps.
+router's parasitics read for each corner, with the repair's margin of 10 ps (run power-1).
 
 .. list-table::
    :header-rows: 1
@@ -799,49 +805,50 @@ router's parasitics, with the repair's margin of 10 ps.
      - With, SS (ps)
    * - Input ports, minimum delay 0
      - 3,211
-     - -66.5
-     - -85.0
-     - 13.9
-     - 57.6
+     - -61.0
+     - -80.6
+     - 18.2
+     - 62.1
    * - SRAM inputs, 50 ps of hold in the macro's view
      - 1,604
-     - -14.4
+     - -9.8
      - 57.5
-     - 12.2
+     - 18.0
      - 106.0
    * - Scan links
      - 1,093
-     - -23.9
+     - -24.1
      - -7.3
-     - 8.3
+     - 10.3
      - 39.8
    * - Short register paths in one unit
      - 431
-     - -12.1
+     - -10.6
      - -4.2
-     - 8.1
+     - 10.2
      - 36.2
    * - Other
      - 182
-     - -0.7
+     - 1.8
      - 19.1
-     - 14.8
+     - 17.9
      - 43.6
 
 The input ports carry half the cells. Their minimum delay of 0 counts from the reference register
 nearest the mean clock arrival, taken early, while the capturing register's clock is taken late, and
-the two clock paths share no credit for their common part. On the worst port path of the spare base
-(``inv_data[16]`` into ``u_fp_xbar.input_data[16]``) the clock gate's branch of the capturing register
-arrives about 25 ps after the mean at FF, the OCV of 5% on both clocks' 190 to 210 ps of latency
-takes about 20 ps, and the uncertainty (10 ps) and the register's library hold (about 7 ps) add to
-that, against a port buffer of about 13 ps. The SRAM inputs need the macro's 50 ps of hold beyond
-their clock's place in the tree, which the SRAM clock plan already moves ahead as far as the read
-paths' setup allows. Scan links and short paths need the uncertainty and the library hold where the
-two registers' clocks differ by a few picoseconds.
+the two clock paths share no credit for their common part. On the worst port path of the fix
+(``inv_data[16]`` into ``u_fp_xbar.input_data[16]``, ``make hold-causes``) the capturing register
+gets its clock at 242.8 ps at FF, 41 ps behind its clock gate ``u_fp_xbar.u_input_gate``, against
+185.7 ps at the reference register, 57.1 ps in all with the OCV. The uncertainty (10 ps) and the
+register's library hold (8.0 ps) bring the need to 75.1 ps, against 13.3 ps of path without hold
+cells, so the path misses by 61.9 ps before repair, and its five hold cells add 110.7 ps. The SRAM
+inputs need the macro's 50 ps of library hold with a skew of 31.4 ps. Scan links and short paths
+need 55 to 58 ps against 34 to 45 ps of their own path.
 
 The repairs pad hold before routing, on placement estimates and global routes, one buffer of 12 to
-17 ps at FF at a time. On the spare base's routed layout 2,361 of the 3,891 endpoints with hold cells
-keep more than 20 ps at FF. A cell can only go where its path keeps the margin and the trim's
+17 ps at FF at a time. On release 1.3's routed layout 3,352 of the 3,891 endpoints with hold cells
+keep more than 20 ps at FF, and 1,219 cells serve only endpoints that keep more than 40 ps. A
+cell can only go where its path keeps the margin and the trim's
 reserve at both corners without it, and 1,325 cells passed that test there (recovery-1). The flow's extraction reads hold 2.7 ps better than sign-off at FF (release-4: 10.1 against
 7.4 ps), and a top's flat timing reads a block's hold 4 to 6 ps worse than the block alone, so the
 margin of 10 ps stands.
