@@ -33,6 +33,7 @@ FLOW_NAMES = [
     ("eco", re.compile(r"^eco\d+_")),
 ]
 HOLD_INSERTED = re.compile(r"RSZ-0032\] Inserted (\d+) hold buffers")
+TRIM_REMOVED = re.compile(r"^hold trim: (\d+) hold cells removed")
 ADDED_CELLS = re.compile(r"^added cells: (\d+)$")
 MAPPED = re.compile(r"\*(\d+)(?=[:\s]|$)")
 
@@ -281,6 +282,14 @@ def hold_by_stage(flow):
         if not match:
             raise Failure(f"{path}:1: unparsed line '{lines[0] if lines else ''}'")
         added[stage] = int(match.group(1))
+    # a base laid out for power and area takes hold cells out after routing, and may put some back
+    trim_log = Path(flow) / "5_trim.log"
+    if trim_log.exists():
+        lines = read_lines(trim_log)
+        removed = [int(match.group(1)) for match in map(TRIM_REMOVED.search, lines) if match]
+        if len(removed) != 1:
+            raise Failure(f"{trim_log}: no single count of hold cells removed")
+        stages["5_trim"] = [-removed[0]] + [int(match.group(1)) for match in map(HOLD_INSERTED.search, lines) if match]
     in_cts = 0
     inside = False
     for line in read_lines(Path(flow) / "4_cts.def"):
@@ -357,14 +366,18 @@ def report(arguments):
     stages, added, in_cts = hold_by_stage(arguments.flow)
     at_cts = sum(stages["4_cts"])
     at_route = sum(stages["5_route"])
-    if in_cts != at_cts or len(cells) != at_cts + at_route:
+    at_trim = sum(stages.get("5_trim", []))
+    if in_cts != at_cts or len(cells) != at_cts + at_route + at_trim:
         raise Failure(f"hold cells by name ({in_cts} after clock tree synthesis, {len(cells)} final) differ from "
-                      f"the repair's counts ({at_cts} and {at_cts + at_route})")
-    lines += table(["stage", "hold cells", "repair steps", "flow report, added cells"], [
+                      f"the repair's counts ({at_cts} and {at_cts + at_route + at_trim})")
+    stage_rows = [
         ["clock tree synthesis", at_cts, " + ".join(map(str, stages["4_cts"])), added["4_cts"]],
         ["routing", at_route, " + ".join(map(str, stages["5_route"])), added["5_route"]],
-        ["final layout", len(cells), "", ""],
-    ])
+    ]
+    if "5_trim" in stages:
+        stage_rows.append(["hold trim", at_trim, " + ".join(map(str, stages["5_trim"])), ""])
+    lines += table(["stage", "hold cells", "repair steps", "flow report, added cells"],
+                   stage_rows + [["final layout", len(cells), "", ""]])
     lines += ["",
               "At clock tree synthesis the setup repair pads some paths for hold before the flow takes its count,",
               "so the flow's report of added cells leaves those out.", ""]
