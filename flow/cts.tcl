@@ -10,6 +10,9 @@ if {[info exists ::env(RECOVERY)]} {
 }
 read_db $::env(RESULTS)/3_place.odb
 read_sdc $::env(SDC)
+if {[info exists ::env(RECOVERY)]} {
+  reserve_control_setup
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -45,6 +48,9 @@ report_cts -out_file $reports/4_cts_tree.rpt
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+if {[info exists ::env(RECOVERY)]} {
+  reserve_control_setup
+}
 estimate_parasitics -placement
 source $flow_dir/scan_reorder.tcl
 source $flow_dir/sram_clock.tcl

@@ -10,6 +10,7 @@ source $flow_dir/notch.tcl
 read_db $::env(RESULTS)/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+reserve_control_setup
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers

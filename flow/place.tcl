@@ -31,6 +31,7 @@ if {[info exists ::env(RECOVERY)]} {
   source $::env(RECOVERY)
   source $flow_dir/../tools/layout_steps.tcl
   give_slack_to_area $power_weight
+  reserve_control_setup
 }
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 global_placement -timing_driven -density $placement_density

@@ -42,3 +42,23 @@ set scan_enable_leaf_fanout 48
 # port registers up to 33 ps from the mean at SS. It is left out at the tree, where routing's
 # repairs still follow.
 set setup_repair_keeps_tree 1
+
+# control units
+# The register paths of the control units that have a spare cluster of their own keep this much
+# setup beyond the target, the room that a later metal-only fix needs: rev2-2 left 13.3 ps in a drain
+# unit. The stages add it to the constraints' setup uncertainty of 30 ps at those registers' clock
+# pins, and sign-off's constraints stay as they are.
+set control_units {u_config u_descriptor u_slot_table u_ingest_0 u_ingest_1 u_drain_0 u_drain_1}
+set control_setup_reserve 30
+set clock_setup_uncertainty 30
+
+proc reserve_control_setup {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[lindex [split [get_full_name $pin] .] 0] in $::control_units} {
+      lappend pins $pin
+    }
+  }
+  set_clock_uncertainty -setup [expr {$::clock_setup_uncertainty + $::control_setup_reserve}] $pins
+  puts "control units: [llength $pins] register clock pins keep $::control_setup_reserve ps of setup in hand"
+}

@@ -12,6 +12,9 @@ if {[info exists ::env(RECOVERY)]} {
 read_db $::env(RESULTS)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+if {[info exists ::env(RECOVERY)]} {
+  reserve_control_setup
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
