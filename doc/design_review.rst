@@ -259,8 +259,10 @@ findings and what was done with each:
        either (31.8 ps in the descriptor unit).
      - Major
      - The plan states the measured 30 to 500 ps, and the recovery check holds each control unit with
-       a cluster of its own to at least 30 ps at SS on its register paths.
-     - ``make check-recovery`` on the second base, and ``make check-spares``
+       a cluster of its own to at least 30 ps at SS on its register paths. The check failed on the
+       second layout (13.3 ps in a drain unit), and the flow now adds 30 ps to the setup uncertainty
+       at those units' registers.
+     - ``make check-recovery`` on the second base (rev2-2 failed, rev2-3), and ``make check-spares``
    * - R2
      - A removed hold cell hands its wire and load to the driver, which slows the driver's other
        paths, by about 22 ps at SS for 20 um on an ``INVx1``, so removal does not only shorten setup

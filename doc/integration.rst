@@ -178,6 +178,53 @@ and the fix's flop is already on its chain. The clock tree is the base's, and th
 metal1-checks`` the fix's into ``build/metal1/build/handoff/``, both with the read-back check
 (Views). The fix's ``dwb_ports.rpt`` gives its mean clock arrival and the hold at each port group.
 
+Release 1.4, the second base
+============================
+
+Release 1.4 has release 1.3's function: the same RTL with both patches, every register and every
+port's behaviour. It is a new layout of that RTL at 909 ps (1.1 GHz), with the spare clusters of
+release 1.3, laid out for less power and area (Salvadora-DWB plan, Power and area recovery), so it
+replaces release 1.3's layout and not its function. Release 1.3's fix is synthesized logic here,
+and every spare is free for a later metal-only fix.
+
+Its ports, pins, pin layers, pin order and outline are release 1.1's, which sign-off's frozen check
+proves against release 1.1's final DEF, so its LEF abstract equals release 1.1's, 1.2's and 1.3's in
+its pins and outline, and it takes the same place in the chip. The spare flops are scan flops on the
+chains, as in release 1.3.
+
+What changes for the top is timing, hold and power (sign-off, run signoff-14, against release-4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.3
+   * - Setup slack at SS, TT, FF
+     - +17.1, +124.3, +179.9 ps
+     - +8.7, +127.8, +191.5 ps
+   * - Hold slack at FF, TT, SS
+     - +7.2, +17.3, +29.5 ps
+     - +7.4, +17.6, +30.0 ps
+   * - Port register skew against the mean clock arrival
+     - 22.0 ps
+     - 38.2 ps
+   * - Power of the workload at TT, SRAMs at 3 mW each
+     - 180.05 mW
+     - 180.72 mW
+   * - Leakage of the standard cells at SS
+     - 0.363 mW
+     - 0.370 mW
+
+Hold at FF has 7.2 ps to spare, against 7.4 ps in release 1.3. The hold trim takes out the padding
+that the block's own extracted timing does not need while keeping the flow's 10 ps margin, so a top
+whose flat timing reads the block's hold 4 to 6 ps worse than the block alone keeps at least 1.2 ps,
+as with release 1.3. The timing views are written one corner a
+session from the second base's DEF and SPEF (``make rev2-checks`` writes them into
+``build/rev2/handoff/``, with the read-back check), and its ``dwb_ports.rpt`` gives the mean clock
+arrival and the hold at each port group.
+
 Views
 =====
 

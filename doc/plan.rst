@@ -898,6 +898,12 @@ recovery-1 to recovery-9), and the table gives what it recovered there against t
        keep the hold margin. The port register skew is the largest distance of a port register from
        the mean at one corner, as sign-off measures it, and ``make clock-slew`` measures the clock
        pins' slew after the moves.
+   * - Control units keep 30 ps of setup
+     - The register paths of the descriptor and drain units kept 17.5, 16.1 and 13.3 ps at SS without
+       it (rev2-2), and 30 ps or more with it (rev2-3)
+     - The stages add 30 ps to the setup uncertainty at the clock pins of the control units'
+       registers, so every repair aims 30 ps past sign-off's target there. Sign-off's constraints
+       are unchanged.
    * - Setup repair at the tree without clock changes
      - One port register that repair had moved 33 ps ahead of the mean stays in the tree's place
      - Routing's repairs still close setup, and the clock tree keeps its skew bound.
@@ -926,3 +932,7 @@ recovery-9, against the limit of 5% of the period, 45 ps), and at least 30 ps of
 the register paths of each control unit that has a spare cluster of its own, the room that a later
 metal-only fix needs (31.8 ps in release 1.3's descriptor unit). The SLVT share is held to its limit
 by ``make check-final``.
+
+The second base's layout (rev2-3) meets every goal and figure: 180.05 mW, 15,747 um2, 4,604 hold
+cells, a port register skew of 21.8 ps at SS in the flow's report and 22.0 ps in sign-off's, and
+51.5 ps or more on the control units' register paths (runs rev2-3 and signoff-14).

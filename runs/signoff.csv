@@ -95,18 +95,18 @@ dwb-1100mhz-rev2,bench_invalidation_descriptor_held_per_kcycle,1000
 dwb-1100mhz-rev2,bench_invalidation_one_bank_per_kcycle,499
 dwb-1100mhz-rev2,bench_invalidation_spread_per_kcycle,1000
 dwb-1100mhz-rev2,bench_invalidation_spread_with_ingest_per_kcycle,1000
-dwb-1100mhz-rev2,cell_area_um2,15768.8
+dwb-1100mhz-rev2,cell_area_um2,15747.3
 dwb-1100mhz-rev2,core_area_um2,71084.3
 dwb-1100mhz-rev2,die_area_um2,72285.4
 dwb-1100mhz-rev2,excepted_endpoints,0
 dwb-1100mhz-rev2,exceptions,2
-dwb-1100mhz-rev2,hold_slack_ns,0.00609
+dwb-1100mhz-rev2,hold_slack_ns,0.00722
 dwb-1100mhz-rev2,period_ns,0.909
-dwb-1100mhz-rev2,power_mw,180.096
-dwb-1100mhz-rev2,setup_slack_ns,0.016263
+dwb-1100mhz-rev2,power_mw,180.053
+dwb-1100mhz-rev2,setup_slack_ns,0.017145
 dwb-1100mhz-rev2,synth_cells,68612
 dwb-1100mhz-rev2,timed_endpoints,106680
-dwb-1100mhz-rev2,wire_length_um,1.12678e+06
+dwb-1100mhz-rev2,wire_length_um,1.12272e+06
 dwb-1100mhz-spare,bench_bank0_latency_cycles,10
 dwb-1100mhz-spare,bench_bank1_latency_cycles,10
 dwb-1100mhz-spare,bench_bank2_latency_cycles,10

@@ -24,6 +24,39 @@ and the flow's runs in [runs/README.rst](runs/README.rst).
 
 ## Status
 
+**Release 1.4 (open).** Release 1.4 is the product's second base: the twice-patched RTL of
+release 1.3 laid out anew at 909 ps with spares, with its power and area recovered at their causes
+(the plan's section on power and area recovery). Its configuration `dwb-1100mhz-rev2` gave
+**SIGNOFF PASS** in a sign-off run with `--record` on the build of commit `0b545f2` (run signoff-14 in
+[runs/README.rst](runs/README.rst)), and its own checks passed on the same layout (`make
+rev2-checks`, run rev2-3). The release run, one `make signoff` with the release bars over all six
+configurations, has not been made yet, so release 1.3 below is the product's signed-off release.
+
+| Target | Limit or goal | Release 1.4, second base | Release 1.3 | Run |
+|---|---|---|---|---|
+| Period, func, SS | <= 909 ps (goal) | 909 ps | 909 ps | signoff-14, release-4 |
+| Setup slack, func, extracted | >= 0 ps | +17.1 ps at SS (TT +124.3, FF +179.9) | +8.7 ps at SS (base +4.2) | signoff-14, release-4 |
+| Hold slack, every mode and corner | >= 0 ps | +7.2 ps at FF, +29.5 at SS, +17.3 at TT | +7.4 ps at FF, +30.0 at SS | signoff-14, release-4 |
+| Power of the workload, TT | <= 180.4 mW (goal) | 180.05 mW | 180.72 mW | signoff-14, release-4 |
+| Logic cell area | <= 15,940 um2 (goal) | 15,747.3 um2, 86,860 logic cells | 16,041.1 um2, 89,211 cells | signoff-14, release-4 |
+| Hold cells | <= 5,600 (plan) | 4,604 (ports 2,690, SRAM inputs 447, scan links 1,019, short paths 387, other 61) | 6,521 (3,211, 1,604, 1,093, 431, 182) | rev2-3, power-1 |
+| Port register skew | <= 25 ps (plan), 45 ps (limit) | 22.0 ps; 21.8 ps at SS and 13.3 at FF in the flow's report | 38.2 ps | signoff-14, rev2-3 |
+| Setup of the control units' register paths, SS | >= 30 ps (plan) | 51.5 ps (drain unit 1) to 82.9 ps | 31.8 ps (descriptor unit) | rev2-3 |
+| Read-compare slack, worst bank, SS | >= 0 ps | 86.2 ps | 64.0 ps | rev2-3 |
+| Static IR drop, SRAMs at 3 mW | <= 3% per rail | 0.50% | 0.50% VDD, 0.47% VSS | signoff-14 |
+| Clock-pin slew | <= 60 ps | 48.5 ps at SS, 35.3 at TT, 30.2 at FF | 44.6, 34.2, 29.4 ps | rev2-3 |
+| SLVT share | <= 32% | 2.7% of the routed cells | 3.2% | rev2-3 |
+| Leakage of the standard cells, SS | (recorded) | 0.363 mW | 0.370 mW | rev2-3 |
+| Mutants, coverage | >= 85% and 70%, 90% | 28 of 30, 20 of 20; 100% lines and branches | same | signoff-14 |
+| Outline, pins, pin order | release 1.1's (frozen) | equal | equal | signoff-14 |
+| Equivalence, scan shift | proved, every chain | eqcheck of the placed and routed netlists, 16 chains of 24,935 flops | same | rev2-3 |
+
+Against release 1.3, the power falls by 0.67 mW: the clock network by 0.49 mW, the switching of the
+SRAMs' pins by 0.22 mW, hold cells by 0.13 mW and the registers by 0.12 mW, with combinational logic
+0.29 mW higher (run signoff-14 against release-4, sign-off's power of each instance). The cell area
+falls by 293.8 um2, from the hold cells (1,917 fewer), the scan enable tree (657 fewer buffers) and
+the clock buffers; runs/README.rst (rev2-3) gives each lever's share.
+
 **Release 1.3.** The release run, release-4 in [runs/README.rst](runs/README.rst), was one
 uninterrupted `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit `6e1c819`. It built
 all five layouts from an empty folder, ran the project's own checks on each, and gave **SIGNOFF PASS**
@@ -67,7 +100,7 @@ The figures of release 1.3's fix beside release 1.2's, from sign-off of `dwb-110
 | Spares of the base | plan: 1% to 2% of the logic area, reach <= 32.4 um | 1,480 cells in 74 clusters, 1.2% of the area, 1.7% of the cells, reach 30.0 um | none | check-spares |
 | Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | same | sign-off's sdc check |
 | Port budgets ingest, drain, mapping engine | 500, 400, 350 ps | in the SDC through the mean clock arrival | same | sign-off's sdc check |
-| Port register skew | <= 50 ps | 38.2 ps at SS | 19.0 ps at SS | release-4 |
+| Port register skew | <= 45 ps (5% of 909 ps) | 38.2 ps at SS | 19.0 ps at SS | release-4 |
 | Descriptor latency, every bank | <= 12 cycles | 10 cycles in each of the 8 banks | same | release-4 bench |
 | Ingest rate, both ports | >= 1,995 beats per 1,000 cycles | 2,000 | 2,000 | release-4 bench |
 | Read-compare slack of each fingerprint bank, SS | >= 0 ps, with bank latency | 64.0 ps (bank 3) to 210.7 ps | 81.0 ps (bank 1) to 183.9 ps | bank report |
@@ -92,23 +125,45 @@ fix's on its layout. Release 1.2's own-check figures are from release-3's build.
 
 ### What stays open or rests on an estimate
 
+- Release 1.4 has no release run yet: `dwb-1100mhz-rev2` passed sign-off with `--record`
+  (signoff-14) and its own checks on the same layout, and the other five configurations are
+  release-4's. Its figures come from the build of `0b545f2`.
+- No port branch moved for hold in the second base's final layout beyond one tap, so the port
+  register skew (22.0 ps) comes mostly from placement with the power weight and from the tree's
+  repair without clock changes. The port clock step's estimate of a tap's wire was 17 ps short at
+  SS once in rev2-1, and moves now need 5 ps of gain.
+- Hold at FF has 7.2 ps to spare in the second base (7.4 ps in release 1.3), against the 4 to 6 ps
+  that a top's flat timing may read worse. The hold trim keeps the flow's 10 ps margin.
+- The interface cases S2 and S3 (`make interface-cases`, [runs/interface-cases.rst](runs/interface-cases.rst))
+  give 5 listed misses of 12: the RTL holds a `CONTROL` or counter write only while answers wait
+  inside the descriptor unit, not in its output buffer, and port 1 takes one more first beat at
+  `W + 1` after `ENABLE` falls. The RTL is locked in this release, so the misses stay listed.
+- The hold report read the router's parasitics for the slow corner alone until run power-1, so its
+  FF figures in records before power-1 are a few picoseconds low; those records were not rerun.
+- The team's equivalence check of release 1.3's fix proves it only with the spare flop named as the
+  RTL's register in the checker's copy of the netlist (run metal1-eq), and its faulty case ends
+  without a verdict rather than as unequal.
+- Power of the trials recovery-5, -7, -8 and -9 was not measured; the goals rest on recovery-4 and
+  recovery-6.
+
 - The fix changes the masks M1 to M7 and V1 to V6. The router joins the new pins on whatever layers
   its guides give, and narrowing its layers or its guides to M4 did not hold it there (run metal1-1).
   Holding M5 and up would need every other net's wiring held as special wiring in a session of its
   own and the new wires spliced back, which was not done.
-- The reading of the changed interface and of the plan's new sections came after the first layout
-  runs of the base and the fix, not before them. Two of its findings on text that dates from
-  release 1.0 (port 0's holds before a `CONTROL` write, a port 1 block when `ENABLE` falls) are not
-  resolved ([doc/design_review.rst](doc/design_review.rst), S2 and S3).
+- The reading of release 1.3's changed interface and new plan sections came after the first layout
+  runs of its base and fix, not before them. Its findings S2 and S3 now have cases, with the misses
+  above ([doc/design_review.rst](doc/design_review.rst)).
 - The spare flops are scan flops on the chains, so their outputs drive the next link of a chain and
   are not left open as the gates' are. The fix's flop is therefore already on a chain.
 - The spares cost release 1.2's layout 16.2 ps of setup at SS (+4.2 ps left on the base) and double
-  the port register skew to 38.2 ps of the 50 ps allowed; why the skew grew was not analysed.
+  the port register skew to 38.2 ps of the 45 ps allowed at 909 ps. The registers farthest from the mean
+  sit behind the crossbar's input gate, whose branch the tree placed 32.7 ps after the mean at SS on
+  the base (the flow's clock report of spare-1).
 - The records of the base and the fix come from sign-off runs of the checks that give the record's
   figures (run signoff-11), not from whole runs. The whole runs are those of release-4.
 - Release 1.2's worst port path carries five hold buffers more than its routed layout needs at FF
-  (run spare-1, hold origin). The hold repair after the clock tree placed them, and they were left
-  as they are.
+  (run spare-1, hold origin). Releases 1.0 to 1.3 keep such cells; the second base takes them out
+  with its hold trim.
 - Paths through the SRAMs rest on the kit's typical-only SRAM views, which every corner takes with
   twice the derate, so their slack, among them the read-compare paths, is an estimate. Power and IR
   drop take each SRAM at 3 mW for the same reason, and the SRAMs' leakage comes from the typical
@@ -141,7 +196,8 @@ fix's on its layout. Release 1.2's own-check figures are from release-3's build.
 - Of release 1.1's 4,759 hold cells, 2,934 pad paths from the input ports, whose minimum delay of 0
   the specification fixes (run route-4). The grade has 3,624 of them.
 
-Nothing stands in `signoff/pending` or `tb/pending`.
+Nothing stands in `signoff/pending` or `tb/pending`: the own checks and the five signed-off
+configurations pass, and release 1.4's open release run is not a failed check.
 
 ## Building
 
@@ -153,19 +209,21 @@ netlist against the RTL, sign-off's early run on the placed layout, the layout c
 cases of the project's own checks. For the 1.1 GHz grade it runs the same flow through placement with
 the constraint, floorplan and scan checks and their failing cases, the equivalence check of the placed
 netlist, sign-off's early run on the placed layout and the grade's bench through sign-off
-(`make grade-ci`). For release 1.3 it runs the spare base's flow through placement with the spare
-check and its failing case, the placed checks, the equivalence check of its placed netlist,
-sign-off's early run on it and its bench through sign-off (`make spare-ci`), and the fix's bench
-through sign-off with the internal bench and the faulty RTL cases of the twice-patched copy, among
-them the nine variants of the new bit (`make metal1-ci`).
+(`make grade-ci`). For release 1.4 it runs the second base's flow through placement with the spare
+check and its failing case, the placed checks, the equivalence check of its placed netlist, sign-off's
+early run on it and its bench through sign-off (`make rev2-ci`), in place of the spare base's
+(`make spare-ci`), which runs the same scripts without the recovery settings. It also runs the fix's
+bench through sign-off with the internal bench and the faulty RTL cases of the twice-patched copy,
+among them the nine variants of the new bit (`make metal1-ci`), and the interface cases of the
+twice-patched RTL with their listed misses (`make interface-cases`).
 
 The steps run in four lanes side by side, each on cores of its own, and a lane's steps run one
-after another. One lane holds sign-off's checks of the RTL, the four-state run, the internal bench
-and the fix's bench, one release 1.0's flow and its checks, one the ECO's bench and then the grade,
-and one the spare base. Each step's output is printed whole when the step ends. On a clean clone
-with an empty home folder, CI passed its 12 steps in 18 minutes 38 seconds on `c9876cb`, whose CI
-steps are those of this release, beside a sign-off run, an equivalence run and the own checks of the
-spare base on the same machine; the spare base's lane took the longest, 18 minutes 18 seconds.
+after another. One lane holds sign-off's checks of the RTL, the four-state run, the internal bench,
+the fix's bench and the interface cases, one release 1.0's flow and its checks, one the ECO's bench
+and then the grade, and one the second base. Each step's output is printed whole when the step ends.
+On a clean clone with an empty home folder, CI passed its 13 steps in 15 minutes 52 seconds on
+`30cdba5`, beside the own checks of the second base on the same machine; the second base's lane took
+the longest, 15 minutes 50 seconds ([tools/README.rst](tools/README.rst)).
 
 `make signoff` rebuilds every result of release 1.0 from a clean checkout to a routed GDS and runs the
 project's own checks on it. The own checks are the equivalence of the routed netlist, the four-state
@@ -177,17 +235,18 @@ SLVT share and cell classes of the routed layout (`make check-final`) and the ha
 (`make handoff`, `make handoff-check`), each with its failing cases. The same checks run on the ECO
 of release 1.1 (`make eco-checks`), on the grade of release 1.2 with the floorplan and scan checks of
 its placed layout (`make grade-checks`) and release 1.1's layout timed at the grade's period (`make
-grade-before`), on release 1.3's spare base with the spare check (`make spare-checks`), and on the
-fix with the spare check and without the equivalence of its routed netlist, which the team's checker
-cannot decide (`make metal1-checks`, see below). After release 1.0's layout, two lanes run these
-checks side by side: release 1.0's, the base's and the fix's in one, the ECO's, the grade's and
-grade-before in the other. Each configuration's sign-off starts as soon as its own checks have
-passed, one at a time while the lanes run and two at a time after, on six threads each, since a
-sign-off holds 15 to 20 GB at its peak and three at once ran out of the machine's 47 GB. The five
-configurations are `signoff/dwb.toml`, `signoff/dwb_eco1.toml`, `signoff/dwb_1100mhz.toml`,
-`signoff/dwb_1100mhz_spare.toml` and `signoff/dwb_1100mhz_metal1.toml`, and it fails if any fails.
-`make signoff-dwb`, `make signoff-dwb-eco1`, `make signoff-dwb-1100mhz`,
-`make signoff-dwb-1100mhz-spare` or `make signoff-dwb-1100mhz-metal1` runs one alone. `make model`
+grade-before`), on release 1.3's spare base with the spare check (`make spare-checks`), on the fix
+with the spare check and the interface cases (`make metal1-checks`, see below), and on release 1.4's
+second base with the spare check and the recovery check (`make rev2-checks`). After release 1.0's
+layout, three lanes run these checks side by side: release 1.0's, the base's and the fix's in one, the ECO's, the grade's and
+grade-before in another, and the second base's in the third. Each configuration's sign-off starts as soon as its own checks have passed, on six
+threads, one at a time until the first lane ends and two at a time after that while 24 GB of memory
+are free, since a sign-off holds 15 to 20 GB at its peak and three at once ran out of the machine's
+47 GB. The six configurations are `signoff/dwb.toml`, `signoff/dwb_eco1.toml`,
+`signoff/dwb_1100mhz.toml`, `signoff/dwb_1100mhz_spare.toml`, `signoff/dwb_1100mhz_metal1.toml` and
+`signoff/dwb_1100mhz_rev2.toml`, and it fails if any fails. `make signoff-dwb`, `make
+signoff-dwb-eco1`, `make signoff-dwb-1100mhz`, `make signoff-dwb-1100mhz-spare`, `make
+signoff-dwb-1100mhz-metal1` or `make signoff-dwb-1100mhz-rev2` runs one alone. `make model`
 runs the protocol models, outside CI.
 
 The ECO leaves the RTL and scripts of release 1.0 as they are, so `make` still builds its database
@@ -210,6 +269,14 @@ the fixed layout in `build/metal1/layout` from the base's routed database (`make
 `make metal1-eqcheck` runs the team's equivalence checker on the fix alone, and `make metal1-checks`
 runs it with the other own checks. `make hold-origin` reports the hold check of one port path with
 both clock paths at FF and SS.
+
+Release 1.4's second base runs make in a copy of its own with both patches, in `build/rev2`, with
+`PERIOD_PS=909`, the spare script and `RECOVERY=flow/recovery.tcl` on make's command line (`make
+rev2-layout`). The recovery settings add the port clock step after the tree, a setup margin of
+5 ps, slack given to area and power in placement and repair, scan enable leaves of 48 pins, and the
+hold trim stage between routing and the final stage (`flow/hold_trim.tcl`, `5_trim.odb`). `make
+check-recovery` holds its hold cells, port register skew and the control units' setup slack to the
+plan's figures, with a failing case. Releases 1.0 to 1.3 read none of these settings.
 
 `make power-breakdown` splits a signed-off layout's power at TT and its cell area by group (clock
 network, registers, logic, hold cells by cause, port buffers, spares and SRAMs), with the leakage at
