@@ -221,9 +221,9 @@ The steps run in four lanes side by side, each on cores of its own, and a lane's
 after another. One lane holds sign-off's checks of the RTL, the four-state run, the internal bench,
 the fix's bench and the interface cases, one release 1.0's flow and its checks, one the ECO's bench
 and then the grade, and one the second base. Each step's output is printed whole when the step ends.
-On a clean clone with an empty home folder, CI passed its 13 steps in 15 minutes 52 seconds on
-`30cdba5`, beside the own checks of the second base on the same machine; the second base's lane took
-the longest, 15 minutes 50 seconds ([tools/README.rst](tools/README.rst)).
+On a clean clone with an empty home folder, CI passed its 13 steps in 16 minutes 44 seconds on
+`259715b`, beside own checks of releases 1.1 and 1.3 on the same machine; the second base's lane took
+the longest, 16 minutes 42 seconds ([tools/README.rst](tools/README.rst)).
 
 `make signoff` rebuilds every result of release 1.0 from a clean checkout to a routed GDS and runs the
 project's own checks on it. The own checks are the equivalence of the routed netlist, the four-state
