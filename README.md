@@ -126,8 +126,9 @@ fix's on its layout. Release 1.2's own-check figures are from release-3's build.
 ### What stays open or rests on an estimate
 
 - Release 1.4 has no release run yet: `dwb-1100mhz-rev2` passed sign-off with `--record`
-  (signoff-14) and its own checks on the same layout, and the other five configurations are
-  release-4's. Its figures come from the build of `0b545f2`.
+  (signoff-14) and its own checks on the same layout, and the other five configurations' sign-offs
+  are release-4's. Their own checks passed again with this release's scripts (run own-checks-1).
+  The second base's figures come from the build of `0b545f2`.
 - No port branch moved for hold in the second base's final layout beyond one tap, so the port
   register skew (22.0 ps) comes mostly from placement with the power weight and from the tree's
   repair without clock changes. The port clock step's estimate of a tap's wire was 17 ps short at
