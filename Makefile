@@ -234,6 +234,7 @@ clean::
 	rm -rf $(BUILD)/synth $(BUILD)/signoff $(BUILD)/signoff-bench $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/constraints \
 	  $(BUILD)/signoff-*.log
 
-# The README's picture is made from the picture of the latest release's routed layout and committed.
-doc/layout.png: $(FIX_FINAL_PICTURE)
-	convert $< -resize 720x -colors 64 $@
+# The README's picture is made from the picture of the latest release's routed layout, release 1.4's
+# second base, and committed.
+doc/layout.png: rev2-layout
+	convert $(REV2_RESULTS)/6_final.png -resize 720x -colors 64 $@

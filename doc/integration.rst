@@ -192,7 +192,7 @@ proves against release 1.1's final DEF, so its LEF abstract equals release 1.1's
 its pins and outline, and it takes the same place in the chip. The spare flops are scan flops on the
 chains, as in release 1.3.
 
-What changes for the top is timing, hold and power (sign-off, run signoff-14, against release-4):
+What changes for the top is timing, hold and power (sign-off, runs signoff-14 and release-5, against release-4):
 
 .. list-table::
    :header-rows: 1

@@ -2,17 +2,18 @@
 
 Salvadora-DWB is the inline deduplicating write buffer of an all-flash array controller, built as one
 flat ASAP7 block (`dwb`) at 1.0 GHz at the slow corner, and in a second grade at 1.1 GHz, which
-release 1.3 builds on a base with spare cells. Two AXI4-Stream ingest ports take 4 KB blocks
+release 1.3 builds on a base with spare cells and release 1.4 lays out anew with its power and area
+recovered. Two AXI4-Stream ingest ports take 4 KB blocks
 from the host DMA at one 256-bit beat per cycle each. Every block is staged in a 32 KB buffer while a
 CRC-64 fingerprint is folded in, and the fingerprint is looked up in a 4,096-entry, two-way table in
 eight banks. A miss inserts the fingerprint and the block drains to the flash back end on one of two
 drain ports. A hit frees the block's slot and sends the mapping engine a candidate reference. The
-block has 24 SRAM macros and about 68,000 standard cells from synthesis.
+block has 24 SRAM macros and about 68,600 standard cells from synthesis.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the layout of release 1.3, the metal-only fix on the spare base (run metal1-2),
-made by `make doc/layout.png` from the fix's routed layout, with the 24 SRAMs and the clock tree's
+The picture shows the layout of release 1.4, the second base (run release-5, the same layout as
+rev2-3), made by `make doc/layout.png` from its routed layout, with the 24 SRAMs and the clock tree's
 wires. The spare clusters are too small to show at this scale.
 Signal and supply wires are hidden. The notch at the northeast corner is left to the mapping engine.
 
@@ -24,36 +25,45 @@ and the flow's runs in [runs/README.rst](runs/README.rst).
 
 ## Status
 
-**Release 1.4 (open).** Release 1.4 is the product's second base: the twice-patched RTL of
-release 1.3 laid out anew at 909 ps with spares, with its power and area recovered at their causes
-(the plan's section on power and area recovery). Its configuration `dwb-1100mhz-rev2` gave
-**SIGNOFF PASS** in a sign-off run with `--record` on the build of commit `0b545f2` (run signoff-14 in
-[runs/README.rst](runs/README.rst)), and its own checks passed on the same layout (`make
-rev2-checks`, run rev2-3). The release run, one `make signoff` with the release bars over all six
-configurations, has not been made yet, so release 1.3 below is the product's signed-off release.
+**Release 1.4.** Release 1.4 is the product's second base: the twice-patched RTL of release 1.3
+laid out anew at 909 ps with spares, with its power and area recovered at their causes (the plan's
+section on power and area recovery). The release run, release-5 in [runs/README.rst](runs/README.rst),
+was one uninterrupted `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit `6eb9aa9`.
+It built all six layouts from an empty folder, ran the project's own checks on each, and gave
+**SIGNOFF PASS** under the sign-off command's release bars for all six configurations: `dwb`
+(release 1.0), `dwb-eco1` (release 1.1), `dwb-1100mhz` (release 1.2), `dwb-1100mhz-spare` and
+`dwb-1100mhz-metal1` (release 1.3), and `dwb-1100mhz-rev2` (release 1.4). It took 4 hours 12
+minutes, and the record check of each held every figure within 2% of `runs/signoff.csv`. The second
+base's layout is the one that signoff-14 and rev2-3 gave (DEF sha256 `6643c93179070530`), and
+releases 1.0 to 1.3 were rebuilt byte for byte. The commits after `6eb9aa9` change documents,
+records and the make rule of the README's picture.
 
 | Target | Limit or goal | Release 1.4, second base | Release 1.3 | Run |
 |---|---|---|---|---|
-| Period, func, SS | <= 909 ps (goal) | 909 ps | 909 ps | signoff-14, release-4 |
-| Setup slack, func, extracted | >= 0 ps | +17.1 ps at SS (TT +124.3, FF +179.9) | +8.7 ps at SS (base +4.2) | signoff-14, release-4 |
-| Hold slack, every mode and corner | >= 0 ps | +7.2 ps at FF, +29.5 at SS, +17.3 at TT | +7.4 ps at FF, +30.0 at SS | signoff-14, release-4 |
-| Power of the workload, TT | <= 180.4 mW (goal) | 180.05 mW | 180.72 mW | signoff-14, release-4 |
-| Logic cell area | <= 15,940 um2 (goal) | 15,747.3 um2, 86,860 logic cells | 16,041.1 um2, 89,211 cells | signoff-14, release-4 |
-| Hold cells | <= 5,600 (plan) | 4,604 (ports 2,690, SRAM inputs 447, scan links 1,019, short paths 387, other 61) | 6,521 (3,211, 1,604, 1,093, 431, 182) | rev2-3, power-1 |
-| Port register skew | <= 25 ps (plan), 45 ps (limit) | 22.0 ps; 21.8 ps at SS and 13.3 at FF in the flow's report | 38.2 ps | signoff-14, rev2-3 |
-| Setup of the control units' register paths, SS | >= 30 ps (plan) | 51.5 ps (drain unit 1) to 82.9 ps | 31.8 ps (descriptor unit) | rev2-3 |
-| Read-compare slack, worst bank, SS | >= 0 ps | 86.2 ps | 64.0 ps | rev2-3 |
-| Static IR drop, SRAMs at 3 mW | <= 3% per rail | 0.50% | 0.50% VDD, 0.47% VSS | signoff-14 |
-| Clock-pin slew | <= 60 ps | 48.5 ps at SS, 35.3 at TT, 30.2 at FF | 44.6, 34.2, 29.4 ps | rev2-3 |
-| SLVT share | <= 32% | 2.7% of the routed cells | 3.2% | rev2-3 |
-| Leakage of the standard cells, SS | (recorded) | 0.363 mW | 0.370 mW | rev2-3 |
-| Mutants, coverage | >= 85% and 70%, 90% | 28 of 30, 20 of 20; 100% lines and branches | same | signoff-14 |
-| Outline, pins, pin order | release 1.1's (frozen) | equal | equal | signoff-14 |
-| Equivalence, scan shift | proved, every chain | eqcheck of the placed and routed netlists, 16 chains of 24,935 flops | same | rev2-3 |
+| Period, func, SS | <= 909 ps (goal) | 909 ps | 909 ps | release-5 |
+| Setup slack, func, extracted | >= 0 ps | +17.1 ps at SS (TT +124.3, FF +179.9) | +8.7 ps at SS (base +4.2) | release-5 |
+| Hold slack, every mode and corner | >= 0 ps | +7.2 ps at FF, +29.5 at SS, +17.3 at TT | +7.4 ps at FF, +30.0 at SS | release-5 |
+| Power of the workload, TT | <= 180.4 mW (goal) | 180.05 mW | 180.72 mW | release-5 |
+| Logic cell area | <= 15,940 um2 (goal) | 15,747.3 um2, 86,860 logic cells | 16,041.1 um2, 89,211 cells | release-5 |
+| Hold cells | <= 5,600 (plan) | 4,604 (ports 2,690, SRAM inputs 447, scan links 1,019, short paths 387, other 61) | 6,521 (3,211, 1,604, 1,093, 431, 182) | release-5, power-1 |
+| Port register skew | <= 25 ps (plan), 45 ps (limit) | 22.0 ps; 21.8 ps at SS and 13.3 at FF in the flow's report | 38.2 ps | release-5 |
+| Setup of the control units' register paths, SS | >= 30 ps (plan) | 51.5 ps (drain unit 1) to 82.9 ps | 31.8 ps (descriptor unit) | release-5 |
+| Read-compare slack, worst bank, SS | >= 0 ps | 86.2 ps | 64.0 ps | release-5 |
+| Static IR drop, SRAMs at 3 mW | <= 3% per rail | 0.50% | 0.50% VDD, 0.47% VSS | release-5 |
+| Clock-pin slew | <= 60 ps | 48.5 ps at SS, 35.3 at TT, 30.2 at FF | 44.6, 34.2, 29.4 ps | release-5 |
+| SLVT share | <= 32% | 2.7% of the routed cells | 3.2% | release-5 |
+| Leakage of the standard cells, SS | (recorded) | 0.363 mW | 0.370 mW | release-5 |
+| Mutants, coverage | >= 85% and 70%, 90% | 28 of 30, 20 of 20; 100% lines and branches | same | release-5 |
+| Outline, pins, pin order | release 1.1's (frozen) | equal | equal | release-5 |
+| Equivalence, scan shift | proved, every chain | the team's equivalence checker on the placed and routed netlists, 16 chains of 24,935 flops | same | release-5 |
+
+The Run column names the run of release 1.4's figure. Release 1.3's column comes from release-4 and
+the own checks on its layouts, which release-5 repeated on the same layouts with the same figures;
+its hold classes come from power-1.
 
 Against release 1.3, the power falls by 0.67 mW: the clock network by 0.49 mW, the switching of the
 SRAMs' pins by 0.22 mW, hold cells by 0.13 mW and the registers by 0.12 mW, with combinational logic
-0.29 mW higher (run signoff-14 against release-4, sign-off's power of each instance). The cell area
+0.29 mW higher (runs signoff-14 and release-5 against release-4, sign-off's power of each instance). The cell area
 falls by 293.8 um2, from the hold cells (1,917 fewer), the scan enable tree (657 fewer buffers) and
 the clock buffers; runs/README.rst (rev2-3) gives each lever's share.
 
@@ -125,10 +135,9 @@ fix's on its layout. Release 1.2's own-check figures are from release-3's build.
 
 ### What stays open or rests on an estimate
 
-- Release 1.4 has no release run yet: `dwb-1100mhz-rev2` passed sign-off with `--record`
-  (signoff-14) and its own checks on the same layout, and the other five configurations' sign-offs
-  are release-4's. Their own checks passed again with this release's scripts (run own-checks-1).
-  The second base's figures come from the build of `0b545f2`.
+- The release run's memory reached 44 GB of the machine's 47, once with two sign-offs and no own
+  checks running (release-5). `make signoff` opens its second slot at 24 GB free, and that margin
+  was not changed after this run.
 - No port branch moved for hold in the second base's final layout beyond one tap, so the port
   register skew (22.0 ps) comes mostly from placement with the power weight and from the tree's
   repair without clock changes. The port clock step's estimate of a tap's wire was 17 ps short at
@@ -197,8 +206,8 @@ fix's on its layout. Release 1.2's own-check figures are from release-3's build.
 - Of release 1.1's 4,759 hold cells, 2,934 pad paths from the input ports, whose minimum delay of 0
   the specification fixes (run route-4). The grade has 3,624 of them.
 
-Nothing stands in `signoff/pending` or `tb/pending`: the own checks and the five signed-off
-configurations pass, and release 1.4's open release run is not a failed check.
+Nothing stands in `signoff/pending` or `tb/pending`: the own checks and the six signed-off
+configurations pass.
 
 ## Building
 
