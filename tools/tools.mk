@@ -50,7 +50,10 @@ EQUIV_CASE_EXITS = 1 $(if $(EQUIV_CASE_UNDECIDED),2)
 # the search.
 EQUIV_RENAME ?=
 
-.PHONY: eqcheck eqcheck-case eqcheck-final
+# equivalence is the name that the project's make files use for the check of the placed netlist
+.PHONY: equivalence eqcheck eqcheck-case eqcheck-final
+equivalence: eqcheck
+
 eqcheck: $(EQUIV_DIR)/pass
 
 FLOW_RESULTS ?= $(BUILD)/flow
