@@ -83,8 +83,7 @@ include rev2.mk
 
 # placed design checks
 # The flow's form of the functional constraints and sign-off's form of both modes are read on the
-# placed design. Shift mode is held to its names alone, because the timer passes no clock through a
-# clock gate whose test enable is held high.
+# placed design.
 CONSTRAINT_CHECK = mkdir -p $(BUILD)/constraints; CHECK_DESIGN=$(1) CHECK_SDC=$(2) CHECK_TIMING=$(3) \
   openroad -no_init -exit constraints/check_placed.tcl > $(BUILD)/constraints/$(4).log 2>&1 \
   || { grep -v '^\[INFO' $(BUILD)/constraints/$(4).log | tail -n 30; exit 1; }; \
@@ -94,7 +93,7 @@ CONSTRAINT_CHECK = mkdir -p $(BUILD)/constraints; CHECK_DESIGN=$(1) CHECK_SDC=$(
 check-placed: $(PLACED_DEF)
 	unset SIGNOFF_MODE; $(call CONSTRAINT_CHECK,$<,$(FUNC_SDC),1,func_flow)
 	export SIGNOFF_MODE=func; $(call CONSTRAINT_CHECK,$<,$(FUNC_SDC),1,func)
-	export SIGNOFF_MODE=shift; $(call CONSTRAINT_CHECK,$<,$(SHIFT_SDC),0,shift)
+	export SIGNOFF_MODE=shift; $(call CONSTRAINT_CHECK,$<,$(SHIFT_SDC),1,shift)
 
 # Each case must fail the check.
 check-placed-cases: $(PLACED_DEF)
