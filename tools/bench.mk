@@ -12,11 +12,12 @@ BENCH_RUNS := $(shell python3 -c 'import json, sys; runs = json.load(open("desig
 # A run that hangs or floods its log is cut off and fails.
 POPPY_BENCH := timeout 300 prlimit --fsize=50000000 poppy sim --threads 1 --timescale 1ns/1ps
 
-# Usage: $(call bench_run,LOG,TOP,PLUSARGS,RTL)
+# Usage: $(call bench_run,LOG,TOP,PLUSARGS,RTL[,BENCH])
+# BENCH names a bench other than the one that sign-off runs, which then runs with the packages alone.
 define bench_run
 [ -n "$(ASAP7_CLOCK_GATE_MODEL)" ] || { echo "bench: no clock gate model in $(ASAP7_CELL_DIR)"; exit 1; }; \
 $(POPPY_BENCH) --top $(2) -v $(ASAP7_CLOCK_GATE_MODEL) $(BENCH_MEMORIES) $(addprefix -I ,$(RTL_INCLUDE)) $(4) \
-  $(BENCH_SOURCES) $(3) > $(1) 2>&1
+  $(if $(5),$(filter %_pkg.sv,$(BENCH_SOURCES)) $(5),$(BENCH_SOURCES)) $(3) > $(1) 2>&1
 endef
 
 .PHONY: bench-internal bench-cases
@@ -33,6 +34,7 @@ bench-internal:
 	done
 
 # faulty RTL: case, bench top, run, and the message that the run must fail with
+# A case may name another bench (NAME.bench) and the verdict line of its intact run (NAME.verdict).
 # Every case in tests/cases runs, since a patched copy of the project brings cases of its own. The
 # variants without an internal check run the bench that sign-off runs.
 BENCH_CASES := $(patsubst tests/cases/bench_%.sed,%,$(sort $(wildcard tests/cases/bench_*.sed)))
@@ -104,11 +106,11 @@ $(BENCH_CASE_TARGETS): bench-case-%:
 	  cmp -s $$file $(BENCH_CASE_DIR)/$*/$$file || changed=$$((changed + 1)); \
 	done; \
 	[ $$changed -gt 0 ] || { echo "tests/cases/bench_$*.sed: changes no RTL file"; exit 1; }
-	@$(call bench_run,$(BENCH_CASE_DIR)/$*/intact.log,$($*.run),$(RTL_FILES)) \
+	@$(call bench_run,$(BENCH_CASE_DIR)/$*/intact.log,$($*.run),$(RTL_FILES),,$($*.bench)) \
 	  || { tail -n 20 $(BENCH_CASE_DIR)/$*/intact.log; echo "bench-case-$*: the intact RTL fails $($*.run)"; exit 1; }
-	@grep -q '^BENCH PASS$$' $(BENCH_CASE_DIR)/$*/intact.log \
+	@grep -q '^$(or $($*.verdict),BENCH PASS)$$' $(BENCH_CASE_DIR)/$*/intact.log \
 	  || { tail -n 20 $(BENCH_CASE_DIR)/$*/intact.log; echo "bench-case-$*: the intact run ended without a verdict"; exit 1; }
-	@if $(call bench_run,$(BENCH_CASE_DIR)/$*/case.log,$($*.run),$(addprefix $(BENCH_CASE_DIR)/$*/,$(RTL_FILES))); then \
+	@if $(call bench_run,$(BENCH_CASE_DIR)/$*/case.log,$($*.run),$(addprefix $(BENCH_CASE_DIR)/$*/,$(RTL_FILES)),,$($*.bench)); then \
 	  echo "tests/cases/bench_$*.sed: passed $($*.run), but must fail"; exit 1; \
 	fi
 	@grep -q '^ERROR cycle [0-9]*: $($*.fails)' $(BENCH_CASE_DIR)/$*/case.log \

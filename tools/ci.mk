@@ -3,15 +3,15 @@
 # folder share a lane, because the stamps there must never be refreshed by two makes at once. Each
 # lane runs on cores of its own, so that sign-off, whose -j follows the cores that it may use, and the
 # tools' 8 threads never ask for more than the machine's 15 cores.
-CI_LANES := signoff release grade rev2
+CI_LANES := signoff release grade rev3
 CI_LANE_signoff := ci-signoff ci-xcheck ci-bench ci-metal1 ci-interface
 CI_LANE_release := ci-place eqcheck ci-early ci-floorplan ci-cases
 CI_LANE_grade := ci-eco-bench ci-grade
-CI_LANE_rev2 := ci-rev2
+CI_LANE_rev3 := ci-rev3
 CI_CORES_signoff := 0-3
 CI_CORES_release := 4-7
 CI_CORES_grade := 8-11
-CI_CORES_rev2 := 12-14
+CI_CORES_rev3 := 12-14
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 # On a machine with fewer than 15 cores the lanes share every core rather than fail in taskset.
 CI_PINNED := $(shell [ "$$(nproc 2> /dev/null || echo 0)" -ge 15 ] && command -v taskset > /dev/null && echo yes)
@@ -84,11 +84,16 @@ ci-spare: spare-ci
 
 # the second base's flow through placement, its checks with the spare check and its case, its
 # equivalence, sign-off's early checks and its bench
+# CI runs release 1.5's lane in its place, which runs the same scripts on the repaired RTL.
 ci-rev2: rev2-ci
+
+# release 1.5's flow through placement, its checks with the spare check and its case, its
+# equivalence, sign-off's early checks and its bench
+ci-rev3: rev3-ci
 
 # the fix's bench through sign-off, and the internal bench and the faulty RTL cases of the
 # twice-patched copy
 ci-metal1: metal1-ci
 
-# the interface cases of the twice-patched RTL with their listed misses, and the comparison's failing cases
+# the interface cases of release 1.5's RTL, release 1.4's listed misses, and the comparison's failing cases
 ci-interface: interface-cases interface-cases-case
