@@ -1,26 +1,30 @@
-# interface cases S2 and S3 of the release 1.3 review, on the twice-patched RTL
+# interface cases, on the RTL of a patched copy
 # Each case runs in the simulator on its own. The target passes when exactly the cases of the miss
 # list miss, each on its listed check, and every other case passes. A run without a verdict fails it.
+# The default is release 1.5's RTL with no listed miss.
 INTERFACE_DIR ?= $(BUILD)/interface
 INTERFACE_BENCH := tests/bench/dwb_interface_tb.sv
-INTERFACE_MISSES ?= tests/cases/interface_misses.txt
+INTERFACE_COPY ?= $(BUILD)/rev3
+INTERFACE_MISSES ?= /dev/null
 INTERFACE_CASES ?= s2_no_answer s2_one_answer s2_two_answers s2_two_answers_in_flight \
   s2_counter_no_answer s2_counter_two_answers s2_counter_answers_in_flight \
-  s3_fall_at_beat_1 s3_fall_at_beat_64 s3_fall_at_beat_126 s3_fall_at_last_beat s3_port1_idle
+  s3_fall_at_beat_1 s3_fall_at_beat_64 s3_fall_at_beat_126 s3_fall_at_last_beat s3_port1_idle \
+  drain_busy_100 drain_busy_119 drain_busy_127 s2_discard_answers s2_six_reads \
+  order_answer_before_result data_not_held data_not_held_two_answers
 # faulty RTL for the cases below: a sed script applied to a copy of the twice-patched RTL
 INTERFACE_RTL_SED ?=
 
 .PHONY: interface-cases interface-cases-case
 
 # The RTL comes from the copy's design.json, the packages from the copy, so that the bench reads
-# release 1.3's constants.
-interface-cases: $(FIX_DIR)/patch.log
+# the copy's constants.
+interface-cases: $(INTERFACE_COPY)/patch.log
 	@[ -r $(INTERFACE_MISSES) ] || { echo "interface-cases: $(INTERFACE_MISSES) is missing"; exit 1; }
 	@rm -rf $(INTERFACE_DIR)
 	@mkdir -p $(INTERFACE_DIR)
 	@start=$$(date +%s); \
-	rtl=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FIX_DESIGN)); \
-	[ -n "$$rtl" ] || { echo "interface-cases: $(FIX_DESIGN) lists no RTL"; exit 1; }; \
+	rtl=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(INTERFACE_COPY)/design.json); \
+	[ -n "$$rtl" ] || { echo "interface-cases: $(INTERFACE_COPY)/design.json lists no RTL"; exit 1; }; \
 	if [ -n "$(INTERFACE_RTL_SED)" ]; then \
 	  changed=0; faulty=""; \
 	  for file in $$rtl; do \
@@ -32,7 +36,7 @@ interface-cases: $(FIX_DIR)/patch.log
 	  [ $$changed -gt 0 ] || { echo "interface-cases: $(INTERFACE_RTL_SED) changes no RTL file"; exit 1; }; \
 	  rtl=$$faulty; \
 	fi; \
-	sources="$$rtl $(FIX_SOURCE)/model/dwb_model_pkg.sv $(FIX_SOURCE)/tb/dwb_tb_pkg.sv $(INTERFACE_BENCH)"; \
+	sources="$$rtl $(INTERFACE_COPY)/src/model/dwb_model_pkg.sv $(INTERFACE_COPY)/src/tb/dwb_tb_pkg.sv $(INTERFACE_BENCH)"; \
 	for name in $(INTERFACE_CASES); do \
 	  log=$(INTERFACE_DIR)/$$name.log; \
 	  if $(call interface_run,$$log,$$name,$$sources); then status=0; else status=$$?; fi; \
@@ -49,16 +53,16 @@ interface-cases: $(FIX_DIR)/patch.log
 	echo "interface-cases: $(words $(INTERFACE_CASES)) runs in $$(( $$(date +%s) - start )) s"; \
 	exit $$result
 
-# Each comparison must fail: an empty miss list, a list that names a case that passes, and a case on
-# faulty RTL that the bench passes on the intact RTL.
-interface-cases-case: $(FIX_DIR)/patch.log
-	@if $(MAKE) --no-print-directory interface-cases INTERFACE_MISSES=/dev/null \
-	  INTERFACE_DIR=$(BUILD)/interface-case-empty > $(BUILD)/interface-case-empty.log 2>&1; then \
-	  cat $(BUILD)/interface-case-empty.log; echo "interface-cases-case: passed with an empty miss list, but must fail"; exit 1; \
-	fi
-	@grep -q '^interface: FAIL .*: unlisted miss on ' $(BUILD)/interface-case-empty.log \
-	  || { tail -n 20 $(BUILD)/interface-case-empty.log; echo "interface-cases-case: the empty list failed for another reason"; exit 1; }
-	@echo "interface-cases-case: an empty miss list fails as it must ($$(grep -c '^interface: FAIL' $(BUILD)/interface-case-empty.log) unlisted misses)"
+# Release 1.4's RTL must miss exactly the cases of its list, each on its listed check, which shows
+# that the cases find the faults that release 1.5 repairs. Each comparison after it must fail: a
+# list that names a case that passes, and a case on faulty RTL that the bench passes on the intact RTL.
+INTERFACE_RELEASE14_MISSES := tests/cases/interface_misses_release14.txt
+
+interface-cases-case: $(INTERFACE_COPY)/patch.log $(FIX_DIR)/patch.log
+	@$(MAKE) --no-print-directory interface-cases INTERFACE_COPY=$(FIX_DIR) INTERFACE_MISSES=$(INTERFACE_RELEASE14_MISSES) \
+	  INTERFACE_DIR=$(BUILD)/interface-case-release14 > $(BUILD)/interface-case-release14.log 2>&1 \
+	  || { cat $(BUILD)/interface-case-release14.log; echo "interface-cases-case: release 1.4's RTL does not miss as $(INTERFACE_RELEASE14_MISSES) lists"; exit 1; }
+	@echo "interface-cases-case: release 1.4's RTL misses as listed ($$(grep -c ': listed miss on ' $(BUILD)/interface-case-release14.log) cases)"
 	@if $(MAKE) --no-print-directory interface-cases INTERFACE_CASES=s2_no_answer \
 	  INTERFACE_MISSES=tests/cases/interface_misses_passing.txt INTERFACE_DIR=$(BUILD)/interface-case-passing \
 	  > $(BUILD)/interface-case-passing.log 2>&1; then \

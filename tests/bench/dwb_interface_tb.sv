@@ -5,6 +5,10 @@ module dwb_interface_tb;
 
   localparam int LATENCY_LIMIT = 12;
   localparam int CASE_CYCLES = 20000;
+  // A missed block goes to an idle drain port once its result is out, within the descriptor's
+  // limit. Its first read then waits at most three cycles for its buffer bank and crosses the
+  // nine-beat output pipeline.
+  localparam int DRAIN_START_LIMIT = LATENCY_LIMIT + 3 + DRAIN_PIPELINE_BEATS;
 
   typedef struct {
     logic [255:0] data;
@@ -167,6 +171,11 @@ module dwb_interface_tb;
   logic [71:0] invalidation_value = '0;
   bit invalidation_loaded = 0;
   longint port1_ready_edges [$];
+  int drain_count [2] = '{0, 0};
+  int drain0_stop = -1;
+  int invalidations_spread = 0;
+  longint invalidation_start = 0;
+  int invalidation_bank = 0;
 
   function automatic void fail(string check, string message);
     failures++;
@@ -203,9 +212,17 @@ module dwb_interface_tb;
       invalidation_value = {random.next(), 8'(random.below(256))};
       invalidation_loaded = 1;
     end
+    if (invalidations_spread > 0 && !invalidation_loaded && cycle >= invalidation_start) begin
+      invalidation_value = {random.next(), 8'(random.below(256))};
+      invalidation_value[10:8] = 3'(invalidation_bank);
+      invalidation_bank++;
+      invalidations_spread--;
+      invalidation_loaded = 1;
+    end
     inv_valid = invalidation_loaded;
     inv_data = invalidation_value;
     dsc_ready = descriptor_ready_value;
+    drn0_tready = drain0_stop < 0 || drain_count[0] < drain0_stop;
   end
 
   // transfers, numbered by the rising edge that makes them
@@ -241,9 +258,11 @@ module dwb_interface_tb;
       end
       if (drn0_tvalid === 1'b1 && drn0_tready === 1'b1) begin
         drained.push_back('{cycle, 0, drn0_tdata, drn0_tlast, drn0_tuser});
+        drain_count[0]++;
       end
       if (drn1_tvalid === 1'b1 && drn1_tready === 1'b1) begin
         drained.push_back('{cycle, 1, drn1_tdata, drn1_tlast, drn1_tuser});
+        drain_count[1]++;
       end
     end
     if (cycle > CASE_CYCLES) begin
@@ -377,8 +396,9 @@ module dwb_interface_tb;
     return position;
   endfunction
 
-  // a miss leaves {tag, reference} and then at once {fingerprint, reference}, within the latency limit
-  function automatic int expect_miss(interface_packet packet, logic [31:0] reference, string label);
+  // A miss leaves {tag, reference} and then at once {fingerprint, reference}. With timed set it
+  // leaves within the latency limit, which holds only while dsc_ready is high.
+  function automatic int expect_miss(interface_packet packet, logic [31:0] reference, string label, bit timed = 1);
     int position;
     longint latency;
     position = find_tagged(packet.tag, 8'b0001_0101);
@@ -397,7 +417,7 @@ module dwb_interface_tb;
                                         packet.content.fingerprint, reference));
     end
     latency = descriptors[position].at - last_taken(packet);
-    if (latency > LATENCY_LIMIT) begin
+    if (timed && latency > LATENCY_LIMIT) begin
       fail("latency", $sformatf("%s: tag %h left its descriptor %0d cycles after its last beat", label, packet.tag,
                                 latency));
     end
@@ -453,6 +473,36 @@ module dwb_interface_tb;
     end
   endfunction
 
+  // edge of the first drained beat of a block, and its port
+  function automatic longint drain_start(interface_packet packet, output int port);
+    port = -1;
+    foreach (drained[index]) begin
+      if (drained[index].user[95:32] == packet.tag) begin
+        port = drained[index].port;
+        return drained[index].at;
+      end
+    end
+    return -1;
+  endfunction
+
+  // each drain port carries one block at a time, and changes block only after a last beat
+  function automatic void expect_whole_blocks(string label);
+    logic [63:0] current [2];
+    bit open [2];
+    open = '{0, 0};
+    foreach (drained[index]) begin
+      int port;
+      port = drained[index].port;
+      if (open[port] && drained[index].user[95:32] != current[port]) begin
+        fail("drain_one_block", $sformatf("%s: drain port %0d sent a beat of tag %h at %0d inside the block of tag %h",
+                                          label, port, drained[index].user[95:32], drained[index].at, current[port]));
+        return;
+      end
+      current[port] = drained[index].user[95:32];
+      open[port] = !drained[index].last;
+    end
+  endfunction
+
   function automatic void expect_all_taken(interface_packet packet, string label);
     for (int index = 0; index < packet.beats; index++) begin
       if (taken(packet, index) < 0) begin
@@ -496,10 +546,13 @@ module dwb_interface_tb;
     void'(expect_answer(read, value, label));
   endtask
 
-  // Edge at which port 0 takes each configuration packet of list, by the interface's rule: a
+  // Edge at which port 0 takes the last beat of each packet of list, by the interface's rule: a
   // packet waits for its beat, for the edge after the take of the packet ahead, and while two
   // answers are outstanding as seen one cycle earlier. An answer is outstanding from its packet's
-  // take until its descriptor is accepted. The packet then takes effect three edges after its take.
+  // take until its descriptor is accepted. A configuration packet then takes effect three edges after
+  // its take. The list holds configuration packets and blocks that port 0 discards. A packet that
+  // waited at the pin starts from its take there, so a hold at the pin passes when it ends no earlier
+  // than the rule's.
   function automatic void predict_takes(interface_packet list [$], output longint takes [$]);
     longint accepted [$];
     longint edge_number;
@@ -511,7 +564,7 @@ module dwb_interface_tb;
       accepted.push_back(position >= 0 ? descriptors[position].at : 64'h7FFF_FFFF);
     end
     foreach (list[index]) begin
-      edge_number = taken(list[index]) + 1;
+      edge_number = last_taken(list[index]) + 1;
       if (index > 0 && edge_number < takes[index - 1] + 2) begin
         edge_number = takes[index - 1] + 2;
       end
@@ -532,7 +585,8 @@ module dwb_interface_tb;
   endfunction
 
   // S2: with answers outstanding, a CONTROL write of 2 is followed at once by a data block. The
-  // answers wait at the descriptor port, or with waiting at 0 are still on their way to it.
+  // answers wait at the descriptor port, or with waiting at 0 are still on their way to it. Where
+  // port 0 holds the write at the pin, its take there starts the hold rule.
 
   task automatic case_s2(int answers, bit waiting);
     interface_packet reads [$];
@@ -561,18 +615,16 @@ module dwb_interface_tb;
       settle(20);
     end
 
+    // The write may wait at the pin or inside the port, so dsc_ready rises after a fixed time.
     write = configuration(OPCODE_WRITE, REGISTER_CONTROL, CONTROL_COUNT_CONFIG_ERRORS);
     block = data_block(0);
     send(write);
     send(block);
-    while (taken(write) < 0) begin
-      @(negedge clk);
-    end
-    accept_edge = taken(write);
     settle(30);
     descriptor_ready_value = 1'b1;
     wait_sent();
     wait_quiet();
+    accept_edge = taken(write);
 
     // what left, in stream order
     foreach (reads[index]) begin
@@ -606,6 +658,13 @@ module dwb_interface_tb;
           break;
         end
       end
+    end
+
+    // the answer is complete at W + 1, and the hold rule gives the earliest W
+    if (write_position >= 0 && descriptors[write_position].at < write_take + 4) begin
+      fail("hold_effect", $sformatf(
+           "S2: the answer of the CONTROL write taken at the pins at %0d was accepted at %0d, before W + 1 = %0d by the hold rule with %0d answers outstanding",
+           accept_edge, descriptors[write_position].at, write_take + 4, answers));
     end
 
     // COUNT_CONFIG_ERRORS is 1 behind the write, and the discarded block counts as well
@@ -812,6 +871,428 @@ module dwb_interface_tb;
     read_register(REGISTER_MISS_COUNT, beat_at_fall >= 0 ? 32'd2 : 32'd1, "S3 MISS_COUNT");
   endtask
 
+  // Drain: drn0_tready falls once drain port 0 has sent beats_sent beats of a block and stays low, and
+  // a block of port 1 misses 30 cycles later. Drain port 0 is idle only once it has sent the last beat
+  // of its block, so drain port 1, idle, must take the second block at once.
+  task automatic case_drain_busy(int beats_sent);
+    interface_packet first;
+    interface_packet second;
+    longint fall;
+    longint release_edge;
+    longint first_start;
+    longint second_start;
+    int first_port;
+    int second_port;
+    int sent;
+    logic [31:0] next_reference;
+
+    next_reference = 32'h0000_4000;
+    start_up(next_reference);
+
+    drain0_stop = beats_sent;
+    first = data_block(0);
+    send(first);
+    while (drain_count[0] < beats_sent) begin
+      @(negedge clk);
+    end
+    fall = cycle;
+    second = data_block(1);
+    send(second, fall + 30);
+    while (last_taken(second) < 0) begin
+      @(negedge clk);
+    end
+
+    // drn0_tready stays low well past the bound
+    settle(DRAIN_START_LIMIT + 80);
+    release_edge = cycle;
+    drain0_stop = -1;
+    wait_sent();
+    wait_quiet();
+
+    first_start = drain_start(first, first_port);
+    second_start = drain_start(second, second_port);
+    sent = 0;
+    foreach (drained[index]) begin
+      if (drained[index].user[95:32] == first.tag && drained[index].at <= release_edge) begin
+        sent++;
+      end
+    end
+    note($sformatf("drain: first block from drain port %0d at %0d, %0d beats sent by %0d, drn0_tready low from edge %0d to %0d",
+                   first_port, first_start, sent, fall, fall + 1, release_edge));
+    note($sformatf("drain: second block, last beat at %0d, from drain port %0d at %0d, %0d cycles after its last beat",
+                   last_taken(second), second_port, second_start, second_start - last_taken(second)));
+    if (first_port != 0 || sent != beats_sent) begin
+      fail("set_up", $sformatf("drain: the first block started on drain port %0d and sent %0d beats before tready fell, not 0 and %0d",
+                               first_port, sent, beats_sent));
+    end
+    if (second_port != 1) begin
+      fail("drain_idle_port", $sformatf(
+           "drain: the block of tag %h, last beat at %0d, went to drain port %0d and started at %0d, while drain port 0 had sent %0d of %0d beats with tready low and drain port 1 was idle",
+           second.tag, last_taken(second), second_port, second_start, beats_sent, BLOCK_BEATS));
+    end else if (second_start > last_taken(second) + DRAIN_START_LIMIT) begin
+      fail("drain_idle_port", $sformatf("drain: idle drain port 1 started the block of tag %h at %0d, %0d cycles after its last beat, limit %0d",
+                                        second.tag, second_start, second_start - last_taken(second), DRAIN_START_LIMIT));
+    end
+
+    // both blocks complete once drn0_tready is back
+    void'(expect_miss(first, next_reference, "drain first block"));
+    void'(expect_miss(second, next_reference + 1, "drain second block"));
+    expect_drained(first, next_reference, "drain first block");
+    expect_drained(second, next_reference + 1, "drain second block");
+    expect_whole_blocks("drain");
+    if (second_port == 1) begin
+      longint previous;
+      previous = -1;
+      foreach (drained[index]) begin
+        if (drained[index].user[95:32] == second.tag) begin
+          if (previous >= 0 && drained[index].at != previous + 1) begin
+            fail("drain_rate", $sformatf("drain: drain port 1 sent beats of tag %h at %0d and %0d with tready high",
+                                         second.tag, previous, drained[index].at));
+            break;
+          end
+          previous = drained[index].at;
+        end
+      end
+    end
+    read_register(REGISTER_MISS_COUNT, 32'd2, "drain MISS_COUNT");
+  endtask
+
+  // S2 with discarded blocks: while ENABLE is 0 and dsc_ready low, port 0 is offered five data blocks
+  // back to back and then a read. Each code-2 descriptor is an answer from the take of its block's
+  // last beat, so the third last beat waits until the first descriptor is accepted.
+  task automatic case_s2_discard();
+    interface_packet disable_write;
+    interface_packet blocks [$];
+    interface_packet read;
+    interface_packet list [$];
+    longint takes [$];
+    longint first_accept;
+    int positions [$];
+    int read_position;
+    int ahead;
+
+    start_up(32'h0000_5000);
+    disable_write = configuration(OPCODE_WRITE, REGISTER_CONTROL, 32'd0);
+    send(disable_write);
+    wait_quiet();
+    void'(expect_answer(disable_write, 32'd0, "S2 discard CONTROL write of 0"));
+
+    descriptor_ready_value = 1'b0;
+    settle(2);
+    for (int index = 0; index < 5; index++) begin
+      blocks.push_back(data_block(0));
+      send(blocks[index]);
+    end
+    read = configuration(OPCODE_READ, REGISTER_CONTROL, 32'd0);
+    send(read);
+    while (taken(blocks[0]) < 0) begin
+      @(negedge clk);
+    end
+
+    // long enough for every block and the read without a hold
+    settle(6 * BLOCK_BEATS + 40);
+    descriptor_ready_value = 1'b1;
+    wait_sent();
+    wait_quiet();
+
+    foreach (blocks[index]) begin
+      positions.push_back(expect_error(blocks[index], CODE_DISABLED, $sformatf("S2 discard block %0d", index)));
+      expect_all_taken(blocks[index], "S2 discard");
+      expect_not_drained(blocks[index], "S2 discard");
+    end
+    read_position = expect_answer(read, 32'd0, "S2 discard CONTROL read behind the blocks");
+    first_accept = positions[0] >= 0 ? descriptors[positions[0]].at : -1;
+    ahead = 0;
+    foreach (blocks[index]) begin
+      if (last_taken(blocks[index]) >= 0 && last_taken(blocks[index]) <= first_accept) begin
+        ahead++;
+      end
+    end
+    note($sformatf("S2 discard: first code-2 descriptor accepted at %0d, %0d last beats taken at the pins by then",
+                   first_accept, ahead));
+
+    // hold of each last beat while two answers are outstanding
+    list = blocks;
+    list.push_back(read);
+    predict_takes(list, takes);
+    foreach (list[index]) begin
+      note($sformatf("S2 discard: packet %0d, last beat taken at the pins at %0d, by the hold rule taken at %0d",
+                     index, last_taken(list[index]), takes[index]));
+    end
+    for (int index = 0; index + 1 < list.size(); index++) begin
+      // only the first beat of the next packet fits in the input buffer behind a held last beat
+      if (list[index + 1].beats > 1 && taken(list[index + 1], 1) >= 0 && taken(list[index + 1], 1) <= takes[index]) begin
+        fail("hold_discard", $sformatf(
+             "S2 discard: port 0 took beat 1 of block %0d at %0d, while the last beat of block %0d was held until %0d by two answers outstanding (first accepted at %0d)",
+             index + 1, taken(list[index + 1], 1), index, takes[index], first_accept));
+        break;
+      end
+    end
+
+    // code-2 descriptors in stream order, then the read's answer
+    for (int index = 0; index + 1 < positions.size(); index++) begin
+      expect_order(positions[index], positions[index + 1], "S2 discard code-2 descriptors in stream order");
+    end
+    expect_order(positions[positions.size() - 1], read_position, "S2 discard read answer behind the code-2 descriptors");
+    read_register(REGISTER_ERROR_COUNT, 32'd5, "S2 discard ERROR_COUNT");
+    read_register(REGISTER_NEXT_REF, 32'h0000_5000, "S2 discard NEXT_REF, no lookup");
+  endtask
+
+  // S2 with six reads: six reads of INVALIDATION_COUNT are offered while dsc_ready is low and 200
+  // invalidations spread over the banks arrive. Two outstanding answers hold the third read until
+  // the first answer is accepted, by which time every invalidation has counted.
+  task automatic case_s2_six_reads();
+    interface_packet clear;
+    interface_packet reads [$];
+    longint takes [$];
+    longint start;
+    longint first_accept;
+    longint effect;
+    logic [31:0] value;
+    int positions [$];
+    int ahead;
+    int count;
+
+    start_up(32'h0000_6000);
+    clear = configuration(OPCODE_WRITE, REGISTER_INVALIDATION_COUNT, 32'd0);
+    send(clear);
+    while (find_tagged(clear.tag, 8'b0001_1000) < 0) begin
+      @(negedge clk);
+    end
+    void'(expect_answer(clear, 32'd0, "S2 six reads INVALIDATION_COUNT write"));
+
+    descriptor_ready_value = 1'b0;
+    start = cycle + 1;
+    for (int index = 0; index < 6; index++) begin
+      reads.push_back(configuration(OPCODE_READ, REGISTER_INVALIDATION_COUNT, 32'd0));
+      send(reads[index], start);
+    end
+    invalidation_start = start;
+    invalidations_spread = 200;
+    while (cycle < start + 200) begin
+      @(negedge clk);
+    end
+    descriptor_ready_value = 1'b1;
+    wait_sent();
+    wait_quiet();
+
+    foreach (reads[index]) begin
+      positions.push_back(find_tagged(reads[index].tag, 8'b0001_1000));
+      if (positions[index] < 0 || descriptors[positions[index]].kind != KIND_ANSWER) begin
+        fail("answer", $sformatf("S2 six reads: no answer to read %0d", index));
+        return;
+      end
+    end
+    for (int index = 0; index + 1 < positions.size(); index++) begin
+      expect_order(positions[index], positions[index + 1], "S2 six reads answers in stream order");
+    end
+    if (invalidation_edges.size() != 200) begin
+      fail("set_up", $sformatf("S2 six reads: %0d invalidations accepted, not 200", invalidation_edges.size()));
+      return;
+    end
+    note($sformatf("S2 six reads: offered from %0d, invalidations accepted from %0d to %0d", start,
+                   invalidation_edges[0], invalidation_edges[199]));
+
+    first_accept = descriptors[positions[0]].at;
+    ahead = 0;
+    foreach (reads[index]) begin
+      if (taken(reads[index]) >= 0 && taken(reads[index]) <= first_accept) begin
+        ahead++;
+      end
+    end
+    if (ahead > 4) begin
+      fail("hold_reads", $sformatf(
+           "S2 six reads: port 0 took %0d reads at the pins by %0d, when the first answer was accepted; two outstanding answers hold the third, and the input buffer holds two",
+           ahead, first_accept));
+    end
+    value = descriptors[positions[2]].data[31:0];
+    if (value < 32'd200) begin
+      fail("third_read", $sformatf("S2 six reads: the third read, taken at the pins at %0d, answered %0d at %0d, expected at least 200",
+                                   taken(reads[2]), value, descriptors[positions[2]].at));
+    end
+
+    // each read counts the invalidations with I + 1 <= W - 2
+    predict_takes(reads, takes);
+    foreach (reads[index]) begin
+      effect = takes[index] + 3;
+      count = 0;
+      foreach (invalidation_edges[position]) begin
+        if (invalidation_edges[position] + 1 <= effect - 2) begin
+          count++;
+        end
+      end
+      value = descriptors[positions[index]].data[31:0];
+      note($sformatf("S2 six reads: read %0d taken at the pins at %0d, answer %0d accepted at %0d, hold rule W = %0d gives %0d",
+                     index, taken(reads[index]), value, descriptors[positions[index]].at, effect, count));
+      if (value != 32'(count)) begin
+        fail("read_value", $sformatf("S2 six reads: read %0d answered %0d, where the hold rule puts it at W = %0d with %0d invalidations counted",
+                                     index, value, effect, count));
+      end
+    end
+  endtask
+
+  // Order with an answer queued ahead of a result: while dsc_ready is low, ahead blocks on port 0
+  // miss and fill the descriptor output, a read of NEXT_REF is answered, and a last block completes
+  // its lookup after the answer. The blocks ahead keep their slots, so the last block takes the slot
+  // after theirs. Once dsc_ready rises, descriptors leave in completion order.
+  task automatic case_order_answer(int ahead);
+    interface_packet blocks [$];
+    interface_packet read;
+    interface_packet last;
+    logic [31:0] next_reference;
+    longint answer_complete;
+    longint result_complete;
+    longint rise;
+    int first;
+    logic [2:0] kinds [$];
+    logic [95:0] values [$];
+    string labels [$];
+
+    next_reference = 32'h0000_7000 + 32'(ahead) * 32'h100;
+    start_up(next_reference);
+    descriptor_ready_value = 1'b0;
+    for (int index = 0; index < ahead; index++) begin
+      blocks.push_back(data_block(0));
+      send(blocks[index]);
+    end
+    wait_sent();
+    settle(20);
+
+    read = configuration(OPCODE_READ, REGISTER_NEXT_REF, 32'd0);
+    last = data_block(0);
+    send(read);
+    send(last);
+    wait_sent();
+    settle(30);
+
+    // no answer is outstanding ahead of the read, so it takes effect at A + 4
+    answer_complete = taken(read) + 5;
+    result_complete = last_taken(last) + 8;
+    note($sformatf("order: %0d blocks ahead, answer complete at %0d, last block's result at %0d or later", ahead,
+                   answer_complete, result_complete));
+    if (ahead > 0 && last_taken(blocks[ahead - 1]) + 8 >= answer_complete) begin
+      fail("set_up", $sformatf("order: the last block ahead ended at %0d, too close to the read taken at %0d",
+                               last_taken(blocks[ahead - 1]), taken(read)));
+    end
+    if (answer_complete >= result_complete) begin
+      fail("set_up", $sformatf("order: the answer, complete at %0d, is not older than the result complete from %0d",
+                               answer_complete, result_complete));
+    end
+
+    // completion order: the misses ahead, the answer, then the last block's miss
+    foreach (blocks[index]) begin
+      kinds.push_back(KIND_MISS);
+      values.push_back({blocks[index].tag, next_reference + 32'(index)});
+      labels.push_back($sformatf("the first beat of the miss of block %0d ahead", index));
+      kinds.push_back(KIND_MISS_FINGERPRINT);
+      values.push_back({blocks[index].content.fingerprint, next_reference + 32'(index)});
+      labels.push_back($sformatf("the second beat of the miss of block %0d ahead", index));
+    end
+    kinds.push_back(KIND_ANSWER);
+    values.push_back({read.tag, next_reference + 32'(ahead)});
+    labels.push_back("the answer to the NEXT_REF read");
+    kinds.push_back(KIND_MISS);
+    values.push_back({last.tag, next_reference + 32'(ahead)});
+    labels.push_back("the first beat of the last block's miss");
+    kinds.push_back(KIND_MISS_FINGERPRINT);
+    values.push_back({last.content.fingerprint, next_reference + 32'(ahead)});
+    labels.push_back("the second beat of the last block's miss");
+
+    first = descriptors.size();
+    rise = cycle;
+    descriptor_ready_value = 1'b1;
+    while (descriptors.size() < first + kinds.size() && cycle < rise + 100) begin
+      @(negedge clk);
+    end
+    foreach (kinds[index]) begin
+      if (first + index >= descriptors.size()) begin
+        fail("descriptor_order", $sformatf("order: %0d blocks ahead hold slots; descriptor %0d after dsc_ready rose at %0d never left, expected %s",
+                                           ahead, index, rise, labels[index]));
+        break;
+      end
+      if (descriptors[first + index].kind != kinds[index] || descriptors[first + index].data != values[index]) begin
+        fail("descriptor_order", $sformatf(
+             "order: %0d blocks ahead hold slots; descriptor %0d after dsc_ready rose left at %0d as kind %0d data %h, expected %s (kind %0d data %h); the answer is complete at %0d, the last block's result from %0d",
+             ahead, index, descriptors[first + index].at, descriptors[first + index].kind, descriptors[first + index].data,
+             labels[index], kinds[index], values[index], answer_complete, result_complete));
+        break;
+      end
+    end
+
+    wait_quiet();
+    if (descriptors.size() != first + kinds.size()) begin
+      fail("descriptor_once", $sformatf("order: %0d descriptors left after dsc_ready rose, expected %0d",
+                                        descriptors.size() - first, kinds.size()));
+    end
+    foreach (blocks[index]) begin
+      expect_drained(blocks[index], next_reference + 32'(index), "order block ahead");
+    end
+    expect_drained(last, next_reference + 32'(ahead), "order last block");
+  endtask
+
+  // Data blocks are not held for answers: with answers outstanding while dsc_ready is low, port 0
+  // takes a block with ENABLE at 1 at one beat per cycle from its first beat to its last. With one
+  // answer the whole block passes before dsc_ready rises. With two, its first beat may wait at the
+  // pin, so dsc_ready rises after a fixed time. The block is offered once the four-cycle hold behind
+  // the last read is over, because that hold may be made inside the port and stop the pins.
+  task automatic case_data_not_held(int answers);
+    interface_packet reads [$];
+    interface_packet block;
+    logic [31:0] next_reference;
+    longint rise;
+    int positions [$];
+    int block_position;
+
+    next_reference = 32'h0000_8000;
+    start_up(next_reference);
+    descriptor_ready_value = 1'b0;
+    for (int index = 0; index < answers; index++) begin
+      reads.push_back(configuration(OPCODE_READ, REGISTER_NEXT_REF, 32'd0));
+      send(reads[index]);
+    end
+    while (last_taken(reads[answers - 1]) < 0) begin
+      @(negedge clk);
+    end
+    block = data_block(0);
+    send(block, last_taken(reads[answers - 1]) + 10);
+    settle(answers < 2 ? BLOCK_BEATS + 50 : 40);
+    rise = cycle;
+    descriptor_ready_value = 1'b1;
+    wait_sent();
+    wait_quiet();
+
+    note($sformatf("data not held: answers outstanding %0d, block from %0d to %0d, dsc_ready high from %0d", answers,
+                   taken(block), last_taken(block), rise));
+    expect_all_taken(block, "data not held");
+    for (int index = 1; index < BLOCK_BEATS; index++) begin
+      if (taken(block, index) != taken(block, index - 1) + 1) begin
+        fail("data_held", $sformatf(
+             "data not held: with answers outstanding (%0d), port 0 took beat %0d of the block at %0d, %0d cycles after beat %0d at %0d",
+             answers, index, taken(block, index), taken(block, index) - taken(block, index - 1), index - 1,
+             taken(block, index - 1)));
+        break;
+      end
+    end
+    if (answers < 2 && (last_taken(block) < 0 || last_taken(block) > rise)) begin
+      fail("data_held", $sformatf("data not held: with one answer outstanding, the block's last beat was taken at %0d, after dsc_ready rose at %0d",
+                                  last_taken(block), rise));
+    end
+
+    foreach (reads[index]) begin
+      positions.push_back(expect_answer(reads[index], next_reference, "data not held NEXT_REF read"));
+    end
+    block_position = expect_miss(block, next_reference, "data not held block", 0);
+    foreach (positions[index]) begin
+      expect_order(positions[index], block_position, "data not held answer ahead of the miss");
+    end
+    if (block_position >= 0 && descriptors[block_position].at <= rise) begin
+      fail("miss_descriptor", $sformatf("data not held: the miss left at %0d, before dsc_ready rose at %0d",
+                                        descriptors[block_position].at, rise));
+    end
+    expect_drained(block, next_reference, "data not held block");
+    read_register(REGISTER_MISS_COUNT, 32'd1, "data not held MISS_COUNT");
+  endtask
+
   function automatic void conclude();
     if (failures == 0) begin
       $display("CASE %s PASS", case_name);
@@ -846,6 +1327,18 @@ module dwb_interface_tb;
       "s3_fall_at_beat_126": case_s3(126);
       "s3_fall_at_last_beat": case_s3(127);
       "s3_port1_idle": case_s3(-1);
+      "drain_busy_100": case_drain_busy(100);
+      "drain_busy_119": case_drain_busy(119);
+      "drain_busy_127": case_drain_busy(127);
+      "s2_discard_answers": case_s2_discard();
+      "s2_six_reads": case_s2_six_reads();
+      "order_answer_before_result": begin
+        for (int ahead = 0; ahead < 8; ahead++) begin
+          case_order_answer(ahead);
+        end
+      end
+      "data_not_held": case_data_not_held(1);
+      "data_not_held_two_answers": case_data_not_held(2);
       default: fail("case", $sformatf("unknown case %s", case_name));
     endcase
     conclude();
