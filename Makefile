@@ -80,6 +80,7 @@ include metal1.mk
 include interface.mk
 include recovery.mk
 include rev2.mk
+include rev3.mk
 
 # placed design checks
 # The flow's form of the functional constraints and sign-off's form of both modes are read on the
@@ -114,7 +115,7 @@ check-constraint-cases: $(SYNTH_NETLIST)
 	  echo "$$case: fails as it must ($$(grep '^FAIL' $(BUILD)/constraints/$$name.log | head -n 1))"; \
 	done
 
-.PHONY: model bench signoff signoff-dwb signoff-dwb-eco1 signoff-dwb-1100mhz signoff-dwb-1100mhz-spare signoff-dwb-1100mhz-metal1 signoff-dwb-1100mhz-rev2 clean
+.PHONY: model bench signoff signoff-dwb signoff-dwb-eco1 signoff-dwb-1100mhz signoff-dwb-1100mhz-spare signoff-dwb-1100mhz-metal1 signoff-dwb-1100mhz-rev2 signoff-dwb-1100mhz-rev3 clean
 
 model:
 	@if [ -f model/Makefile ]; then $(MAKE) -C model; \
@@ -127,11 +128,11 @@ bench:
 # Builds release 1.0's layout, then runs the own checks in three lanes side by side: release 1.0's
 # with those of release 1.3's spare base and metal fix, those of release 1.1's ECO with the grade of
 # release 1.2 and release 1.1's layout timed at the grade's period, and those of release 1.4's second
-# base. Each configuration's sign-off starts once its own checks have passed, on six threads. One
+# base and of release 1.5. Each configuration's sign-off starts once its own checks have passed, on six threads. One
 # runs at a time until the first lane ends, and two after that while the machine has
 # SIGNOFF_SLOT_GB of memory free: a sign-off holds 15 to 20 GB at its peak, and three at once ran out
-# of the machine's 47 GB. SIGNOFF_FLAGS goes to all six, unless SIGNOFF_FLAGS_DWB, _ECO, _GRADE,
-# _SPARE, _FIX or _REV2 names one's own, and --record renews runs/signoff.csv, one run after another.
+# of the machine's 47 GB. SIGNOFF_FLAGS goes to all seven, unless SIGNOFF_FLAGS_DWB, _ECO, _GRADE,
+# _SPARE, _FIX, _REV2 or _REV3 names one's own, and --record renews runs/signoff.csv, one run after another.
 # signoff-NAME runs one alone.
 FLOW_LAST ?= $(if $(wildcard flow/flow.mk),place)
 RELEASE_STAGES = synth $(FLOW_LAST) $(SIGNOFF_STAGES)
@@ -144,14 +145,16 @@ SIGNOFF_FLAGS_GRADE ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_SPARE ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_FIX ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_REV2 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_REV3 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) $(SPARE_SIGNOFF_CONFIG) $(FIX_SIGNOFF_CONFIG) \
-  $(REV2_SIGNOFF_CONFIG)
+  $(REV2_SIGNOFF_CONFIG) $(REV3_SIGNOFF_CONFIG)
 SIGNOFF_CHECKS_DWB ?= $(RELEASE_STAGES)
 SIGNOFF_CHECKS_ECO ?= eco-checks
 SIGNOFF_CHECKS_GRADE ?= grade-checks grade-before
 SIGNOFF_CHECKS_SPARE ?= spare-checks
-SIGNOFF_CHECKS_FIX ?= metal1-checks interface-cases interface-cases-case
+SIGNOFF_CHECKS_FIX ?= metal1-checks
 SIGNOFF_CHECKS_REV2 ?= rev2-checks
+SIGNOFF_CHECKS_REV3 ?= rev3-checks interface-cases interface-cases-case
 
 # Usage: $(call signoff_run,CONFIG,FLAGS)
 signoff_run = ( signoff run $(1) -j $(SIGNOFF_JOBS) $(2) 2>&1 \
@@ -201,6 +204,7 @@ signoff: synth $(FLOW_LAST)
 	  if checks grade $(SIGNOFF_CHECKS_GRADE); then start_signoff $(GRADE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_GRADE)"; fi; \
 	  touch $(BUILD)/signoff-eco.checked; wait ) & second=$$!; \
 	( if checks rev2 $(SIGNOFF_CHECKS_REV2); then start_signoff $(REV2_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_REV2)"; fi; \
+	  if checks rev3 $(SIGNOFF_CHECKS_REV3); then start_signoff $(REV3_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_REV3)"; fi; \
 	  touch $(BUILD)/signoff-rev2.checked; wait ) & third=$$!; \
 	wait $$first $$second $$third || true; \
 	failed=0; \
@@ -229,11 +233,14 @@ signoff-dwb-1100mhz-metal1: metal1-checks
 signoff-dwb-1100mhz-rev2: rev2-checks
 	@$(call signoff_run,$(REV2_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_REV2))
 
+signoff-dwb-1100mhz-rev3: rev3-checks interface-cases interface-cases-case
+	@$(call signoff_run,$(REV3_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_REV3))
+
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/signoff $(BUILD)/signoff-bench $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/constraints \
 	  $(BUILD)/signoff-*.log
 
-# The README's picture is made from the picture of the latest release's routed layout, release 1.4's
-# second base, and committed.
-doc/layout.png: rev2-layout
-	convert $(REV2_RESULTS)/6_final.png -resize 720x -colors 64 $@
+# The README's picture is made from the picture of the latest release's routed layout, release 1.5's,
+# and committed.
+doc/layout.png: rev3-layout
+	convert $(REV3_RESULTS)/6_final.png -resize 720x -colors 64 $@

@@ -1,0 +1,70 @@
+include = "signoff/dwb.limits.toml"
+name = "dwb-1100mhz-rev3"
+patience = 3
+
+# Release 1.5: the twice-patched RTL with the interface repair, laid out anew at 909 ps with
+# spares and the recovery settings. make writes its design.json, with every path into the copy and
+# the clock at 0.909 ns (make rev3-design).
+design = "build/rev3/design.json"
+
+[files]
+synth = "build/rev3/synth/dwb.synth.v"
+def = "build/rev3/flow/6_final.def"
+gds = "build/rev3/flow/6_final.gds"
+
+# The functional constraints read the grade's period from PERIOD_PS; the shift mode keeps 100 MHz.
+[[mode]]
+name = "func"
+sdc = ["constraints/dwb_func.sdc"]
+vars = { PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dwb_shift.sdc"]
+
+# plain-write models, since the kit's views OR every write into the row
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after placement"
+
+[power]
+workload = "test=workload,seed=1"
+
+# The base drops into release 1.1's slot: its ports, pins, pin order and outline are those of release
+# 1.1's final layout, whose DEF stands for that database.
+[frozen]
+start = "build/eco/layout/dwb_eco1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# goals of the second base, from the plan's section on power and area recovery
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+# release 1.3's 180.7 mW less about half of what the trials recovered
+[[goal]]
+figure = "power_mw"
+max = 180.4
+
+# release 1.3's 16,041 um2 less about half of what the poorer trial recovered
+[[goal]]
+figure = "cell_area_um2"
+max = 15940
