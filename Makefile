@@ -126,33 +126,29 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 # Builds release 1.0's layout, then runs the own checks in three lanes side by side: release 1.0's
-# with those of release 1.3's spare base and metal fix, those of release 1.1's ECO with the grade of
-# release 1.2 and release 1.1's layout timed at the grade's period, and those of release 1.4's second
-# base and of release 1.5. Each configuration's sign-off starts once its own checks have passed, on six threads. One
-# runs at a time until the first lane ends, and two after that while the machine has
-# SIGNOFF_SLOT_GB of memory free: a sign-off holds 15 to 20 GB at its peak, and three at once ran out
-# of the machine's 47 GB. SIGNOFF_FLAGS goes to all seven, unless SIGNOFF_FLAGS_DWB, _ECO, _GRADE,
-# _SPARE, _FIX, _REV2 or _REV3 names one's own, and --record renews runs/signoff.csv, one run after another.
-# signoff-NAME runs one alone.
+# with those of release 1.3's spare base, those of release 1.2's grade, and those of release 1.4's
+# second base with those of release 1.5 and its interface cases. Each configuration's sign-off starts
+# once its own checks have passed, on six threads. One runs at a time until the first lane ends, and
+# two after that while the machine has SIGNOFF_SLOT_GB of memory free: a sign-off holds 15 to 20 GB
+# at its peak, and three at once ran out of the machine's 47 GB. SIGNOFF_FLAGS goes to all five,
+# unless SIGNOFF_FLAGS_DWB, _GRADE, _SPARE, _REV2 or _REV3 names one's own, and --record renews
+# runs/signoff.csv, one run after another. signoff-NAME runs one alone.
+# Release 1.1's ECO and release 1.3's metal fix are left out, since release 1.5 is laid out anew and
+# needs neither; signoff-dwb-eco1 and signoff-dwb-1100mhz-metal1 still run them by hand.
 FLOW_LAST ?= $(if $(wildcard flow/flow.mk),place)
 RELEASE_STAGES = synth $(FLOW_LAST) $(SIGNOFF_STAGES)
 SIGNOFF_JOBS ?= 6
 SIGNOFF_SLOT_GB ?= 24
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_DWB ?= $(SIGNOFF_FLAGS)
-SIGNOFF_FLAGS_ECO ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_GRADE ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_SPARE ?= $(SIGNOFF_FLAGS)
-SIGNOFF_FLAGS_FIX ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_REV2 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_REV3 ?= $(SIGNOFF_FLAGS)
-SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) $(SPARE_SIGNOFF_CONFIG) $(FIX_SIGNOFF_CONFIG) \
-  $(REV2_SIGNOFF_CONFIG) $(REV3_SIGNOFF_CONFIG)
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) $(SPARE_SIGNOFF_CONFIG) $(REV2_SIGNOFF_CONFIG) $(REV3_SIGNOFF_CONFIG)
 SIGNOFF_CHECKS_DWB ?= $(RELEASE_STAGES)
-SIGNOFF_CHECKS_ECO ?= eco-checks
-SIGNOFF_CHECKS_GRADE ?= grade-checks grade-before
+SIGNOFF_CHECKS_GRADE ?= grade-checks
 SIGNOFF_CHECKS_SPARE ?= spare-checks
-SIGNOFF_CHECKS_FIX ?= metal1-checks
 SIGNOFF_CHECKS_REV2 ?= rev2-checks
 SIGNOFF_CHECKS_REV3 ?= rev3-checks interface-cases interface-cases-case
 
@@ -197,12 +193,10 @@ signoff: synth $(FLOW_LAST)
 	  return $$status; \
 	}; \
 	( if checks dwb $(SIGNOFF_CHECKS_DWB); then start_signoff $(SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_DWB)"; fi; \
-	  if checks spare $(SIGNOFF_CHECKS_SPARE); then start_signoff $(SPARE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_SPARE)"; \
-	    if checks metal1 $(SIGNOFF_CHECKS_FIX); then start_signoff $(FIX_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_FIX)"; fi; fi; \
+	  if checks spare $(SIGNOFF_CHECKS_SPARE); then start_signoff $(SPARE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_SPARE)"; fi; \
 	  touch $(BUILD)/signoff-release.checked; wait ) & first=$$!; \
-	( if checks eco $(SIGNOFF_CHECKS_ECO); then start_signoff $(ECO_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_ECO)"; fi; \
-	  if checks grade $(SIGNOFF_CHECKS_GRADE); then start_signoff $(GRADE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_GRADE)"; fi; \
-	  touch $(BUILD)/signoff-eco.checked; wait ) & second=$$!; \
+	( if checks grade $(SIGNOFF_CHECKS_GRADE); then start_signoff $(GRADE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_GRADE)"; fi; \
+	  touch $(BUILD)/signoff-grade.checked; wait ) & second=$$!; \
 	( if checks rev2 $(SIGNOFF_CHECKS_REV2); then start_signoff $(REV2_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_REV2)"; fi; \
 	  if checks rev3 $(SIGNOFF_CHECKS_REV3); then start_signoff $(REV3_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_REV3)"; fi; \
 	  touch $(BUILD)/signoff-rev2.checked; wait ) & third=$$!; \
@@ -219,7 +213,7 @@ signoff-dwb: $(RELEASE_STAGES)
 	@$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_DWB))
 
 signoff-dwb-eco1: eco-checks
-	@$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_ECO))
+	@$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS))
 
 signoff-dwb-1100mhz: grade-checks
 	@$(call signoff_run,$(GRADE_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_GRADE))
@@ -228,7 +222,7 @@ signoff-dwb-1100mhz-spare: spare-checks
 	@$(call signoff_run,$(SPARE_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_SPARE))
 
 signoff-dwb-1100mhz-metal1: metal1-checks
-	@$(call signoff_run,$(FIX_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_FIX))
+	@$(call signoff_run,$(FIX_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS))
 
 signoff-dwb-1100mhz-rev2: rev2-checks
 	@$(call signoff_run,$(REV2_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_REV2))

@@ -11,7 +11,7 @@ INTERFACE_CASES ?= s2_no_answer s2_one_answer s2_two_answers s2_two_answers_in_f
   s3_fall_at_beat_1 s3_fall_at_beat_64 s3_fall_at_beat_126 s3_fall_at_last_beat s3_port1_idle \
   drain_busy_100 drain_busy_119 drain_busy_127 s2_discard_answers s2_six_reads \
   order_answer_before_result data_not_held data_not_held_two_answers
-# faulty RTL for the cases below: a sed script applied to a copy of the twice-patched RTL
+# faulty RTL for the cases below: a sed script applied to a copy of the copy's RTL
 INTERFACE_RTL_SED ?=
 
 .PHONY: interface-cases interface-cases-case
@@ -53,13 +53,13 @@ interface-cases: $(INTERFACE_COPY)/patch.log
 	echo "interface-cases: $(words $(INTERFACE_CASES)) runs in $$(( $$(date +%s) - start )) s"; \
 	exit $$result
 
-# Release 1.4's RTL must miss exactly the cases of its list, each on its listed check, which shows
-# that the cases find the faults that release 1.5 repairs. Each comparison after it must fail: a
+# Release 1.4's RTL, in the second base's copy, must miss exactly the cases of its list, each on its
+# listed check, which shows that the cases find the faults that release 1.5 repairs. Each comparison after it must fail: a
 # list that names a case that passes, and a case on faulty RTL that the bench passes on the intact RTL.
 INTERFACE_RELEASE14_MISSES := tests/cases/interface_misses_release14.txt
 
-interface-cases-case: $(INTERFACE_COPY)/patch.log $(FIX_DIR)/patch.log
-	@$(MAKE) --no-print-directory interface-cases INTERFACE_COPY=$(FIX_DIR) INTERFACE_MISSES=$(INTERFACE_RELEASE14_MISSES) \
+interface-cases-case: $(INTERFACE_COPY)/patch.log $(BUILD)/rev2/patch.log
+	@$(MAKE) --no-print-directory interface-cases INTERFACE_COPY=$(BUILD)/rev2 INTERFACE_MISSES=$(INTERFACE_RELEASE14_MISSES) \
 	  INTERFACE_DIR=$(BUILD)/interface-case-release14 > $(BUILD)/interface-case-release14.log 2>&1 \
 	  || { cat $(BUILD)/interface-case-release14.log; echo "interface-cases-case: release 1.4's RTL does not miss as $(INTERFACE_RELEASE14_MISSES) lists"; exit 1; }
 	@echo "interface-cases-case: release 1.4's RTL misses as listed ($$(grep -c ': listed miss on ' $(BUILD)/interface-case-release14.log) cases)"

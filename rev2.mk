@@ -19,7 +19,7 @@ REV2_HOLD_CELLS_MAX := 5600
 REV2_PORT_SKEW_MAX := 25
 REV2_UNIT_SLACK_MIN := 30
 
-.PHONY: rev2-design rev2-synth rev2-place rev2-layout rev2-bench rev2-checks rev2-handoff rev2-ci
+.PHONY: rev2-design rev2-synth rev2-place rev2-layout rev2-bench rev2-checks rev2-handoff rev2-ci rev2-bench-ci
 
 rev2-design: $(REV2_DIR)/patch.log
 
@@ -57,9 +57,17 @@ rev2-handoff: rev2-layout
 # CI: the base's flow through global placement with its checks, the equivalence of the placed
 # netlist, sign-off's early checks and the base's bench
 rev2-ci: rev2-place
-	$(REV2_MAKE) check-placed eqcheck check-layout SPARE_CHECK_DEF=$(abspath $(REV2_PLACED)) check-spares check-spares-case
+	$(REV2_MAKE) check-placed equivalence check-layout SPARE_CHECK_DEF=$(abspath $(REV2_PLACED)) check-spares check-spares-case
 	signoff run $(REV2_SIGNOFF_CONFIG) --early $(REV2_PLACED) --out $(BUILD)/signoff-rev2-early
 	signoff run $(REV2_SIGNOFF_CONFIG) --only lock,design,bench --out $(REV2_BENCH)
+
+# CI: the bench through sign-off, beside the internal bench and the faulty RTL cases of the copy
+rev2-bench-ci: $(REV2_DIR)/patch.log
+	@$(REV2_MAKE) bench-internal bench-cases > $(REV2_DIR)/internal-bench.log 2>&1 & internal=$$!; \
+	signoff run $(REV2_SIGNOFF_CONFIG) --only lock,design,bench --out $(REV2_BENCH) && status=0 || status=$$?; \
+	wait $$internal && internal_status=0 || internal_status=$$?; \
+	cat $(REV2_DIR)/internal-bench.log; \
+	[ $$status -eq 0 ] && [ $$internal_status -eq 0 ]
 
 clean::
 	rm -rf $(REV2_DIR) $(REV2_BENCH) $(BUILD)/signoff-rev2-early

@@ -40,11 +40,10 @@ reason = "scan flops replace the flops after the floorplan and the chains are st
 [power]
 workload = "test=workload,seed=1"
 
-# The grade drops into release 1.1's slot: its ports, pins, pin order and outline are those of release
-# 1.1's final layout. Release 1.1's final DEF stands for that database, since sign-off's OpenROAD
-# cannot read the router's .odb.
+# The grade drops into release 1.1's slot. Release 1.1's ECO kept release 1.0's ports, pins, pin order
+# and outline, so release 1.0's final DEF stands for that slot, and the ECO need not be built.
 [frozen]
-start = "build/eco/layout/dwb_eco1.def"
+start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # goals of the grade, from the plan's section on the 1.1 GHz grade
