@@ -4,9 +4,9 @@
 # lane runs on cores of its own, so that sign-off, whose -j follows the cores that it may use, and the
 # tools' 8 threads never ask for more than the machine's 15 cores.
 CI_LANES := signoff release grade rev3
-CI_LANE_signoff := ci-signoff ci-xcheck ci-bench ci-metal1 ci-interface
+CI_LANE_signoff := ci-signoff ci-xcheck ci-bench ci-rev2-bench ci-interface
 CI_LANE_release := ci-place eqcheck ci-early ci-floorplan ci-cases
-CI_LANE_grade := ci-eco-bench ci-grade
+CI_LANE_grade := ci-grade
 CI_LANE_rev3 := ci-rev3
 CI_CORES_signoff := 0-3
 CI_CORES_release := 4-7
@@ -52,7 +52,8 @@ ci-xcheck: xcheck xcheck-case
 # internal bench on the RTL, and the faulty RTL that the benches must catch
 ci-bench: bench-internal bench-cases
 
-# the ECO's bench through sign-off, and the internal bench and the faulty RTL cases, on the patched copy
+# the ECO's bench through sign-off, and the internal bench and the faulty RTL cases, on the patched copy,
+# outside CI since release 1.5 needs no ECO
 # The internal bench runs in Poppy on one thread beside sign-off's bench.
 ci-eco-bench: eco-source
 	@$(ECO_MAKE) bench-internal bench-cases > $(ECO_DIR)/internal-bench.log 2>&1 & internal=$$!; \
@@ -92,8 +93,11 @@ ci-rev2: rev2-ci
 ci-rev3: rev3-ci
 
 # the fix's bench through sign-off, and the internal bench and the faulty RTL cases of the
-# twice-patched copy
+# twice-patched copy, outside CI since release 1.5 needs no metal fix
 ci-metal1: metal1-ci
+
+# the second base's bench through sign-off, and the internal bench and the faulty RTL cases of its copy
+ci-rev2-bench: rev2-bench-ci
 
 # the interface cases of release 1.5's RTL, release 1.4's listed misses, and the comparison's failing cases
 ci-interface: interface-cases interface-cases-case
