@@ -96,14 +96,16 @@ handoff-check: $(HANDOFF_VIEWS)
 	@$(HANDOFF_CHECK) --views $(HANDOFF_DIR)
 
 # The case takes a scan output off the abstract, slows one output of the fast models past the slow
-# ones, moves one pin of the pin table and takes the fast shift model's scan_en arcs off the clock, and
-# one corner's shift model is left out. The check must fail on exactly those five faults.
+# ones, moves one pin of the pin table, takes the fast shift model's scan_en arcs off the clock and
+# holds scan_en at 1 in the shift constraints, and one corner's shift model is left out. The check
+# must fail on exactly those six faults.
 HANDOFF_CASE := tests/cases/handoff_damaged_views.sed
 HANDOFF_CASE_DIR := $(HANDOFF_DIR)/case
-HANDOFF_CASE_VIEWS := dwb.lef dwb_FF.lib dwb_shift_FF.lib dwb_pins.csv
+HANDOFF_CASE_VIEWS := dwb.lef dwb_FF.lib dwb_shift_FF.lib dwb_pins.csv dwb_shift.sdc
 HANDOFF_CASE_MISSING := dwb_shift_TT.lib
 HANDOFF_CASE_FAILURES := 'abstract pins: .*scan_out\[15\]' 'clock to output: dsc_valid ' \
-  'pin table: .*ing0_tdata\[7\]' 'shift arcs: dwb_shift_FF.lib .* at scan_en$$' 'views: dwb_shift_TT.lib is missing'
+  'pin table: .*ing0_tdata\[7\]' 'shift arcs: dwb_shift_FF.lib .* at scan_en$$' 'views: dwb_shift_TT.lib is missing' \
+  'views: dwb_shift.sdc holds scan_en at 1'
 
 handoff-check-case: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF_CASE_DIR)
@@ -123,7 +125,7 @@ handoff-check-case: $(HANDOFF_VIEWS)
 	  unexpected=$$(printf '%s\n' "$$unexpected" | grep -v "^FAIL $$failure" || true); \
 	done; \
 	if [ -n "$$unexpected" ]; then printf '%s\n' "$$unexpected"; echo "handoff-check-case: failed for another reason too"; exit 1; fi; \
-	echo "handoff-check-case: fails on the missing pin, the slow fast models, the moved pin, the scan_en arcs and the missing shift model as it must"; \
+	echo "handoff-check-case: fails on the missing pin, the slow fast models, the moved pin, the scan_en arcs, the held scan_en and the missing shift model as it must"; \
 	grep '^FAIL' $(HANDOFF_CASE_DIR)/check.log
 
 SIGNOFF_STAGES += handoff handoff-check handoff-check-case

@@ -349,14 +349,19 @@ def check_files(views, names):
         with open(views / "dwb.spef") as spef:
             if '*DESIGN "dwb"' not in spef.read(4096):
                 fail("views", "dwb.spef names no design dwb")
-    for mode, held in (("func", 0), ("shift", 1)):
+    # The functional mode holds scan_en at 0. The shift mode leaves it free, since a gate whose test
+    # enable is held at 1 passes no clock in the timer.
+    for mode in ("func", "shift"):
         if f"dwb_{mode}.sdc" not in present:
             continue
         text = (views / f"dwb_{mode}.sdc").read_text()
         if not re.search(r"^create_clock -name clk ", text, re.M):
             fail("views", f"dwb_{mode}.sdc creates no clock clk")
-        if not re.search(rf"^set_case_analysis {held} \[get_ports {{scan_en}}\]$", text, re.M):
-            fail("views", f"dwb_{mode}.sdc does not hold scan_en at {held}, so it is not sign-off's form")
+        held = re.findall(r"^set_case_analysis (\S+) \[get_ports {scan_en}\]$", text, re.M)
+        if mode == "func" and held != ["0"]:
+            fail("views", "dwb_func.sdc does not hold scan_en at 0, so it is not sign-off's form")
+        if mode == "shift" and held:
+            fail("views", f"dwb_shift.sdc holds scan_en at {held[0]}, which leaves the gated flops untimed")
     return present
 
 

@@ -6,3 +6,5 @@
 /^ing0_tdata\[7\],/s/,[0-9.]*$/,150.000/
 # shift model whose scan_en arcs are taken against the reset instead of the clock
 /^    pin("scan_en") {$/,/^    }$/s/related_pin : "clk"/related_pin : "rst_n"/
+# shift constraints that hold scan_en at 1
+/^create_clock -name clk -period 10000/a set_case_analysis 1 [get_ports {scan_en}]
