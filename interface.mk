@@ -10,7 +10,8 @@ INTERFACE_CASES ?= s2_no_answer s2_one_answer s2_two_answers s2_two_answers_in_f
   s2_counter_no_answer s2_counter_two_answers s2_counter_answers_in_flight \
   s3_fall_at_beat_1 s3_fall_at_beat_64 s3_fall_at_beat_126 s3_fall_at_last_beat s3_port1_idle \
   drain_busy_100 drain_busy_119 drain_busy_127 s2_discard_answers s2_six_reads \
-  order_answer_before_result data_not_held data_not_held_two_answers
+  order_answer_before_result data_not_held data_not_held_two_answers order_block_after_bad_packet \
+  order_block_after_short_block
 # faulty RTL for the cases below: a sed script applied to a copy of the copy's RTL
 INTERFACE_RTL_SED ?=
 
@@ -73,6 +74,8 @@ interface-cases-case: $(INTERFACE_COPY)/patch.log $(BUILD)/rev2/patch.log
 	@echo "interface-cases-case: a listed miss that passes fails as it must"
 	@$(call interface_faulty_case,config_hold_short,s2_no_answer,error_descriptor)
 	@$(call interface_faulty_case,port1_closes_mid_block,s3_fall_at_beat_64,flight_end)
+	@$(call interface_faulty_case,hold_on_last_inverted,order_block_after_bad_packet,answer_before_later_block)
+	@$(call interface_faulty_case,behind_last_dropped,order_block_after_short_block,answer_before_later_block)
 
 # faulty RTL: sed script, case, and the check that must fail
 # Usage: $(call interface_faulty_case,NAME,CASE,CHECK)

@@ -1293,6 +1293,100 @@ module dwb_interface_tb;
     read_register(REGISTER_MISS_COUNT, 32'd1, "data not held MISS_COUNT");
   endtask
 
+  // Answers ahead of a later block: while dsc_ready is low, port 0 is offered a read, a lead-in and
+  // reads right behind it, and port 1 a block once the lead-in is taken. The lead-in is a bad
+  // configuration packet of two beats, whose last beat brings the answers outstanding from one to
+  // two, or a data block of two beats that waits behind the read's four-cycle hold. A packet taken
+  // at the pins is never held inside the port for answers, so its answer leaves ahead of the result
+  // of every block whose first beat is taken after it.
+  task automatic case_answer_before_block(bit short_lead);
+    interface_packet answers [$];
+    interface_packet lead;
+    interface_packet block;
+    logic [31:0] next_reference;
+    longint offered;
+    longint rise;
+    int positions [$];
+    int block_position;
+
+    next_reference = 32'h0000_9000;
+    start_up(next_reference);
+    descriptor_ready_value = 1'b0;
+    settle(2);
+
+    answers.push_back(configuration(OPCODE_READ, REGISTER_CONTROL, 32'd0));
+    if (short_lead) begin
+      lead = data_block(0);
+      lead.beats = 2;
+    end else begin
+      lead = configuration(OPCODE_WRITE, REGISTER_CONTROL, CONTROL_ENABLE);
+      lead.beats = 2;
+      answers.push_back(lead);
+    end
+    send(answers[0]);
+    send(lead);
+    for (int index = 0; index < (short_lead ? 2 : 1); index++) begin
+      answers.push_back(configuration(OPCODE_READ, REGISTER_CONTROL, 32'd0));
+      send(answers[answers.size() - 1]);
+    end
+
+    // the block starts well after every packet that may pass the pins
+    offered = cycle;
+    while (last_taken(lead) < 0) begin
+      @(negedge clk);
+      if (cycle > offered + 100) begin
+        fail("set_up", "answer before block: port 0 did not take the lead-in with one answer outstanding");
+        conclude();
+      end
+    end
+    block = data_block(1);
+    send(block, last_taken(lead) + 20);
+    while (last_taken(block) < 0) begin
+      @(negedge clk);
+      if (cycle > offered + 400) begin
+        fail("set_up", "answer before block: port 1 did not take the block while dsc_ready was low");
+        conclude();
+      end
+    end
+    settle(40);
+    rise = cycle;
+    descriptor_ready_value = 1'b1;
+    wait_sent();
+    wait_quiet();
+
+    foreach (answers[index]) begin
+      positions.push_back(find_tagged(answers[index].tag, 8'b0001_1000));
+      note($sformatf("answer before block: packet %0d taken at the pins at %0d, descriptor %0d", index,
+                     last_taken(answers[index]), positions[index]));
+    end
+    block_position = expect_miss(block, next_reference, "answer before block, port 1 block", 0);
+    note($sformatf("answer before block: lead-in taken from %0d to %0d, port 1 block from %0d to %0d, descriptor %0d, dsc_ready high from %0d",
+                   taken(lead), last_taken(lead), taken(block), last_taken(block), block_position, rise));
+
+    // the rule, then what each packet left
+    foreach (answers[index]) begin
+      if (last_taken(answers[index]) >= 0 && taken(block) > last_taken(answers[index]) && positions[index] >= 0 &&
+          block_position >= 0 && positions[index] > block_position) begin
+        fail("answer_before_later_block", $sformatf(
+             "answer before block: packet %0d (tag %h) was taken at the pins at %0d and answered at %0d, after the result of the port 1 block whose first beat was taken at %0d (left at %0d)",
+             index, answers[index].tag, last_taken(answers[index]), descriptors[positions[index]].at, taken(block),
+             descriptors[block_position].at));
+      end
+    end
+    for (int index = 0; index + 1 < positions.size(); index++) begin
+      expect_order(positions[index], positions[index + 1], "answer before block, answers in stream order");
+    end
+    foreach (answers[index]) begin
+      if (answers[index] != lead) begin
+        void'(expect_answer(answers[index], CONTROL_ENABLE, "answer before block CONTROL read"));
+      end
+    end
+    void'(expect_error(lead, short_lead ? CODE_LENGTH : CODE_CONFIGURATION, "answer before block lead-in"));
+    expect_all_taken(lead, "answer before block lead-in");
+    expect_not_drained(lead, "answer before block lead-in");
+    expect_drained(block, next_reference, "answer before block, port 1 block");
+  endtask
+
   function automatic void conclude();
     if (failures == 0) begin
       $display("CASE %s PASS", case_name);
@@ -1339,6 +1433,8 @@ module dwb_interface_tb;
       end
       "data_not_held": case_data_not_held(1);
       "data_not_held_two_answers": case_data_not_held(2);
+      "order_block_after_bad_packet": case_answer_before_block(0);
+      "order_block_after_short_block": case_answer_before_block(1);
       default: fail("case", $sformatf("unknown case %s", case_name));
     endcase
     conclude();
