@@ -8,11 +8,9 @@ misses is inserted into the table and drained to the flash back end. A block tha
 and the mapping engine receives a candidate reference instead. This document gives what is seen at
 the ports, fully enough to verify the block from it. Cycle numbers count rising edges of ``clk``.
 
-This document describes release 1.3, the 1.1 GHz grade with a metal-only fix, in which the four
-event counters are writable and ``ERROR_COUNT`` counts bad configuration packets only when software
-asks for them. Releases 1.1 and
-1.2 differ only in the second point, release 1.0 in both; `Earlier releases`_ gives their behaviour
-for integrators who hold their views.
+This document describes release 1.5, the 1.1 GHz grade, in which the four event counters are
+writable and ``ERROR_COUNT`` counts bad configuration packets only when software asks for them.
+`Earlier releases`_ gives how releases 1.0 to 1.4 differ, for integrators who hold their views.
 
 Ports
 =====
@@ -30,7 +28,7 @@ All ports are synchronous to ``clk``. Every output is driven straight from a reg
    * - ``clk``
      - in
      - 1
-     - Clock, 1.0 GHz in functional mode (1.1 GHz in releases 1.2 and 1.3), 100 MHz in scan shift
+     - Clock, 1.1 GHz in functional mode (1.0 GHz in releases 1.0 and 1.1), 100 MHz in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -127,8 +125,10 @@ all ones. Each byte enters most significant bit first. The check value of the AS
 
 Each block takes one of eight slots at its first beat and keeps it until its outcome is complete. A
 port whose next block finds no free slot takes at most two beats of that block into its input buffer
-and then holds ``tready`` low until a slot is free. At most eight blocks hold slots, and each port
-can have one more block waiting in its input buffer.
+and then holds ``tready`` low until a slot is free. A port that waits for a slot takes the next beat
+of its block at most five cycles after the edge at which a slot is released. When both ports wait for
+a slot, they take freed slots in turn. At most eight blocks hold slots, and each port can have one
+more block waiting in its input buffer.
 
 Table
 =====
@@ -149,9 +149,9 @@ References
 Every lookup is given a distinct reference when it is issued, four cycles after the block's last
 beat. When both ports issue in one cycle, port 0 takes ``NEXT_REF`` and port 1 takes ``NEXT_REF + 1``.
 ``NEXT_REF`` then advances by the number of lookups issued and wraps at 2\ :sup:`32`. A lookup that
-hits leaves its reference unused, so the references of inserted blocks have gaps. A write to
-``NEXT_REF`` by a configuration packet accepted in cycle ``C`` applies to every block whose last beat
-is accepted after cycle ``C``.
+hits leaves its reference unused, so the references of inserted blocks have gaps. A read or write of
+``NEXT_REF`` that takes effect at edge ``W`` follows the lookups of every block whose last beat is
+accepted at ``W - 4`` or earlier, and comes before the rest.
 
 The mapping engine must invalidate a reference before the counter comes back to it.
 
@@ -235,13 +235,16 @@ Each data block and each configuration packet leaves descriptors at ``dsc_``.
      - 
 
 Error codes are 1 for a data block that is not exactly 128 beats, 2 for a data block discarded while
-``ENABLE`` is 0, and 3 for a bad configuration packet.
+``ENABLE`` is 0, and 3 for a bad configuration packet. A data block discarded while ``ENABLE`` is 0
+leaves code 2, whatever its length.
 
 The second beat of a miss always follows its first beat directly. Descriptors leave in the order in
 which their results are complete. A lookup result is complete eight cycles after the block's last beat
-when the bank is idle, and later when the bank is busy. When several results are complete in one cycle
-they leave in this order: port 0's lookup, port 1's lookup, port 0's error, port 1's error, then the
-configuration answer queue.
+when the bank is idle, and later when the bank is busy. An error of code 1 is complete at ``T + 1``,
+where ``T`` is the edge that finds it, and an answer at ``W + 1``, where ``W`` is the edge at which its
+packet takes effect (``T + 4`` after the last beat of a discarded block). When several results are
+complete in one cycle they leave in this order: port 0's lookup, port 1's lookup, port 0's error,
+port 1's error, then the configuration answer queue.
 
 A hit is a candidate reference update, which the mapping engine confirms by compare. The hit block's
 slot is released when its descriptor is accepted, so the block is not kept. When the mapping engine
@@ -257,7 +260,8 @@ An idle port takes the next block, the lower-numbered one when both are idle, an
 beats of the end of its block may take the next block when no port is idle, so that it carries on
 without a gap. Which port carries a block is otherwise free, and each port carries its own blocks in
 result order. A drain port carries one block at a time, and with ``tready`` high it sends one beat per
-cycle. A block's slot is released when it has drained and both beats of its descriptor were accepted.
+cycle. A drain port is idle when it has sent the last beat of every block that it has taken. A
+block's slot is released when it has drained and both beats of its descriptor were accepted.
 A block counts as drained once its last beat has been read from the buffer into the drain port's
 output pipeline, which holds at most nine beats (seven read entries and the two-entry buffer at the
 pin). Those beats can still wait for ``tready`` after the slot has gone to a new block.
@@ -297,13 +301,21 @@ carries data only.
      - Write value
    * - ``tuser``
      - Tag, returned in the answer
+   * - Other bits
+     - Ignored
 
 Every packet is answered by one descriptor. A good one returns kind 3 with the register's value after
 the operation. An unknown opcode or address and a packet of more than one beat return kind 4 with
 code 3, and the packet has no effect. An answer is outstanding from the edge at which port 0 takes
-its packet until its descriptor is accepted. Port 0 holds a packet while two answers are
-outstanding, as seen one cycle earlier, and in the cycle after it has taken the last beat of a
-configuration packet or of a discarded block.
+its packet until its descriptor is accepted. The code-2 descriptor of a block that port 0 discards
+is an answer too, outstanding from the edge at which port 0 takes the block's last beat, and that
+beat is held as a packet is. A data block taken while ``ENABLE`` is 1 is not held for answers. Port 0
+holds a packet while two answers are outstanding, as seen one cycle earlier, and in the cycle after
+it has taken the last beat of a configuration packet or of a discarded block. The hold may be made at
+the pin or inside the port, and a packet taken in that cycle takes effect at ``A + 5``. While two
+answers are outstanding, port 0 may hold any beat at the pin, that of a data block too. A packet that
+port 0 takes at the pins is held inside the port only in the cycle after a packet, never for answers,
+so its answer is complete before the result of any block whose first beat is taken after it.
 
 .. list-table::
    :header-rows: 1
@@ -356,14 +368,15 @@ answer, so a read that closely follows traffic may not yet include the last even
 gives the exact cycles.
 
 A packet takes effect in stream order with port 0's blocks. Port 0 holds the first beat of the
-next data block for four cycles after a configuration packet, so that the block sees a new
-``ENABLE``. Relative to port 1's blocks the order is
-free within four cycles.
+next data block for four cycles after a configuration packet of one beat, so that the block sees a
+new ``ENABLE``.
 
 While ``ENABLE`` is 0, port 0 takes each data block and discards it through ``tlast``, leaving an
 error descriptor with code 2 through the answer queue, and port 1 holds ``tready`` low. ``ENABLE`` is
 sampled at a block's first beat. This keeps configuration packets able to reach the registers behind
-a block that the host had started before a reset.
+a block that the host had started before a reset. A port 1 block whose first beat was taken while
+``ENABLE`` was 1 is taken to its end. Relative to port 1's blocks, the order is free for a first beat
+accepted after ``A`` and up to ``W``, and from ``W + 1`` on port 1 follows the new ``ENABLE``.
 
 Counter timing
 --------------
@@ -414,8 +427,8 @@ written value when:
   ``T >= A - 6``;
 * a length error is found, or a discarded block's last beat is accepted, at ``T >= A + 1``;
 * a bad configuration packet stands behind the write in the stream. Packets take effect in stream
-  order, and a packet behind the write at ``W + 2`` or later. A bad packet of more than one beat
-  right ahead of the write can take effect at ``W - 1``, and the write replaces it all the same.
+  order, and a packet behind the write at ``W + 2`` or later. A bad packet ahead of a read or write
+  in port 0's stream is always included in it, so the read counts it and the write replaces it.
 
 ``COUNT_CONFIG_ERRORS`` is written at the edge ``W`` at which its ``CONTROL`` write takes effect, as
 ``ENABLE`` is. A bad configuration packet that takes effect at edge ``B`` is counted when the bit
@@ -425,6 +438,13 @@ the value written, and every bad packet ahead of it (``B <= W - 1``) by the valu
 
 Earlier releases
 ----------------
+
+Releases 1.0 to 1.4 differ from release 1.5 in three points. An answer stops counting as outstanding
+once its descriptor enters the two-entry register at ``dsc_``, so port 0 can take two more packets
+while answers wait for ``dsc_ready``, and a held write takes effect earlier than `Counter timing`_
+gives. Port 1 can take a first beat at ``W + 1`` after a write that sets ``ENABLE`` to 0. A drain port
+counts as idle once the last beat of its block has been read from the buffer, while up to nine beats
+can still wait for ``tready``, so the next block can be handed to it while the other port is idle.
 
 In releases 1.1 and 1.2, ``CONTROL`` has only bit 0 (``ENABLE``). Bit 1 of a write value is ignored
 and reads 0, and ``ERROR_COUNT`` counts every bad configuration packet at its edge ``B``.
@@ -445,11 +465,10 @@ stages. From the fourth edge at which ``rst_n`` is sampled low until the table i
 be taken and are then lost with the reset.
 
 After ``rst_n`` rises, each bank writes all 256 rows of its SRAMs to zero, which takes 256 cycles.
-``ing0_tready`` rises within 300 cycles after ``rst_n`` rises, and ``inv_ready`` with it.
-``ing1_tready`` stays low until ``ENABLE`` is written 1. Because the reset value of ``NEXT_REF`` may
-still name a live block, no data block is accepted until a configuration write has set ``NEXT_REF``
-and ``ENABLE``. The SRAM contents are unknown at power-up and after scan shift, so a reset is needed
-before functional traffic.
+``ing0_tready`` and ``inv_ready`` each rise within 300 cycles after ``rst_n`` rises. ``ing1_tready``
+stays low until ``ENABLE`` is written 1. Software must write ``NEXT_REF`` before it writes ``ENABLE``
+as 1, because the reset value may still name a live block. The SRAM contents are unknown at
+power-up and after scan shift, so a reset is needed before functional traffic.
 
 Outside a reset and the table walk, an SRAM is selected only in a cycle in which it is read or written
 for a request, because an idle read costs power. The buffer's SRAMs are written for staged beats and
