@@ -166,21 +166,25 @@ with each:
        a hold after acceptance delays the write, the block's first beat may pass before ``ENABLE``
        falls, although it stands behind the write in the stream.
      - Moderate
-     - Not changed. The RTL keeps the block behind the write (discarded with code 2 after the
-       answers), but it holds the write only while answers wait in the descriptor unit, not while
-       they wait in its output buffer for ``dsc_ready``, so the write takes effect up to 31 edges
-       earlier than the interface states. Listed as misses.
-     - ``make interface-cases``: cases ``s2_*``, with ``s2_two_answers``, ``s2_counter_two_answers``
-       and ``s2_counter_answers_in_flight`` listed as misses (runs/interface-cases.rst)
+     - The block stays behind the write and is discarded with code 2 after the answers. An answer
+       counts as outstanding until ``dsc_ready`` takes it, in the descriptor unit's output buffer
+       too, and a discarded block's code-2 descriptor counts as an answer. Port 0 holds the next
+       beat at the pins while two answers may be outstanding (release 1.5).
+     - ``make interface-cases``: cases ``s2_*``, ``order_answer_before_result`` and
+       ``data_not_held*``, all passing on release 1.5, and ``make interface-cases-case``, in which
+       release 1.4's RTL misses ``s2_two_answers``, ``s2_counter_two_answers``,
+       ``s2_counter_answers_in_flight``, ``s2_six_reads`` and ``s2_discard_answers``
    * - S3
      - Port 1 holds ``tready`` low while ``ENABLE`` is 0, and ``ENABLE`` is sampled at a block's first
        beat, so a port 1 block in flight when ``ENABLE`` falls is not clearly specified.
      - Moderate
-     - Not changed. A block in flight runs to its end, as the interface's sampling rule gives. Port 1
-       loads ``tready`` from ``ENABLE`` before its fall, so it takes one more first beat at ``W + 1``.
-       Listed as misses.
-     - ``make interface-cases``: cases ``s3_*``, with ``s3_fall_at_last_beat`` and ``s3_port1_idle``
-       listed as misses
+     - The interface states that a block whose first beat was taken while ``ENABLE`` was 1 runs to
+       its end, and that from ``W + 1`` port 1 follows the new ``ENABLE``. Port 1 loads ``tready``
+       from ``ENABLE`` as it stands after the edge, so it takes no first beat at ``W + 1`` (release
+       1.5).
+     - ``make interface-cases``: cases ``s3_*``, all passing on release 1.5, and ``make
+       interface-cases-case``, in which release 1.4's RTL misses ``s3_fall_at_last_beat`` and
+       ``s3_port1_idle``
    * - S4
      - With ``ENABLE`` at 0, a short block could leave code 1 or code 2. If a code 1 answer passed
        through the answer path while ``third_select[0]`` held 1, the fix's read-back term would force
@@ -283,8 +287,11 @@ findings and what was done with each:
        SS on ``BUFx6f``).
      - Moderate
      - The plan states that sign-off holds ``scan_en`` at 0 in functional mode and times it in the
-       shift mode at 100 MHz, and gives the load and delay.
-     - Sign-off's electrical and timing checks in the shift mode
+       shift mode at 100 MHz, and gives the load and delay. The shift constraints held ``scan_en`` at
+       1 up to release 1.4, which left it and every flop behind a clock gate untimed in that mode;
+       from release 1.5 they leave it free.
+     - Sign-off's electrical and timing checks in the shift mode with ``scan_en`` free (signoff-15:
+       setup +5,160 ps at SS and hold +4.6 ps at FF in that mode)
    * - R5
      - The 2,361 endpoints with over 20 ps overstated what the trim can remove, which needs the
        margin, the reserve and the cell's delay at both corners.
@@ -315,4 +322,6 @@ findings and what was done with each:
      - Minor
      - The recovery check holds the skew at both corners, ``make check-final`` the SLVT share, and the
        plan states that the flow times both modes at once, so the trim keeps the margin on scan links.
-     - ``make check-recovery``, ``make check-final``, sign-off's hold in the shift mode
+     - ``make check-recovery``, ``make check-final``, and sign-off's hold in the shift mode, which
+       times the scan links behind the clock gates from release 1.5 (signoff-15, +4.6 ps at FF, the
+       same path as the functional mode's)

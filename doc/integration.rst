@@ -7,8 +7,9 @@ synchronous reset and no supply domain of its own. Its function, floorplan and c
 the Salvadora-DWB plan, and what is seen at its ports in the Salvadora-DWB interface.
 
 The views of release 1.1 are taken from the routed layout of its ECO, which passed sign-off in run
-release-2, and the figures below are from it. ``make signoff`` rebuilds that layout from a clean
-checkout by the ECO on release 1.0's routed database, which it rebuilds byte for byte first. The
+release-2, and the figures below are from it. ``make eco-checks`` rebuilds that layout from a clean
+checkout by the ECO on release 1.0's routed database, which it rebuilds byte for byte first, and
+``make signoff`` did so up to commit ``abb45b6``. The
 figures that depend on the layout beyond the views themselves (the mean clock arrival and the hold at
 each port group) are written by ``make handoff`` to ``dwb_ports.rpt`` beside the views, which names
 the DEF and SPEF that it timed by their sha256. Those given here come from the ECO's DEF, whose
@@ -224,6 +225,55 @@ as with release 1.3. The timing views are written one corner a
 session from the second base's DEF and SPEF (``make rev2-checks`` writes them into
 ``build/rev2/handoff/``, with the read-back check), and its ``dwb_ports.rpt`` gives the mean clock
 arrival and the hold at each port group.
+
+Release 1.5
+===========
+
+Release 1.5 repairs three points of the port behaviour of releases 1.0 to 1.4 (Salvadora-DWB
+interface, Earlier releases). Port 0 holds packets while two answers wait at ``dsc_``, port 1 takes no
+first beat at ``W + 1`` after ``ENABLE`` falls, and a drain port that still has beats to send is no
+longer given the next block while the other port is idle. The register map and every other
+behaviour are release 1.4's. It is a new layout of the repaired RTL at 909 ps by the second base's
+flow, with the spare clusters, so it replaces release 1.4's layout. Its ports, pins, pin layers, pin
+order and outline are release 1.4's, which sign-off's frozen check proves against release 1.4's final
+DEF, so its abstract equals the earlier releases' in pins and outline.
+
+Its shift constraints leave ``scan_en`` free, so its ``dwb_shift.sdc`` times the flops behind the
+clock gates, the scan links into and out of them, and ``scan_en`` to every scan flop and gate at
+100 MHz. The ``dwb_shift.sdc`` of releases 1.0 to 1.4 held ``scan_en`` at 1, and a top that times the
+block from it leaves those paths untimed, since the timer passes no clock through a gate whose test
+enable is held at 1.
+
+Timing, hold and power against release 1.4 (sign-off, run signoff-15 against release-5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5
+     - Release 1.4
+   * - Setup slack at SS, TT, FF
+     - +31.6, +152.0, +192.2 ps
+     - +17.1, +124.3, +179.9 ps
+   * - Hold slack at FF, TT, SS, both modes
+     - +4.6, +13.0, +27.6 ps
+     - +7.2, +17.3, +29.5 ps
+   * - Port register skew against the mean clock arrival
+     - 22.2 ps
+     - 22.0 ps
+   * - Power of the workload at TT, SRAMs at 3 mW each
+     - 180.15 mW
+     - 180.05 mW
+   * - Leakage of the standard cells at SS
+     - 0.344 mW
+     - 0.363 mW
+
+Hold at FF has 4.6 ps to spare, at an input path of ingest port 1 (``ing1_tdata[46]``), against
+7.2 ps in release 1.4. A top whose flat timing reads the block's hold 4 to 6 ps worse than the block
+alone can therefore miss hold inside the block by up to 1.4 ps, and must check it. ``make
+rev3-checks`` writes the views into ``build/rev3/handoff/``, with the read-back check, and its
+``dwb_ports.rpt`` gives the mean clock arrival and the hold at each port group.
 
 Views
 =====
@@ -547,7 +597,8 @@ inputs that may arrive after the clock edge at the pin, because the tree delays 
 
 The shift models are written from the shift constraints with ``scan_en`` free, because the timer
 passes no clock through a clock gate whose test enable is held at 1. A model written with
-``scan_en`` held at 1 had arcs at only 22 of its 1,569 pins. Each shift model therefore holds every
+``scan_en`` held at 1 had arcs at only 22 of its 1,569 pins. From release 1.5 the shift constraints
+themselves leave it free, and up to release 1.4 only the models did. Each shift model therefore holds every
 arc of the functional model at its corner, equal to within 0.01 ps, and adds the setup and hold of
 ``scan_en`` at every scan flop and clock gate. Its figures at the scan ports follow.
 

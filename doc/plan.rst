@@ -227,7 +227,14 @@ signals pass. Arrays are indexed by port or result lane.
      - A data block discarded while ``ENABLE`` is 0
    * - ``enable``, ``answer_room``
      - Control, front
-     - ``ENABLE``, and room in the answer queue counting entries in flight
+     - ``ENABLE``, and room for an answer, counting answers in flight, queued and in the output
+       buffer until accepted
+   * - ``enable_ahead``
+     - Config, ingest 1
+     - ``ENABLE`` as it stands after the next edge
+   * - ``answer_accepted``
+     - Descriptor, ingest 0
+     - An answer was accepted at ``dsc_``, a cycle late
    * - ``dsc_done_valid``, ``dsc_done_slot``
      - Descriptor, slot table
      - The last descriptor beat of a slot was accepted
@@ -251,7 +258,10 @@ Clocking, reset and scan
 ========================
 
 The block has one clock, ``clk``, and no asynchronous domain, so it has no synchronizer. Functional
-mode runs at 1.0 GHz with ``scan_en`` = 0, and scan shift at 100 MHz with ``scan_en`` = 1. One tree
+mode runs at 1.0 GHz with ``scan_en`` = 0, and scan shift at 100 MHz with ``scan_en`` = 1. The shift
+constraints leave ``scan_en`` free rather than hold it at 1, because the timer passes no clock through
+a clock gate whose test enable is held at 1. The shift mode therefore times every scan link, every
+clock gate and the ``scan_en`` network at 100 MHz, beside the capture paths. One tree
 from ``clk`` reaches every register and the SRAM clock pins. Each SRAM's clock is taken from an
 earlier net of the tree than its registers', because every SRAM input needs 50 ps of hold. The SRAM
 then clocks ahead by what its inputs lack in hold at FF, within their setup slack at SS, and its read
@@ -884,8 +894,8 @@ recovery-1 to recovery-9), and the table gives what it recovered there against t
        skew bound and slew.
    * - Scan enable leaf fanout 24 to 48
      - Scan enable buffers 1,825 to 1,167, 113 um2
-     - Sign-off holds ``scan_en`` at 0 in functional mode, so its path is timed in the shift mode
-       alone, at 100 MHz. Each leaf buffer (``BUFx6f``) drives at most 48 scan enable pins, about
+     - Sign-off holds ``scan_en`` at 0 in functional mode and leaves it free in the shift mode, so
+       its path is timed in the shift mode alone, at 100 MHz, to every scan flop and clock gate. Each leaf buffer (``BUFx6f``) drives at most 48 scan enable pins, about
        49 fF and 130 ps at SS, within the Liberty limits of slew and capacitance, which sign-off's
        electrical check holds.
    * - Port clock: branches of port registers move back to within 20 ps of the mean
@@ -936,3 +946,56 @@ by ``make check-final``.
 The second base's layout (rev2-3) meets every goal and figure: 180.05 mW, 15,747 um2, 4,604 hold
 cells, a port register skew of 21.8 ps at SS in the flow's report and 22.0 ps in sign-off's, and
 51.5 ps or more on the control units' register paths (runs rev2-3 and signoff-14).
+
+Interface repair
+================
+
+Release 1.5 is the second base's RTL with three faults of its interface behaviour repaired, laid out
+anew by the second base's flow, floorplan, pins, grid, clock plan, spares and recovery settings at
+909 ps. The repair is ``eco/interface_repair.patch``, applied to the copy after the two locked
+patches. Release 1.5 keeps release 1.4's ports, pins, pin order and outline.
+
+Answers
+-------
+
+Each entry of the descriptor unit's two-entry output buffer carries a flag that marks an answer, and
+``answer_room`` counts the flagged entries until ``dsc_ready`` takes them, beside the answer queue and
+the answers in flight. A discarded block's code-2 descriptor is an answer on the same path.
+
+Port 0 also makes the hold at its pins. It keeps a count of the answers that may stand ahead of the
+next beat. A last beat taken at the pins adds one, unless the head of the input buffer has already
+taken its packet as a data block, because ``ENABLE`` is sampled at the head. A counted last beat that
+leaves no answer takes its one back at the head, and ``answer_accepted``, the descriptor unit's
+registered accept of an answer, takes one off. Port 0 loads ``tready`` low when the count after the
+edge reaches two. A packet held in the input buffer counts as taken at the pins, and it would answer
+after the results of port 1 blocks that began later, which the bench's config run refuses. The hold at the
+head stays as a backstop and never acts in the bench. A held packet is taken three edges after the
+first answer is accepted, and while two answers are outstanding a data block's first beat waits at
+the pins too, since a registered ``tready`` cannot see what comes next. ``dsc_ready`` reaches only
+the accept register, and the pins reach ``tready`` through the same gates as before.
+
+``ENABLE`` at port 1
+--------------------
+
+The configuration unit registers ``enable_ahead``, the value that ``ENABLE`` takes at the next edge,
+from its first stage, and port 1 loads ``tready`` from it. Port 1 then takes no first beat at
+``W + 1`` after ``ENABLE`` falls, and opens at ``W + 1`` when it rises. A register drives the wire to
+the west edge, so the multiplexer of the write's value stays in the configuration unit.
+
+Drain ports
+-----------
+
+``drain_idle`` is low while any beat of the port's block is in the read pipeline, the read buffer or
+the spare register, counted by the read credits, and it is held while a beat waits at the pins for
+``tready``. It rises in the cycle after the last beat's transfer. ``drain_want`` is unchanged, so a
+port whose reads are done can still be given the next block while no port is idle.
+
+Goals
+-----
+
+Release 1.5 keeps every limit, the second base's goals (period at most 0.909 ns, setup and hold slack
+0 or more, power at most 180.4 mW, logic cell area at most 15,940 um2) and the plan's figures that
+``make check-recovery`` holds. Its layout (rev3-2, signed off in signoff-15) meets them with setup at
+SS +31.6 ps, hold at FF +4.6 ps, 180.15 mW, 15,736.8 um2, 4,479 hold cells, a port register skew of
+22.3 ps at SS in the flow's report and 22.2 ps in sign-off's, and 66.5 ps or more on the control
+units' register paths.
