@@ -447,3 +447,57 @@ index 220815b..03390cf 100644
  
  port1_bank_phase.run := dwb_tb +test=staging +seed=1
  port1_bank_phase.fails := mirrored streams of blocks of [0-9 ]* beats from phase [0-3]: beat [0-9]* taken at
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -249,8 +249,8 @@
+      - Table SRAM read with no request
+    * - ``bench_answer_age.sed``
+      - The age of the first answer queue entry against slot 7 lost
+-     - Bench, config
+-     - Unexpected descriptor while the answers are held ahead of the port 1 blocks
++     - Interface bench, ``order_answer_before_result``
++     - The answer queued ahead of the eighth slot's result does not leave before it
+    * - ``bench_port1_bank_phase.sed``
+      - Port 1 counts its staging one cycle late
+      - Bench, staging
+@@ -295,15 +295,12 @@
+ Mutants
+ -------
+ 
+-Sign-off's mutants check catches 28 of the 30 mutants drawn over all modules and all 20 drawn in
+-control logic (``signoff run --only lock,design,bench,coverage,mutants``, as CI runs it). The draw
+-follows the RTL of the writable counters. Its counter mutant, bit 10 of a counter's high half stuck
+-at 0 where the count advances, is caught by the errors run, which writes every counter and reads
+-back ``ERROR_COUNT``. The control draw's fingerprint bank 4 SRAM select held high is set aside by
+-sign-off's rule for idle SRAM pins. The check runs only the bench of ``design.json``, so the two survivors below
+-stay survivors there, although the internal bench catches each of them in its case. No run of the
+-bench can reach them from the ports. The early release still lets the old block's last write land
+-before the new owner's first, and an idle SRAM read changes no output.
++Sign-off's mutants check catches 26 of the 30 mutants drawn over all modules and 18 of the 20 drawn
++in control logic, one more being proved equivalent (run signoff-15). The check runs only the bench of
++``design.json``, so the survivors below stay survivors there, although a case of the internal bench
++or of the interface bench catches each of them. Port 0 holds packets at the pins while two answers
++may be outstanding, so the config run no longer queues an answer ahead of a result, and a fault of the
++pin hold's count leaves every edge right, since the hold at the head of the input buffer takes over.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -311,10 +308,18 @@
+ 
+    * - Mutant
+      - Case
++   * - The age of the first answer queue entry against slot 7 lost (``u_descriptor``)
++     - ``bench_answer_age.sed``, on the interface bench
+    * - The staging busy flag never set by a staging entry (``u_buf_xbar``)
+      - ``bench_staging_release_early.sed``
+    * - The select of buffer bank 1's upper SRAM held high
+      - ``bench_buffer_select_held.sed``, for every bank
++   * - Port 0's hold on a last beat that brings its answer count from one to two inverted
++     - ``interface_hold_on_last_inverted.sed`` (``make interface-cases-case``)
++   * - Port 0 misses a last beat behind a block's first beat at the head (control logic)
++     - ``interface_behind_last_dropped.sed`` (``make interface-cases-case``)
++   * - Fingerprint bank 4's SRAM select held high by its write term (control logic)
++     - ``bench_table_select_held.sed``, for every bank, and the same run with bank 4 alone, by hand
+ 
+ Four-state run
+ ==============
