@@ -28,10 +28,10 @@ on the error must change. Nothing else in the register map changes.
 
 The ports, the pins and their order, the outline, the abstract, the power grid and the clock tree
 are those of release 1.0, and the ECO moved no cell of it. It added 643 cells and removed 396 in the
-configuration unit, and one scan flop joins chain 7 (Scan). The views of both releases are built by
-``make signoff``: release 1.0's by ``make handoff`` into ``build/handoff/``, and release 1.1's by
+configuration unit, and one scan flop joins chain 7 (Scan). Release 1.0's views are built by
+``make handoff`` into ``build/handoff/``, which ``make signoff`` runs, and release 1.1's by
 ``make eco-checks`` into ``build/eco/build/handoff/``. An integrator who holds release 1.0's views
-keeps its behaviour, which the interface still describes.
+keeps its behaviour, which the interface's section on earlier releases describes.
 
 Release 1.2, the 1.1 GHz grade
 ==============================
@@ -40,7 +40,8 @@ Release 1.2 is a second grade of release 1.1 for a period of 909 ps (1.1 GHz) in
 Its RTL, function, registers and port behaviour are release 1.1's, and scan shift stays at 100 MHz.
 It is a new layout of that RTL by the same flow, so its cells, clock tree and wiring differ from
 release 1.1's, while its outline, pins, pin layers and pin order are release 1.1's. Sign-off's
-frozen check holds its ports, pins, pin order and outline to release 1.1's final DEF, and
+frozen check holds its ports, pins, pin order and outline to release 1.1's final DEF (from release
+1.5, to release 1.0's, which release 1.1 kept), and
 ``make handoff-check`` holds its pin table to the same pin order. The grade therefore takes release
 1.1's place in the chip, and the top may hold either.
 
@@ -170,10 +171,11 @@ M1, every cell and fill cell, and the grid's layers from V7 up are those of the 
 sign-off's frozen check proves. The masks that differ from the base are M1 to M7 and V1 to V6.
 
 The base's ports, pins, pin layers, pin order and outline are release 1.1's, which sign-off's frozen
-check proves against release 1.1's final DEF, so the base's LEF abstract equals release 1.1's and
-release 1.2's in its pins and outline, and release 1.3 takes the same place in the chip. The spare
-flops are scan flops on the chains, so every chain is 148 flops longer in total than in release 1.2,
-and the fix's flop is already on its chain. The clock tree is the base's, and the fix adds no sink.
+check proves against release 1.1's final DEF (release 1.0's, which release 1.1 kept, from release
+1.5), so the base's LEF abstract equals release 1.1's and release 1.2's in its pins and outline, and
+release 1.3 takes the same place in the chip. The spare flops are scan flops on the chains, so every
+chain is 148 flops longer in total than in release 1.2, and the fix's flop is already on its chain.
+The clock tree is the base's, and the fix adds no sink.
 
 ``make spare-checks`` writes the base's views into ``build/spare/handoff/`` and ``make
 metal1-checks`` the fix's into ``build/metal1/build/handoff/``, both with the read-back check
@@ -189,9 +191,9 @@ replaces release 1.3's layout and not its function. Release 1.3's fix is synthes
 and every spare is free for a later metal-only fix.
 
 Its ports, pins, pin layers, pin order and outline are release 1.1's, which sign-off's frozen check
-proves against release 1.1's final DEF, so its LEF abstract equals release 1.1's, 1.2's and 1.3's in
-its pins and outline, and it takes the same place in the chip. The spare flops are scan flops on the
-chains, as in release 1.3.
+proves against release 1.1's final DEF (release 1.0's, which release 1.1 kept, from release 1.5), so
+its LEF abstract equals release 1.1's, 1.2's and 1.3's in its pins and outline, and it takes the
+same place in the chip. The spare flops are scan flops on the chains, as in release 1.3.
 
 What changes for the top is timing, hold and power (sign-off, runs signoff-14 and release-5, against release-4):
 
