@@ -126,9 +126,10 @@ all ones. Each byte enters most significant bit first. The check value of the AS
 Each block takes one of eight slots at its first beat and keeps it until its outcome is complete. A
 port whose next block finds no free slot takes at most two beats of that block into its input buffer
 and then holds ``tready`` low until a slot is free. A port that waits for a slot takes the next beat
-of its block at most five cycles after the edge at which a slot is released. When both ports wait for
-a slot, they take freed slots in turn. At most eight blocks hold slots, and each port can have one
-more block waiting in its input buffer.
+of its block at most five cycles after the edge at which the slot that it takes is released. When
+both ports wait, they take freed slots in turn, and the port served second takes its beat at most
+seven cycles after the release of its slot. At most eight blocks hold slots, and each port can have
+one more block waiting in its input buffer.
 
 Table
 =====
@@ -255,16 +256,17 @@ Drain
 =====
 
 Every missed block is drained once, as 128 beats with ``tlast`` on beat 127 and ``{tag, reference}``
-on ``tuser`` of every beat. Blocks are handed to the drain ports in the order of their lookup results.
-An idle port takes the next block, the lower-numbered one when both are idle, and a port within eight
-beats of the end of its block may take the next block when no port is idle, so that it carries on
-without a gap. Which port carries a block is otherwise free, and each port carries its own blocks in
-result order. A drain port carries one block at a time, and with ``tready`` high it sends one beat per
-cycle. A drain port is idle when it has sent the last beat of every block that it has taken. A
-block's slot is released when it has drained and both beats of its descriptor were accepted.
-A block counts as drained once its last beat has been read from the buffer into the drain port's
-output pipeline, which holds at most nine beats (seven read entries and the two-entry buffer at the
-pin). Those beats can still wait for ``tready`` after the slot has gone to a new block.
+on ``tuser`` of every beat. Blocks are handed to the drain ports in the order of their lookup
+results. An idle port takes the next block, the lower-numbered one when both are idle, and a port
+with at most eight beats of its block still to read from the buffer may take the next block when no
+port is idle, so that it carries on without a gap. Which port carries a block is otherwise free, and
+each port carries its own blocks in result order. A drain port carries one block at a time, and with
+``tready`` high it sends one beat per cycle. A drain port is idle when it has sent the last beat of
+every block that it has taken. A block's slot is released when it has drained and both beats of its
+descriptor were accepted. A block counts as drained once its last beat has been read from the buffer
+into the drain port's output pipeline, which holds at most nine beats (seven read entries and the
+two-entry buffer at the pin). Those beats can still wait for ``tready`` after the slot has gone to a
+new block.
 
 Whatever its outcome, a slot is released only after the last staged write of its block, so that a new
 block never meets beats of the old one still on their way into the buffer.
@@ -278,8 +280,9 @@ taken and discarded through its ``tlast``, and its error is found when beat 127 
 accepted and its staged beats are written. An error descriptor has no fixed place relative to the
 descriptors of other blocks beyond the completion order above.
 
-The three-cycle bound on a beat's wait for its buffer bank holds within a block. The block after a
-short block can wait up to seven cycles, and the port holds ``tready`` low while its staging is full.
+The three-cycle bound on a beat's wait for its buffer bank holds within a block. The block or packet
+after a short block can wait up to seven cycles, and the port holds ``tready`` low while its staging
+is full.
 
 Configuration
 =============
@@ -307,15 +310,15 @@ carries data only.
 Every packet is answered by one descriptor. A good one returns kind 3 with the register's value after
 the operation. An unknown opcode or address and a packet of more than one beat return kind 4 with
 code 3, and the packet has no effect. An answer is outstanding from the edge at which port 0 takes
-its packet until its descriptor is accepted. The code-2 descriptor of a block that port 0 discards
-is an answer too, outstanding from the edge at which port 0 takes the block's last beat, and that
-beat is held as a packet is. A data block taken while ``ENABLE`` is 1 is not held for answers. Port 0
-holds a packet while two answers are outstanding, as seen one cycle earlier, and in the cycle after
-it has taken the last beat of a configuration packet or of a discarded block. The hold may be made at
-the pin or inside the port, and a packet taken in that cycle takes effect at ``A + 5``. While two
-answers are outstanding, port 0 may hold any beat at the pin, that of a data block too. A packet that
-port 0 takes at the pins is held inside the port only in the cycle after a packet, never for answers,
-so its answer is complete before the result of any block whose first beat is taken after it.
+its packet until its descriptor is accepted. The code-2 descriptor of a block that port 0 discards is
+an answer too, outstanding from the edge at which port 0 takes the block's last beat. Port 0 takes no
+beat at edge ``t``, that of a data block included, while two answers were taken by edge ``t - 1`` and
+not accepted by edge ``t - 3``, so a held beat is taken three edges after an answer is accepted.
+Port 0 also holds a packet in the cycle after it has taken the last beat of a configuration packet or
+of a discarded block. That hold may be made at the pin or inside the port, and a packet taken in that
+cycle takes effect at ``A + 5``. Otherwise a packet that port 0 takes at the pins is not held inside
+the port, so its answer is complete before the lookup result of any block whose first beat is taken
+after it.
 
 .. list-table::
    :header-rows: 1

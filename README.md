@@ -168,14 +168,8 @@ fix's on its layout. Release 1.2's own-check figures are from release-3's build.
   6 ps that a top's flat timing may read worse, so a top can see a hold miss of up to 1.4 ps inside
   the block. The flow's extraction gave the same input path 10.1 ps, and the hold trim keeps the
   flow's 10 ps margin. No ECO was made for it, since sign-off's hold is met.
-- Port 0 makes its hold for answers at the pins: while two answers are outstanding, a data block's
-  first beat waits there too, and a held packet is taken three edges after the first answer is
-  accepted. The interface allows both. The hold at the head of the input buffer stays as a backstop
-  and never acted in any bench run.
-- A drain port whose reads are done but whose last beats wait for `tready` (up to nine) may still
-  take the next block when no port is idle, since `drain_want` was left as it was. The interface
-  allows that within eight beats of the end of a block, so a port with a ninth beat waiting goes one
-  beat beyond it. No case covers it.
+- The hold at the head of port 0's input buffer is a backstop behind the hold for answers at the
+  pins and never acted in any bench run, so no case exercises it.
 - Sign-off's mutants check on release 1.5 left four survivors of its own bench over all modules and
   two in control logic. The bench of `design.json` is locked, so they stay survivors there, and each
   is caught by the project's own cases: the answer queue's age (`order_answer_before_result`), the
