@@ -81,6 +81,7 @@ include interface.mk
 include recovery.mk
 include rev2.mk
 include rev3.mk
+include rev4.mk
 
 # placed design checks
 # The flow's form of the functional constraints and sign-off's form of both modes are read on the
@@ -115,7 +116,7 @@ check-constraint-cases: $(SYNTH_NETLIST)
 	  echo "$$case: fails as it must ($$(grep '^FAIL' $(BUILD)/constraints/$$name.log | head -n 1))"; \
 	done
 
-.PHONY: model bench signoff signoff-dwb signoff-dwb-eco1 signoff-dwb-1100mhz signoff-dwb-1100mhz-spare signoff-dwb-1100mhz-metal1 signoff-dwb-1100mhz-rev2 signoff-dwb-1100mhz-rev3 clean
+.PHONY: model bench signoff signoff-dwb signoff-dwb-eco1 signoff-dwb-1100mhz signoff-dwb-1100mhz-spare signoff-dwb-1100mhz-metal1 signoff-dwb-1100mhz-rev2 signoff-dwb-1100mhz-rev3 signoff-dwb-1100mhz-rev4 clean
 
 model:
 	@if [ -f model/Makefile ]; then $(MAKE) -C model; \
@@ -127,14 +128,15 @@ bench:
 
 # Builds release 1.0's layout, then runs the own checks in three lanes side by side: release 1.0's
 # with those of release 1.3's spare base, those of release 1.2's grade, and those of release 1.4's
-# second base with those of release 1.5 and its interface cases. Each configuration's sign-off starts
+# second base with those of release 1.6 and its interface cases. Each configuration's sign-off starts
 # once its own checks have passed, on six threads. One runs at a time until the first lane ends, and
 # two after that while the machine has SIGNOFF_SLOT_GB of memory free: a sign-off holds 15 to 20 GB
 # at its peak, and three at once ran out of the machine's 47 GB. SIGNOFF_FLAGS goes to all five,
-# unless SIGNOFF_FLAGS_DWB, _GRADE, _SPARE, _REV2 or _REV3 names one's own, and --record renews
+# unless SIGNOFF_FLAGS_DWB, _GRADE, _SPARE, _REV2 or _REV4 names one's own, and --record renews
 # runs/signoff.csv, one run after another. signoff-NAME runs one alone.
-# Release 1.1's ECO and release 1.3's metal fix are left out, since release 1.5 is laid out anew and
-# needs neither; signoff-dwb-eco1 and signoff-dwb-1100mhz-metal1 still run them by hand.
+# Release 1.1's ECO, release 1.3's metal fix and release 1.5's layout are left out, since release 1.6
+# is laid out anew and needs none of them; signoff-dwb-eco1, signoff-dwb-1100mhz-metal1 and
+# signoff-dwb-1100mhz-rev3 still run them by hand.
 FLOW_LAST ?= $(if $(wildcard flow/flow.mk),place)
 RELEASE_STAGES = synth $(FLOW_LAST) $(SIGNOFF_STAGES)
 SIGNOFF_JOBS ?= 6
@@ -145,12 +147,13 @@ SIGNOFF_FLAGS_GRADE ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_SPARE ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_REV2 ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_REV3 ?= $(SIGNOFF_FLAGS)
-SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) $(SPARE_SIGNOFF_CONFIG) $(REV2_SIGNOFF_CONFIG) $(REV3_SIGNOFF_CONFIG)
+SIGNOFF_FLAGS_REV4 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) $(SPARE_SIGNOFF_CONFIG) $(REV2_SIGNOFF_CONFIG) $(REV4_SIGNOFF_CONFIG)
 SIGNOFF_CHECKS_DWB ?= $(RELEASE_STAGES)
 SIGNOFF_CHECKS_GRADE ?= grade-checks
 SIGNOFF_CHECKS_SPARE ?= spare-checks
 SIGNOFF_CHECKS_REV2 ?= rev2-checks
-SIGNOFF_CHECKS_REV3 ?= rev3-checks interface-cases interface-cases-case
+SIGNOFF_CHECKS_REV4 ?= rev4-checks interface-cases interface-cases-case
 
 # Usage: $(call signoff_run,CONFIG,FLAGS)
 signoff_run = ( signoff run $(1) -j $(SIGNOFF_JOBS) $(2) 2>&1 \
@@ -198,7 +201,7 @@ signoff: synth $(FLOW_LAST)
 	( if checks grade $(SIGNOFF_CHECKS_GRADE); then start_signoff $(GRADE_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_GRADE)"; fi; \
 	  touch $(BUILD)/signoff-grade.checked; wait ) & second=$$!; \
 	( if checks rev2 $(SIGNOFF_CHECKS_REV2); then start_signoff $(REV2_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_REV2)"; fi; \
-	  if checks rev3 $(SIGNOFF_CHECKS_REV3); then start_signoff $(REV3_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_REV3)"; fi; \
+	  if checks rev4 $(SIGNOFF_CHECKS_REV4); then start_signoff $(REV4_SIGNOFF_CONFIG) "$(SIGNOFF_FLAGS_REV4)"; fi; \
 	  touch $(BUILD)/signoff-rev2.checked; wait ) & third=$$!; \
 	wait $$first $$second $$third || true; \
 	failed=0; \
@@ -227,14 +230,17 @@ signoff-dwb-1100mhz-metal1: metal1-checks
 signoff-dwb-1100mhz-rev2: rev2-checks
 	@$(call signoff_run,$(REV2_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_REV2))
 
-signoff-dwb-1100mhz-rev3: rev3-checks interface-cases interface-cases-case
+signoff-dwb-1100mhz-rev3: rev3-checks
 	@$(call signoff_run,$(REV3_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_REV3))
+
+signoff-dwb-1100mhz-rev4: rev4-checks interface-cases interface-cases-case
+	@$(call signoff_run,$(REV4_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS_REV4))
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/signoff $(BUILD)/signoff-bench $(BUILD)/signoff-ci $(BUILD)/signoff-early $(BUILD)/constraints \
 	  $(BUILD)/signoff-*.log
 
-# The README's picture is made from the picture of the latest release's routed layout, release 1.5's,
+# The README's picture is made from the picture of the latest release's routed layout, release 1.6's,
 # and committed.
-doc/layout.png: rev3-layout
-	convert $(REV3_RESULTS)/6_final.png -resize 720x -colors 64 $@
+doc/layout.png: rev4-layout
+	convert $(REV4_RESULTS)/6_final.png -resize 720x -colors 64 $@
