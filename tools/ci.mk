@@ -3,15 +3,15 @@
 # folder share a lane, because the stamps there must never be refreshed by two makes at once. Each
 # lane runs on cores of its own, so that sign-off, whose -j follows the cores that it may use, and the
 # tools' 8 threads never ask for more than the machine's 15 cores.
-CI_LANES := signoff release grade rev3
+CI_LANES := signoff release grade rev4
 CI_LANE_signoff := ci-signoff ci-xcheck ci-bench ci-rev2-bench ci-interface
 CI_LANE_release := ci-place eqcheck ci-early ci-floorplan ci-cases
 CI_LANE_grade := ci-grade
-CI_LANE_rev3 := ci-rev3
+CI_LANE_rev4 := ci-rev4
 CI_CORES_signoff := 0-3
 CI_CORES_release := 4-7
 CI_CORES_grade := 8-11
-CI_CORES_rev3 := 12-14
+CI_CORES_rev4 := 12-14
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 # On a machine with fewer than 15 cores the lanes share every core rather than fail in taskset.
 CI_PINNED := $(shell [ "$$(nproc 2> /dev/null || echo 0)" -ge 15 ] && command -v taskset > /dev/null && echo yes)
@@ -85,12 +85,17 @@ ci-spare: spare-ci
 
 # the second base's flow through placement, its checks with the spare check and its case, its
 # equivalence, sign-off's early checks and its bench
-# CI runs release 1.5's lane in its place, which runs the same scripts on the repaired RTL.
+# CI runs release 1.6's lane in its place, which runs the same scripts on the repaired RTL.
 ci-rev2: rev2-ci
 
 # release 1.5's flow through placement, its checks with the spare check and its case, its
 # equivalence, sign-off's early checks and its bench
+# CI runs release 1.6's lane in its place, which runs the same scripts on the mended RTL.
 ci-rev3: rev3-ci
+
+# release 1.6's flow through placement, its checks with the spare check and its case, its
+# equivalence, sign-off's early checks and its bench
+ci-rev4: rev4-ci
 
 # the fix's bench through sign-off, and the internal bench and the faulty RTL cases of the
 # twice-patched copy, outside CI since release 1.5 needs no metal fix
@@ -99,5 +104,6 @@ ci-metal1: metal1-ci
 # the second base's bench through sign-off, and the internal bench and the faulty RTL cases of its copy
 ci-rev2-bench: rev2-bench-ci
 
-# the interface cases of release 1.5's RTL, release 1.4's listed misses, and the comparison's failing cases
+# the interface cases of release 1.6's RTL, the listed misses of releases 1.4 and 1.5, and the
+# comparison's failing cases
 ci-interface: interface-cases interface-cases-case
