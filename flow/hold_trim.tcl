@@ -169,6 +169,44 @@ dict for {port wire} [port_wires] {
 if {[llength $rerouted_ports]} {
   extend_notch_pins $rerouted_ports
 }
+
+# The router can leave a marker that its own repair passes do not clear. The nets of such markers are
+# rerouted once more on their own, which has cleared each one seen so far.
+drt::check_drc -output_file $reports/5_trim_markers_left.rpt
+set marked {}
+set markers [open $reports/5_trim_markers_left.rpt]
+foreach line [split [read $markers] \n] {
+  foreach token [regexp -all -inline {net:\S+} $line] {
+    lappend marked [string range $token 4 end]
+  }
+}
+close $markers
+set marked [lsort -unique $marked]
+if {[llength $marked]} {
+  set port_wires_before [port_wires]
+  global_route -start_incremental
+  foreach net_name $marked {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  route_detailed $reports/5_trim_drc_marked.rpt $top_routing_layer
+  if {[check_antennas -report_file $reports/5_trim_antennas_marked.rpt] > 0} {
+    error "the rerouted nets break the antenna rules"
+  }
+  set rerouted_ports {}
+  dict for {port wire} [port_wires] {
+    if {$wire ne [dict get $port_wires_before $port]} {
+      lappend rerouted_ports $port
+    }
+  }
+  if {[llength $rerouted_ports]} {
+    extend_notch_pins $rerouted_ports
+  }
+  puts "hold trim: [llength $marked] nets of markers rerouted ([join $marked { }])"
+}
 drt::check_drc -output_file $reports/5_trim_markers.rpt
 uncover_notch
 check_placement
