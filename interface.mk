@@ -1,17 +1,17 @@
 # interface cases, on the RTL of a patched copy
 # Each case runs in the simulator on its own. The target passes when exactly the cases of the miss
 # list miss, each on its listed check, and every other case passes. A run without a verdict fails it.
-# The default is release 1.5's RTL with no listed miss.
+# The default is release 1.6's RTL with no listed miss.
 INTERFACE_DIR ?= $(BUILD)/interface
 INTERFACE_BENCH := tests/bench/dwb_interface_tb.sv
-INTERFACE_COPY ?= $(BUILD)/rev3
+INTERFACE_COPY ?= $(BUILD)/rev4
 INTERFACE_MISSES ?= /dev/null
 INTERFACE_CASES ?= s2_no_answer s2_one_answer s2_two_answers s2_two_answers_in_flight \
   s2_counter_no_answer s2_counter_two_answers s2_counter_answers_in_flight \
   s3_fall_at_beat_1 s3_fall_at_beat_64 s3_fall_at_beat_126 s3_fall_at_last_beat s3_port1_idle \
   drain_busy_100 drain_busy_119 drain_busy_127 s2_discard_answers s2_six_reads \
   order_answer_before_result data_not_held data_not_held_two_answers order_block_after_bad_packet \
-  order_block_after_short_block
+  order_block_after_short_block slot_free_port0 slot_free_port1 slot_wait_two_ports
 # faulty RTL for the cases below: a sed script applied to a copy of the copy's RTL
 INTERFACE_RTL_SED ?=
 
@@ -55,15 +55,22 @@ interface-cases: $(INTERFACE_COPY)/patch.log
 	exit $$result
 
 # Release 1.4's RTL, in the second base's copy, must miss exactly the cases of its list, each on its
-# listed check, which shows that the cases find the faults that release 1.5 repairs. Each comparison after it must fail: a
-# list that names a case that passes, and a case on faulty RTL that the bench passes on the intact RTL.
+# listed check, and release 1.5's RTL the slot cases of its own list, which shows that the cases find
+# the faults that releases 1.5 and 1.6 repair. Each comparison after them must fail: a list that names
+# a case that passes, and a case on faulty RTL that the bench passes on the intact RTL.
 INTERFACE_RELEASE14_MISSES := tests/cases/interface_misses_release14.txt
+INTERFACE_RELEASE15_MISSES := tests/cases/interface_misses_release15.txt
+INTERFACE_SLOT_CASES := slot_free_port0 slot_free_port1 slot_wait_two_ports
 
-interface-cases-case: $(INTERFACE_COPY)/patch.log $(BUILD)/rev2/patch.log
+interface-cases-case: $(INTERFACE_COPY)/patch.log $(BUILD)/rev2/patch.log $(BUILD)/rev3/patch.log
 	@$(MAKE) --no-print-directory interface-cases INTERFACE_COPY=$(BUILD)/rev2 INTERFACE_MISSES=$(INTERFACE_RELEASE14_MISSES) \
 	  INTERFACE_DIR=$(BUILD)/interface-case-release14 > $(BUILD)/interface-case-release14.log 2>&1 \
 	  || { cat $(BUILD)/interface-case-release14.log; echo "interface-cases-case: release 1.4's RTL does not miss as $(INTERFACE_RELEASE14_MISSES) lists"; exit 1; }
 	@echo "interface-cases-case: release 1.4's RTL misses as listed ($$(grep -c ': listed miss on ' $(BUILD)/interface-case-release14.log) cases)"
+	@$(MAKE) --no-print-directory interface-cases INTERFACE_COPY=$(BUILD)/rev3 INTERFACE_CASES="$(INTERFACE_SLOT_CASES)" \
+	  INTERFACE_MISSES=$(INTERFACE_RELEASE15_MISSES) INTERFACE_DIR=$(BUILD)/interface-case-release15 > $(BUILD)/interface-case-release15.log 2>&1 \
+	  || { cat $(BUILD)/interface-case-release15.log; echo "interface-cases-case: release 1.5's RTL does not miss as $(INTERFACE_RELEASE15_MISSES) lists"; exit 1; }
+	@echo "interface-cases-case: release 1.5's RTL misses as listed ($$(grep -c ': listed miss on ' $(BUILD)/interface-case-release15.log) cases)"
 	@if $(MAKE) --no-print-directory interface-cases INTERFACE_CASES=s2_no_answer \
 	  INTERFACE_MISSES=tests/cases/interface_misses_passing.txt INTERFACE_DIR=$(BUILD)/interface-case-passing \
 	  > $(BUILD)/interface-case-passing.log 2>&1; then \
@@ -76,6 +83,11 @@ interface-cases-case: $(INTERFACE_COPY)/patch.log $(BUILD)/rev2/patch.log
 	@$(call interface_faulty_case,port1_closes_mid_block,s3_fall_at_beat_64,flight_end)
 	@$(call interface_faulty_case,hold_on_last_inverted,order_block_after_bad_packet,answer_before_later_block)
 	@$(call interface_faulty_case,behind_last_dropped,order_block_after_short_block,answer_before_later_block)
+	@$(call interface_faulty_case,slot_turn_fixed,slot_wait_two_ports,slot_turn)
+	@$(call interface_faulty_case,slot_release_late,slot_free_port0,slot_wait_beat)
+	@$(call interface_faulty_case,stall_mid_block,slot_free_port1,slot_free_rate)
+	@$(call interface_faulty_case,hit_never_released,slot_free_port0,slot_taken)
+	@$(call interface_faulty_case,hit_reference_flipped,slot_free_port1,hit_descriptor)
 
 # faulty RTL: sed script, case, and the check that must fail
 # Usage: $(call interface_faulty_case,NAME,CASE,CHECK)

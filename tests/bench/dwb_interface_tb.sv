@@ -168,10 +168,12 @@ module dwb_interface_tb;
   longint invalidation_edges [$];
   bit invalidating = 0;
   bit descriptor_ready_value = 1'b1;
+  bit descriptor_pulse [longint];
   logic [71:0] invalidation_value = '0;
   bit invalidation_loaded = 0;
   longint port1_ready_edges [$];
   int drain_count [2] = '{0, 0};
+  int tag_drained [logic [63:0]];
   int drain0_stop = -1;
   int invalidations_spread = 0;
   longint invalidation_start = 0;
@@ -221,7 +223,7 @@ module dwb_interface_tb;
     end
     inv_valid = invalidation_loaded;
     inv_data = invalidation_value;
-    dsc_ready = descriptor_ready_value;
+    dsc_ready = descriptor_ready_value || descriptor_pulse.exists(cycle + 1);
     drn0_tready = drain0_stop < 0 || drain_count[0] < drain0_stop;
   end
 
@@ -259,10 +261,18 @@ module dwb_interface_tb;
       if (drn0_tvalid === 1'b1 && drn0_tready === 1'b1) begin
         drained.push_back('{cycle, 0, drn0_tdata, drn0_tlast, drn0_tuser});
         drain_count[0]++;
+        if (!tag_drained.exists(drn0_tuser[95:32])) begin
+          tag_drained[drn0_tuser[95:32]] = 0;
+        end
+        tag_drained[drn0_tuser[95:32]]++;
       end
       if (drn1_tvalid === 1'b1 && drn1_tready === 1'b1) begin
         drained.push_back('{cycle, 1, drn1_tdata, drn1_tlast, drn1_tuser});
         drain_count[1]++;
+        if (!tag_drained.exists(drn1_tuser[95:32])) begin
+          tag_drained[drn1_tuser[95:32]] = 0;
+        end
+        tag_drained[drn1_tuser[95:32]]++;
       end
     end
     if (cycle > CASE_CYCLES) begin
@@ -512,6 +522,138 @@ module dwb_interface_tb;
     end
   endfunction
 
+  // slots
+
+  function automatic int drained_beats(interface_packet packet);
+    return tag_drained.exists(packet.tag) ? tag_drained[packet.tag] : 0;
+  endfunction
+
+  // Lookups take references from base in the order of their last beats, port 0 first within a cycle.
+  function automatic logic [31:0] lookup_reference(interface_packet block, interface_packet lookups [$],
+                                                   logic [31:0] base);
+    int rank;
+    rank = 0;
+    foreach (lookups[index]) begin
+      if (last_taken(lookups[index]) < last_taken(block) ||
+          (last_taken(lookups[index]) == last_taken(block) && lookups[index].port < block.port)) begin
+        rank++;
+      end
+    end
+    return base + 32'(rank);
+  endfunction
+
+  function automatic void expect_hit(interface_packet packet, logic [31:0] reference, string label);
+    int position;
+    position = find_tagged(packet.tag, 8'b0001_0101);
+    if (position < 0) begin
+      fail("hit_descriptor", $sformatf("%s: no descriptor for the block of tag %h", label, packet.tag));
+    end else if (descriptors[position].kind != KIND_HIT || descriptors[position].data[31:0] != reference) begin
+      fail("hit_descriptor", $sformatf("%s: tag %h left kind %0d data %h, expected a hit with candidate reference %h",
+                                       label, packet.tag, descriptors[position].kind, descriptors[position].data,
+                                       reference));
+    end
+  endfunction
+
+  // a block of port that took its first beat by edge_number and its third after it
+  function automatic bit waiting_at(interface_packet blocks [$], int port, longint edge_number);
+    foreach (blocks[index]) begin
+      if (blocks[index].port == port && taken(blocks[index]) >= 0 && taken(blocks[index]) <= edge_number &&
+          (taken(blocks[index], 2) < 0 || taken(blocks[index], 2) > edge_number)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // dsc_ready high for one edge accepts exactly one descriptor there, a hit
+  function automatic void expect_release(longint edge_number, string label);
+    int count;
+    logic [2:0] kind;
+    count = 0;
+    kind = '0;
+    foreach (descriptors[index]) begin
+      if (descriptors[index].at == edge_number) begin
+        count++;
+        kind = descriptors[index].kind;
+      end
+    end
+    if (count != 1 || kind != KIND_HIT) begin
+      fail("set_up", $sformatf("%s: dsc_ready high for edge %0d alone accepted %0d descriptors (kind %0d), not one hit",
+                               label, edge_number, count, kind));
+    end
+  endfunction
+
+  // eight blocks, four on each port, miss and drain with dsc_ready high
+  task automatic fill_table(ref interface_packet originals [$], ref interface_packet lookups [$],
+                            input logic [31:0] base, input string label);
+    for (int index = 0; index < SLOTS; index++) begin
+      originals.push_back(data_block(index % 2));
+      send(originals[index]);
+      lookups.push_back(originals[index]);
+    end
+    wait_sent();
+    wait_quiet();
+    foreach (originals[index]) begin
+      void'(expect_miss(originals[index], lookup_reference(originals[index], lookups, base), label));
+      expect_drained(originals[index], lookup_reference(originals[index], lookups, base), label);
+    end
+  endtask
+
+  // Copies of the blocks of list hit and keep their slots while dsc_ready is low.
+  task automatic hold_hits(input interface_packet list [$], ref interface_packet sources [$],
+                           ref interface_packet hits [$], ref interface_packet lookups [$]);
+    interface_packet copy;
+    descriptor_ready_value = 1'b0;
+    foreach (list[index]) begin
+      copy = data_block(list[index].port);
+      copy.content = list[index].content;
+      send(copy);
+      sources.push_back(list[index]);
+      hits.push_back(copy);
+      lookups.push_back(copy);
+    end
+    wait_sent();
+    settle(30);
+  endtask
+
+  task automatic wait_drained(interface_packet block, string label);
+    longint start;
+    start = cycle;
+    while (last_taken(block) < 0 || drained_beats(block) < BLOCK_BEATS) begin
+      @(negedge clk);
+      if (cycle - start > 1000) begin
+        if (last_taken(block) < 0) begin
+          fail("slot_taken", $sformatf("%s: the block of tag %h is still not taken to its last beat after %0d cycles",
+                                       label, block.tag, cycle - start));
+        end else begin
+          fail("drain", $sformatf("%s: the block of tag %h drained %0d beats in %0d cycles", label, block.tag,
+                                  drained_beats(block), cycle - start));
+        end
+        conclude();
+      end
+    end
+  endtask
+
+  // both ports hold a block in their input buffers, and every new block taken has drained
+  task automatic wait_both_waiting(input interface_packet blocks [$], output bit ready);
+    longint start;
+    start = cycle;
+    forever begin
+      ready = waiting_at(blocks, 0, cycle) && waiting_at(blocks, 1, cycle) && drn0_tvalid !== 1'b1 &&
+              drn1_tvalid !== 1'b1;
+      foreach (blocks[index]) begin
+        if (last_taken(blocks[index]) >= 0 && drained_beats(blocks[index]) < BLOCK_BEATS) begin
+          ready = 0;
+        end
+      end
+      if (ready || cycle - start > 1000) begin
+        break;
+      end
+      @(negedge clk);
+    end
+    settle(4);
+  endtask
+
   // start-up: reset, table walk, then NEXT_REF and ENABLE
   task automatic start_up(logic [31:0] next_reference);
     interface_packet write_next;
@@ -546,13 +688,15 @@ module dwb_interface_tb;
     void'(expect_answer(read, value, label));
   endtask
 
-  // Edge at which port 0 takes the last beat of each packet of list, by the interface's rule: a
-  // packet waits for its beat, for the edge after the take of the packet ahead, and while two
-  // answers are outstanding as seen one cycle earlier. An answer is outstanding from its packet's
-  // take until its descriptor is accepted. A configuration packet then takes effect three edges after
-  // its take. The list holds configuration packets and blocks that port 0 discards. A packet that
-  // waited at the pin starts from its take there, so a hold at the pin passes when it ends no earlier
-  // than the rule's.
+  // Edge at which port 0 passes on the last beat of each packet of list, one edge after its take at
+  // the pins when nothing holds it. A packet waits for its beat, for two edges after the packet ahead,
+  // and while two answers are outstanding. An answer is outstanding from its packet's take until its
+  // descriptor is accepted. At the pins port 0 takes no beat at edge t while two answers were taken by
+  // t - 1 and not accepted by t - 3, so a held beat is taken three edges after an accept. The count
+  // below is looser than that (taken by t - 2, not accepted by t - 1), so a prediction is never later
+  // than the rule's. A packet that waited at the pin starts from its take there, so a hold at the pin
+  // passes when it ends no earlier than the rule's. A configuration packet takes effect three edges
+  // after the edge given here. The list holds configuration packets and blocks that port 0 discards.
   function automatic void predict_takes(interface_packet list [$], output longint takes [$]);
     longint accepted [$];
     longint edge_number;
@@ -1230,11 +1374,12 @@ module dwb_interface_tb;
     expect_drained(last, next_reference + 32'(ahead), "order last block");
   endtask
 
-  // Data blocks are not held for answers: with answers outstanding while dsc_ready is low, port 0
-  // takes a block with ENABLE at 1 at one beat per cycle from its first beat to its last. With one
-  // answer the whole block passes before dsc_ready rises. With two, its first beat may wait at the
-  // pin, so dsc_ready rises after a fixed time. The block is offered once the four-cycle hold behind
-  // the last read is over, because that hold may be made inside the port and stop the pins.
+  // Data blocks behind answers: with answers outstanding while dsc_ready is low, port 0 takes a block
+  // with ENABLE at 1 at one beat per cycle from its first beat to its last. One answer holds no beat,
+  // so the whole block passes before dsc_ready rises. Two answers hold every beat, the block's first
+  // included, until three edges after the first accept, so dsc_ready rises after a fixed time. The
+  // block is offered once the four-cycle hold behind the last read is over, because that hold may be
+  // made inside the port and stop the pins.
   task automatic case_data_not_held(int answers);
     interface_packet reads [$];
     interface_packet block;
@@ -1387,6 +1532,230 @@ module dwb_interface_tb;
     expect_drained(block, next_reference, "answer before block, port 1 block");
   endtask
 
+  // Slot free: eight hits keep every slot while dsc_ready is low. dsc_ready is high for edge R alone,
+  // which accepts one hit and releases its slot, and from R + d a new block is offered on port with
+  // the other port idle. For d of 3 or more the slot is free when the block begins, so beat 2 is taken
+  // at R + d + 2. For smaller d the port may wait for the slot, and then takes beat 2 by R + 5. The new
+  // block keeps the slot, so the next d takes the next hit's release, eight to a batch. Each step
+  // starts once the block before has drained, so no drain meets the new block in the buffer.
+  task automatic case_slot_free(int port, int batches);
+    interface_packet originals [$];
+    interface_packet sources [$];
+    interface_packet hits [$];
+    interface_packet blocks [$];
+    interface_packet lookups [$];
+    interface_packet block;
+    logic [31:0] next_reference;
+    longint release_edge;
+    string label;
+    string figures;
+    int d;
+
+    next_reference = 32'h0000_A000;
+    start_up(next_reference);
+    fill_table(originals, lookups, next_reference, "slot free first blocks");
+    figures = "";
+    d = 0;
+    for (int batch = 0; batch < batches; batch++) begin
+      hold_hits(originals, sources, hits, lookups);
+      for (int step = 0; step < SLOTS; step++) begin
+        d++;
+        label = $sformatf("slot free, port %0d, d = %0d", port, d);
+        release_edge = cycle + 4;
+        descriptor_pulse[release_edge] = 1;
+        block = data_block(port);
+        send(block, release_edge + d - 1);
+        blocks.push_back(block);
+        lookups.push_back(block);
+        settle(5);
+        expect_release(release_edge, label);
+        wait_drained(block, label);
+        note($sformatf("%s: release at R = %0d, beats 0, 1, 2 taken at R + %0d, R + %0d, R + %0d", label,
+                       release_edge, taken(block) - release_edge, taken(block, 1) - release_edge,
+                       taken(block, 2) - release_edge));
+        figures = {figures, $sformatf(" %0d", taken(block, 2) - release_edge)};
+
+        // beat 2 after the release
+        if (d >= 3 && taken(block, 2) != release_edge + d + 2) begin
+          fail("slot_free_beat", $sformatf(
+               "%s: port %0d took beat 2 of the block offered from R + %0d at R + %0d (R = %0d), expected R + %0d, since the slot released at R is free when the block begins",
+               label, port, d, taken(block, 2) - release_edge, release_edge, d + 2));
+        end else if (d < 3 && taken(block, 2) > release_edge + 5) begin
+          fail("slot_wait_beat", $sformatf(
+               "%s: port %0d took beat 2 of the block offered from R + %0d at R + %0d (R = %0d), more than five cycles after the release of its slot at R",
+               label, port, d, taken(block, 2) - release_edge, release_edge));
+        end
+        for (int index = 3; index < BLOCK_BEATS; index++) begin
+          if (taken(block, index) != taken(block, index - 1) + 1) begin
+            fail("slot_free_rate", $sformatf("%s: port %0d took beat %0d at %0d, %0d cycles after beat %0d, while the block holds its slot",
+                                             label, port, index, taken(block, index),
+                                             taken(block, index) - taken(block, index - 1), index - 1));
+            break;
+          end
+        end
+      end
+      descriptor_ready_value = 1'b1;
+      wait_sent();
+      wait_quiet();
+    end
+    note($sformatf("slot free, port %0d: beat 2 at R + n for d = 1 to %0d:%s", port, d, figures));
+
+    // outcomes
+    foreach (hits[index]) begin
+      expect_hit(hits[index], lookup_reference(sources[index], lookups, next_reference), "slot free hit");
+    end
+    foreach (blocks[index]) begin
+      void'(expect_miss(blocks[index], lookup_reference(blocks[index], lookups, next_reference), "slot free new block",
+                        0));
+      expect_drained(blocks[index], lookup_reference(blocks[index], lookups, next_reference), "slot free new block");
+    end
+    expect_whole_blocks("slot free");
+  endtask
+
+  // Two waiting ports: eight hits keep every slot while dsc_ready is low, and each port is offered five
+  // new blocks back to back, so both ports wait with two beats of a block taken. Slots are released by
+  // pulses of dsc_ready, one alone (gap 0) or a pair gap edges apart, each group once both ports wait
+  // again and every new block has drained. The k-th slot released goes to the k-th block to take its
+  // beat 2, the lower port first within a cycle. A port served first takes beat 2 within five cycles of
+  // its slot's release, the port served second of a pair within six. While both ports wait, a slot
+  // goes to the port that did not take the slot before.
+  task automatic case_slot_wait_two_ports();
+    interface_packet originals [$];
+    interface_packet sources [$];
+    interface_packet hits [$];
+    interface_packet blocks [$];
+    interface_packet batch_blocks [$];
+    interface_packet served [$];
+    interface_packet lookups [$];
+    interface_packet block;
+    logic [31:0] next_reference;
+    longint releases [$];
+    bit seconds [$];
+    int gaps [$];
+    longint release_edge;
+    longint edge_number;
+    string label;
+    string first_figures;
+    string second_figures;
+    int position;
+    int offset;
+    int limit;
+    bit both;
+
+    next_reference = 32'h0000_B000;
+    start_up(next_reference);
+    fill_table(originals, lookups, next_reference, "two waiting ports first blocks");
+    first_figures = "";
+    second_figures = "";
+    for (int batch = 0; batch < 2; batch++) begin
+      gaps = batch == 0 ? '{0, 0, 0, 1, 0, 1} : '{2, 0, 3, 0, 4};
+      label = $sformatf("two waiting ports, batch %0d", batch);
+      hold_hits(originals, sources, hits, lookups);
+      batch_blocks = {};
+      releases = {};
+      seconds = {};
+      for (int index = 0; index < 10; index++) begin
+        block = data_block(index % 2);
+        send(block);
+        batch_blocks.push_back(block);
+        blocks.push_back(block);
+        lookups.push_back(block);
+      end
+
+      // releases, one group at a time
+      both = 1;
+      foreach (gaps[group]) begin
+        wait_both_waiting(batch_blocks, both);
+        if (!both) begin
+          break;
+        end
+        release_edge = cycle + 4;
+        descriptor_pulse[release_edge] = 1;
+        releases.push_back(release_edge);
+        seconds.push_back(0);
+        if (gaps[group] > 0) begin
+          descriptor_pulse[release_edge + gaps[group]] = 1;
+          releases.push_back(release_edge + gaps[group]);
+          seconds.push_back(1);
+        end
+        settle(gaps[group] + 20);
+      end
+      settle(20);
+      foreach (releases[index]) begin
+        expect_release(releases[index], label);
+      end
+
+      // blocks that took beat 2, in order
+      served = {};
+      foreach (batch_blocks[index]) begin
+        edge_number = taken(batch_blocks[index], 2);
+        if (edge_number >= 0) begin
+          position = served.size();
+          while (position > 0 && (taken(served[position - 1], 2) > edge_number ||
+                                  (taken(served[position - 1], 2) == edge_number &&
+                                   served[position - 1].port > batch_blocks[index].port))) begin
+            position--;
+          end
+          served.insert(position, batch_blocks[index]);
+        end
+      end
+      for (int index = 0; index < served.size() && index < releases.size(); index++) begin
+        edge_number = taken(served[index], 2);
+        offset = edge_number - releases[index];
+        limit = seconds[index] ? 6 : 5;
+        note($sformatf("%s: slot %0d released at R = %0d (%s), taken by port %0d, beat 2 at R + %0d", label, index,
+                       releases[index], seconds[index] ? "second of a pair" : "served first", served[index].port,
+                       offset));
+        if (seconds[index]) begin
+          second_figures = {second_figures, $sformatf(" %0d", offset)};
+        end else begin
+          first_figures = {first_figures, $sformatf(" %0d", offset)};
+        end
+        if (offset <= 0) begin
+          fail("set_up", $sformatf(
+               "%s: port %0d took beat 2 of a waiting block at %0d, not after the release at %0d of the slot that it takes, so a slot was free without a release",
+               label, served[index].port, edge_number, releases[index]));
+        end else if (offset > limit) begin
+          fail(seconds[index] ? "slot_wait_second" : "slot_wait_first", $sformatf(
+               "%s: port %0d, %s, took beat 2 at %0d, %0d cycles after the release of its slot at %0d, limit %0d",
+               label, served[index].port, seconds[index] ? "served second" : "served first", edge_number, offset,
+               releases[index], limit));
+        end
+        if (index > 0 && waiting_at(batch_blocks, 0, releases[index]) && waiting_at(batch_blocks, 1, releases[index]) &&
+            served[index].port == served[index - 1].port) begin
+          fail("slot_turn", $sformatf(
+               "%s: both ports wait at the release at %0d, and port %0d takes that slot as well as the one released at %0d",
+               label, releases[index], served[index].port, releases[index - 1]));
+        end
+      end
+      if (!both) begin
+        fail("slot_taken", $sformatf("%s: the two ports do not both wait for a slot 1000 cycles after the release at %0d",
+                                     label, releases.size() > 0 ? releases[releases.size() - 1] : -1));
+      end else if (served.size() != releases.size()) begin
+        fail("slot_taken", $sformatf("%s: %0d slots released from %0d to %0d, and waiting ports took %0d of them by %0d",
+                                     label, releases.size(), releases[0], releases[releases.size() - 1],
+                                     served.size(), cycle));
+      end
+      descriptor_ready_value = 1'b1;
+      wait_sent();
+      wait_quiet();
+    end
+    note($sformatf("two waiting ports: beat 2 at R + n, served first:%s; served second:%s", first_figures,
+                   second_figures));
+
+    // outcomes
+    foreach (hits[index]) begin
+      expect_hit(hits[index], lookup_reference(sources[index], lookups, next_reference), "two waiting ports hit");
+    end
+    foreach (blocks[index]) begin
+      void'(expect_miss(blocks[index], lookup_reference(blocks[index], lookups, next_reference),
+                        "two waiting ports new block", 0));
+      expect_drained(blocks[index], lookup_reference(blocks[index], lookups, next_reference),
+                     "two waiting ports new block");
+    end
+    expect_whole_blocks("two waiting ports");
+  endtask
+
   function automatic void conclude();
     if (failures == 0) begin
       $display("CASE %s PASS", case_name);
@@ -1435,6 +1804,9 @@ module dwb_interface_tb;
       "data_not_held_two_answers": case_data_not_held(2);
       "order_block_after_bad_packet": case_answer_before_block(0);
       "order_block_after_short_block": case_answer_before_block(1);
+      "slot_free_port0": case_slot_free(0, 2);
+      "slot_free_port1": case_slot_free(1, 2);
+      "slot_wait_two_ports": case_slot_wait_two_ports();
       default: fail("case", $sformatf("unknown case %s", case_name));
     endcase
     conclude();
