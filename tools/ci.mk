@@ -53,7 +53,7 @@ ci-xcheck: xcheck xcheck-case
 ci-bench: bench-internal bench-cases
 
 # the ECO's bench through sign-off, and the internal bench and the faulty RTL cases, on the patched copy,
-# outside CI since release 1.5 needs no ECO
+# outside CI since releases 1.5 and 1.6 need no ECO
 # The internal bench runs in Poppy on one thread beside sign-off's bench.
 ci-eco-bench: eco-source
 	@$(ECO_MAKE) bench-internal bench-cases > $(ECO_DIR)/internal-bench.log 2>&1 & internal=$$!; \
@@ -98,7 +98,7 @@ ci-rev3: rev3-ci
 ci-rev4: rev4-ci
 
 # the fix's bench through sign-off, and the internal bench and the faulty RTL cases of the
-# twice-patched copy, outside CI since release 1.5 needs no metal fix
+# twice-patched copy, outside CI since releases 1.5 and 1.6 need no metal fix
 ci-metal1: metal1-ci
 
 # the second base's bench through sign-off, and the internal bench and the faulty RTL cases of its copy

@@ -2,8 +2,12 @@
 # The stages in flow/ source this file and call these procs, so that they keep to OpenROAD's
 # commands. Each proc runs one step exactly as the stages ran it before.
 
-proc build_clock_tree {buffers root_buffer max_skew} {
-  clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew
+proc build_clock_tree {buffers root_buffer max_skew {leaf_slew {}}} {
+  if {$leaf_slew eq ""} {
+    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew
+  } else {
+    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -max_slew $leaf_slew
+  }
 }
 
 proc keep_port_buffers {} {
