@@ -10,9 +10,15 @@ REV4_BENCH := $(BUILD)/signoff-rev4-bench
 REV4_RESULTS := $(REV4_DIR)/flow
 REV4_PLACED := $(REV4_RESULTS)/3_place.def
 
+# The tree's leaves aim at a slew of 45 ps at the registers, which leaves 15 ps of the limit of 60 ps to
+# routing. At the libraries' aim of 37.5 ps, which the tree keeps where the rows have room, release
+# 1.6's first layout took 1,838 clock buffers against release 1.5's 1,513, whose leaves reached 45 ps
+# where rows were short, and 0.68 mW more in the tree (rev4-1).
+REV4_LEAF_SLEW_PS := 45
+
 REV4_MAKE = $(MAKE) --no-print-directory -C $(REV4_SOURCE) BUILD=$(abspath $(REV4_DIR)) \
   FLOW_RESULTS=$(abspath $(REV4_RESULTS)) PERIOD_PS=$(GRADE_PERIOD_PS) SPARE_SCRIPT=$(SPARE_LAYOUT_SCRIPT) \
-  RECOVERY=$(REV2_RECOVERY)
+  RECOVERY=$(REV2_RECOVERY) CLOCK_LEAF_SLEW_PS=$(REV4_LEAF_SLEW_PS)
 
 .PHONY: rev4-design rev4-synth rev4-place rev4-layout rev4-bench rev4-checks rev4-handoff rev4-ci
 

@@ -42,7 +42,10 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram_*" *] {
 }
 detailed_placement
 
-build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew
+# Where the rows have room, the leaves aim at the libraries' slew unless the build gives an aim of its
+# own (CLOCK_LEAF_SLEW_PS).
+build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew \
+  [expr {[info exists ::env(CLOCK_LEAF_SLEW_PS)] ? $::env(CLOCK_LEAF_SLEW_PS) : {}}]
 report_cts -out_file $reports/4_cts_tree.rpt
 
 # port budgets follow the tree

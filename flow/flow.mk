@@ -17,9 +17,10 @@ FLOW_STEPS := tools/layout_steps.tcl
 # out for power and area its recovery settings, which add the hold trim stage.
 SPARE_SCRIPT ?=
 RECOVERY ?=
-FLOW_ENV = env -u SIGNOFF_MODE -u SPARE_SCRIPT -u RECOVERY PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) \
-  RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORTS) $(if $(SPARE_SCRIPT),SPARE_SCRIPT=$(SPARE_SCRIPT)) \
-  $(if $(RECOVERY),RECOVERY=$(RECOVERY))
+FLOW_ENV = env -u SIGNOFF_MODE -u SPARE_SCRIPT -u RECOVERY -u CLOCK_LEAF_SLEW_PS PLATFORM_DIR=$(PLATFORM_DIR) \
+  NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORTS) \
+  $(if $(SPARE_SCRIPT),SPARE_SCRIPT=$(SPARE_SCRIPT)) $(if $(RECOVERY),RECOVERY=$(RECOVERY)) \
+  $(if $(CLOCK_LEAF_SLEW_PS),CLOCK_LEAF_SLEW_PS=$(CLOCK_LEAF_SLEW_PS))
 RECOVERY_INPUTS := $(if $(RECOVERY),$(RECOVERY) flow/port_clock.tcl flow/hold_trim.tcl)
 FLOW_ROUTED := $(FLOW_RESULTS)/$(if $(RECOVERY),5_trim,5_route).odb
 FLOW_STAGE = mkdir -p $(FLOW_REPORTS); start=$$(date +%s); \
@@ -60,7 +61,7 @@ $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.
 FLOW_REPORTING := scripts/clock_report.tcl scripts/timing_report.tcl
 
 $(FLOW_RESULTS)/4_cts.sha256: FORCE $(FLOW_RESULTS)/3_place.odb
-	$(call refresh_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/cts.tcl flow/scan_reorder.tcl flow/sram_clock.tcl $(RECOVERY_INPUTS),$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS) $(if $(RECOVERY),recovery $(RECOVERY)))
+	$(call refresh_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) $(FLOW_STEPS) $(FLOW_REPORTING) flow/cts.tcl flow/scan_reorder.tcl flow/sram_clock.tcl $(RECOVERY_INPUTS),$(PNR_RUN) $(PNR_VERSION) $(GRADE_SETTINGS) $(if $(RECOVERY),recovery $(RECOVERY)) $(if $(CLOCK_LEAF_SLEW_PS),leaf slew $(CLOCK_LEAF_SLEW_PS) ps))
 
 $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.def &: $(FLOW_RESULTS)/4_cts.sha256
 	$(call FLOW_STAGE,cts,4_cts)
