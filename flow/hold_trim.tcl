@@ -131,6 +131,18 @@ proc port_wires {} {
   }
   return $wires
 }
+
+proc extend_rerouted_ports {before} {
+  set rerouted {}
+  dict for {port wire} [port_wires] {
+    if {$wire ne [dict get $before $port]} {
+      lappend rerouted $port
+    }
+  }
+  if {[llength $rerouted]} {
+    extend_notch_pins $rerouted
+  }
+}
 set port_wires_before [port_wires]
 
 # reroute the joined nets
@@ -160,15 +172,7 @@ puts "hold trim: $cleared nets rerouted"
 # Ends that the joined wires leave under the margin get their padding back on extracted wires.
 repair_on_extracted_wires $setup_margin $hold_margin $platform/rcx_patterns.rules $top_routing_layer
 added_cells_report $reports/5_trim_added_cells.rpt $before
-set rerouted_ports {}
-dict for {port wire} [port_wires] {
-  if {$wire ne [dict get $port_wires_before $port]} {
-    lappend rerouted_ports $port
-  }
-}
-if {[llength $rerouted_ports]} {
-  extend_notch_pins $rerouted_ports
-}
+extend_rerouted_ports $port_wires_before
 
 # The router can leave a marker that its own repair passes do not clear. The nets of such markers are
 # rerouted once more on their own, which has cleared each one seen so far.
@@ -196,15 +200,7 @@ if {[llength $marked]} {
   if {[check_antennas -report_file $reports/5_trim_antennas_marked.rpt] > 0} {
     error "the rerouted nets break the antenna rules"
   }
-  set rerouted_ports {}
-  dict for {port wire} [port_wires] {
-    if {$wire ne [dict get $port_wires_before $port]} {
-      lappend rerouted_ports $port
-    }
-  }
-  if {[llength $rerouted_ports]} {
-    extend_notch_pins $rerouted_ports
-  }
+  extend_rerouted_ports $port_wires_before
   puts "hold trim: [llength $marked] nets of markers rerouted ([join $marked { }])"
 }
 drt::check_drc -output_file $reports/5_trim_markers.rpt
