@@ -134,6 +134,33 @@ dwb-1100mhz-rev3,setup_slack_ns,0.031578
 dwb-1100mhz-rev3,synth_cells,68147
 dwb-1100mhz-rev3,timed_endpoints,131810
 dwb-1100mhz-rev3,wire_length_um,1.11081e+06
+dwb-1100mhz-rev4,bench_bank0_latency_cycles,10
+dwb-1100mhz-rev4,bench_bank1_latency_cycles,10
+dwb-1100mhz-rev4,bench_bank2_latency_cycles,10
+dwb-1100mhz-rev4,bench_bank3_latency_cycles,10
+dwb-1100mhz-rev4,bench_bank4_latency_cycles,10
+dwb-1100mhz-rev4,bench_bank5_latency_cycles,10
+dwb-1100mhz-rev4,bench_bank6_latency_cycles,10
+dwb-1100mhz-rev4,bench_bank7_latency_cycles,10
+dwb-1100mhz-rev4,bench_cycles,13489
+dwb-1100mhz-rev4,bench_descriptor_latency_cycles,10
+dwb-1100mhz-rev4,bench_ingest_beats_per_kcycle,2000
+dwb-1100mhz-rev4,bench_invalidation_descriptor_held_per_kcycle,1000
+dwb-1100mhz-rev4,bench_invalidation_one_bank_per_kcycle,499
+dwb-1100mhz-rev4,bench_invalidation_spread_per_kcycle,1000
+dwb-1100mhz-rev4,bench_invalidation_spread_with_ingest_per_kcycle,1000
+dwb-1100mhz-rev4,cell_area_um2,15713.2
+dwb-1100mhz-rev4,core_area_um2,71084.3
+dwb-1100mhz-rev4,die_area_um2,72285.4
+dwb-1100mhz-rev4,excepted_endpoints,0
+dwb-1100mhz-rev4,exceptions,1
+dwb-1100mhz-rev4,hold_slack_ns,0.008308
+dwb-1100mhz-rev4,period_ns,0.909
+dwb-1100mhz-rev4,power_mw,179.918
+dwb-1100mhz-rev4,setup_slack_ns,0.037076
+dwb-1100mhz-rev4,synth_cells,68022
+dwb-1100mhz-rev4,timed_endpoints,131815
+dwb-1100mhz-rev4,wire_length_um,1.09992e+06
 dwb-1100mhz-spare,bench_bank0_latency_cycles,10
 dwb-1100mhz-spare,bench_bank1_latency_cycles,10
 dwb-1100mhz-spare,bench_bank2_latency_cycles,10
