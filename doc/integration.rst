@@ -277,6 +277,43 @@ alone can therefore miss hold inside the block by up to 1.4 ps, and must check i
 rev3-checks`` writes the views into ``build/rev3/handoff/``, with the read-back check, and its
 ``dwb_ports.rpt`` gives the mean clock arrival and the hold at each port group.
 
+Release 1.6
+===========
+
+Release 1.6 changes how the slot table offers free slots (Salvadora-DWB interface, Data blocks): a
+block that begins with a slot free is taken at one beat per cycle on either ingest port, where
+release 1.5's port 1 held ``ing1_tready`` low for four cycles after beat 1 when only one slot was
+free. The register map and every other behaviour are release 1.5's. It is a new layout at 909 ps by
+the second base's flow, whose clock tree's leaves aim at 45 ps, so it replaces release 1.5's layout.
+Its ports, pins, pin layers, pin order and outline are release 1.4's, which sign-off's frozen check
+proves against release 1.4's final DEF.
+
+Timing, hold and power against release 1.5 (sign-off, run signoff-17 against signoff-15):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.6
+     - Release 1.5
+   * - Setup slack at SS, TT, FF
+     - +37.1, +140.1, +197.7 ps
+     - +31.6, +152.0, +192.2 ps
+   * - Hold slack at FF, TT, SS, both modes
+     - +8.3, +19.5, +33.7 ps
+     - +4.6, +13.0, +27.6 ps
+   * - Port register skew against the mean clock arrival
+     - 22.5 ps
+     - 22.2 ps
+   * - Power of the workload at TT, SRAMs at 3 mW each
+     - 179.92 mW
+     - 180.15 mW
+
+Hold at FF has 8.3 ps to spare, at a scan link inside the buffer crossbar, and the worst input path
+has more. A top whose flat timing reads the block's hold 4 to 6 ps worse keeps 2.3 ps or more.
+``make rev4-checks`` writes the views into ``build/rev4/handoff/``, with the read-back check.
+
 Views
 =====
 

@@ -128,7 +128,7 @@ port whose next block finds no free slot takes at most two beats of that block i
 and then holds ``tready`` low until a slot is free. A port that waits for a slot takes the next beat
 of its block at most five cycles after the edge at which the slot that it takes is released. When
 both ports wait, they take freed slots in turn, and the port served second takes its beat at most
-seven cycles after the release of its slot. At most eight blocks hold slots, and each port can have
+six cycles after the release of its slot. At most eight blocks hold slots, and each port can have
 one more block waiting in its input buffer.
 
 Table
@@ -442,7 +442,13 @@ the value written, and every bad packet ahead of it (``B <= W - 1``) by the valu
 Earlier releases
 ----------------
 
-Releases 1.0 to 1.4 differ from release 1.5 in three points. An answer stops counting as outstanding
+Releases 1.0 to 1.5 differ from release 1.6 in the slot wait. While neither port waits, the only
+free slot is offered to port 0 alone, so a port 1 block that begins with one slot free takes beats 0
+and 1 and then holds ``ing1_tready`` low for four cycles, and beat 2 comes at ``R + d + 6`` for a
+block offered from ``R + d`` after the release at ``R``. The port served second of two waiting ports
+can take its beat eight cycles after the release of its slot.
+
+Releases 1.0 to 1.4 also differ from releases 1.5 and 1.6 in three points. An answer stops counting as outstanding
 once its descriptor enters the two-entry register at ``dsc_``, so port 0 can take two more packets
 while answers wait for ``dsc_ready``, and a held write takes effect earlier than `Counter timing`_
 gives. Port 1 can take a first beat at ``W + 1`` after a write that sets ``ENABLE`` to 0. A drain port

@@ -999,3 +999,45 @@ Release 1.5 keeps every limit, the second base's goals (period at most 0.909 ns,
 SS +31.6 ps, hold at FF +4.6 ps, 180.15 mW, 15,736.8 um2, 4,479 hold cells, a port register skew of
 22.3 ps at SS in the flow's report and 22.2 ps in sign-off's, and 66.5 ps or more on the control
 units' register paths.
+
+Slot offers
+===========
+
+Release 1.6 is release 1.5's RTL with the slot table's offers repaired, laid out anew with the same
+flow, floorplan, pins, grid, spares and recovery settings at 909 ps, and with a slew aim of its own
+for the clock tree's leaves. The repair is
+``eco/slot_offer_repair.patch``, applied after the interface repair. Release 1.6 keeps release 1.4's
+ports, pins, pin order and outline.
+
+The slot table offers free slots a cycle ahead, from the slots that are neither busy nor taken at the
+last edge. With two or more free, port 0 is offered the lowest and port 1 the highest. A single free
+slot is offered to both ports and marked shared, and port 1 takes a shared slot only while port 0 has
+no data block at the head of its input buffer, so both ports never take it at one edge. The single
+slot goes to port 1 alone when port 1 waits and has the turn (``priority_1``, cleared once port 1 has
+taken), so two waiting ports still alternate. A port sees the take of the other port one edge before
+the slot table's busy flags do, so each port masks an offer of the slot that either port took at the
+last edge. Port 0's head signal is decoded from its registers and crosses to port 1's take within
+the cycle.
+
+A block that begins with a slot free is then taken at one beat per cycle on either port, unless a
+block at the other port's head needs the same single slot at the same edge. A port that waits takes its beat 2 five cycles after the release of its slot, and
+the port served second of two waiting ports at most six.
+
+Clock tree
+----------
+
+Where the rows have room, the tree builder aims its leaves at the libraries' slew of 37.5 ps at the
+registers. Release 1.6's first layouts kept to that aim with 1,814 clock buffers in the routed
+layout against release 1.5's 1,489, whose leaves reached 45 ps where rows were short, and the tree
+drew 0.68 mW more. Release 1.6 gives the leaves an aim of 45 ps, which leaves 15 ps of the 60 ps
+limit to routing, and the routed layout has 1,555 clock buffers and a largest clock-pin slew of
+46.4 ps at SS.
+
+Goals
+-----
+
+Release 1.6 keeps every limit, the second base's goals and the plan's figures that ``make
+check-recovery`` holds. Its layout (rev4-3, signed off in signoff-17) meets them with setup at SS
++37.1 ps, hold at FF +8.3 ps, 179.92 mW, 15,713.2 um2, 4,522 hold cells, a port register skew of
+19.5 ps at SS in the flow's report and 22.5 ps in sign-off's, and 56.6 ps or more on the control
+units' register paths.
