@@ -3,7 +3,8 @@
 Salvadora-DWB is the inline deduplicating write buffer of an all-flash array controller, built as one
 flat ASAP7 block (`dwb`) at 1.0 GHz at the slow corner, and in a second grade at 1.1 GHz, which
 release 1.3 builds on a base with spare cells, release 1.4 lays out anew with its power and area
-recovered, and release 1.5 lays out again with three faults of its port behaviour repaired. Two
+recovered, release 1.5 lays out again with three faults of its port behaviour repaired, and release
+1.6 lays out again with the slot table's offers repaired. Two
 AXI4-Stream ingest ports take 4 KB blocks from the host DMA at one 256-bit beat per cycle each. Every block is staged in a 32 KB buffer while a
 CRC-64 fingerprint is folded in, and the fingerprint is looked up in a 4,096-entry, two-way table in
 eight banks. A miss inserts the fingerprint and the block drains to the flash back end on one of two
@@ -12,7 +13,7 @@ block has 24 SRAM macros and about 68,100 standard cells from synthesis.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the layout of release 1.5 (run rev3-2, signed off in signoff-15), made by
+The picture shows the layout of release 1.6 (run rev4-3, signed off in signoff-17), made by
 `make doc/layout.png` from its routed layout, with the 24 SRAMs and the clock tree's wires. The spare clusters are too small to show at this scale.
 Signal and supply wires are hidden. The notch at the northeast corner is left to the mapping engine.
 
@@ -23,6 +24,51 @@ views that `make handoff` writes for chip integration in [doc/integration.rst](d
 and the flow's runs in [runs/README.rst](runs/README.rst).
 
 ## Status
+
+**Release 1.6.** Release 1.6 is release 1.5's RTL with the slot table's offers repaired, laid out
+anew by the second base's flow at 909 ps. Release 1.5 offered the only free slot to port 0 while
+neither port waited, so a port 1 block that began with one slot free stalled four cycles. Release
+1.6 offers a single free slot to both ports, and port 1 takes it only while port 0 has no block at
+its head. A block that begins with a slot free is now taken at one beat per cycle on either port,
+and the port served second of two waiting ports takes its beat at most six cycles after the release
+of its slot (Salvadora-DWB interface, Data blocks). The repair is `eco/slot_offer_repair.patch`,
+applied after release 1.5's patches, and `make rev4-checks` builds and checks it in `build/rev4`.
+The clock tree's leaves aim at a slew of 45 ps, which brought the power back under the second base's
+goal.
+
+Sign-off of `dwb-1100mhz-rev4` (run signoff-17, `--record`, on the layout of rev4-3 built at commit
+`fd77baa`) gave **SIGNOFF PASS** with 29 checks passed and every goal met, and the own checks
+(`make rev4-checks`, the interface cases and their comparison) passed on the same layout (DEF sha256
+`ce5e880ebb427b88`). The commits after `fd77baa` change the hold trim script, which rebuilds the same
+DEF byte for byte, documents and records, and none changes the layout. No release run of all
+configurations was made for release 1.6 (see below).
+
+| Target | Limit or goal | Release 1.6 | Release 1.5 | Run |
+|---|---|---|---|---|
+| Period, func, SS | <= 909 ps (goal) | 909 ps | 909 ps | signoff-17 |
+| Setup slack, func, extracted | >= 0 ps | +37.1 ps at SS (TT +140.1, FF +197.7) | +31.6 ps at SS (TT +152.0, FF +192.2) | signoff-17 |
+| Hold slack, func and shift, every corner | >= 0 ps | +8.3 ps at FF, +33.7 at SS, +19.5 at TT, both modes | +4.6 ps at FF, +27.6 at SS, +13.0 at TT | signoff-17 |
+| Setup slack, shift, SS | >= 0 ps | +5,145 ps | +5,160 ps | signoff-17 |
+| Power of the workload, TT | <= 180.4 mW (goal) | 179.92 mW | 180.15 mW | signoff-17 |
+| Logic cell area | <= 15,940 um2 (goal) | 15,713.2 um2, 86,389 logic cells | 15,736.8 um2, 86,749 cells | signoff-17 |
+| Ingest rate, a block that begins with a slot free | 1 beat per cycle, either port | beat 2 at `R + d + 2` on both ports | port 1 at `R + d + 6` | interface-3 |
+| Slot wait, port served second | <= 6 cycles (interface) | 6 cycles at most | 8 cycles | interface-3 |
+| Hold cells | <= 5,600 (plan) | 4,522 (ports 2,467, SRAM inputs 854, scan links 920, short paths 236, other 45) | 4,479 | rev4-3 |
+| Port register skew | <= 25 ps (plan), 45 ps (limit) | 22.5 ps; 19.5 ps at SS and 15.7 at FF in the flow's report | 22.2 ps | signoff-17, rev4-3 |
+| Setup of the control units' register paths, SS | >= 30 ps (plan) | 56.6 ps (drain unit 1) to 108.4 ps | 66.5 ps to 103.6 ps | rev4-3 |
+| Read-compare slack, worst bank, SS | >= 0 ps | 91.9 ps (bank 7) | 82.9 ps | rev4-3 |
+| Static IR drop, SRAMs at 3 mW | <= 3% per rail | 0.50% VDD, 0.47% VSS | 0.50% | signoff-17 |
+| Clock-pin slew, both modes | <= 60 ps | 46.4 ps at SS, 33.7 at TT, 28.1 at FF | 47.6, 35.8, 30.8 ps | rev4-3 |
+| SLVT share | <= 32% | 2.6% of the routed cells | 2.4% | rev4-3 |
+| Leakage of the standard cells, SS | (recorded) | 0.344 mW | 0.344 mW | rev4-3 |
+| Mutants, coverage | >= 85% and 70%, 90% | 26 of 30, 18 of 20; 100% lines, 99.7% branches | same | signoff-17 |
+| Interface cases | every case passes | 25 of 25 | 22 of 22 before the slot cases; misses 2 of the 3 | interface-3 |
+| Outline, pins, pin order | release 1.4's (frozen) | equal | equal | signoff-17 |
+| Equivalence, scan shift | proved, every chain | the team's equivalence checker on the placed and routed netlists, 16 chains of 24,945 flops | same, 24,944 flops | rev4-3 |
+
+The own-check figures (run rev4-3) come from `make rev4-checks` on the layout that signoff-17
+signed off. Release 1.5's column comes from signoff-15 and rev3-2. The worst hold at FF is now a scan
+link in the buffer crossbar, at 8.3 ps against the 4.6 ps of release 1.5's port 1 input path.
 
 **Release 1.5.** Release 1.5 is release 1.4's RTL with three faults of its port behaviour repaired,
 laid out anew by the second base's flow at 909 ps. Port 0 now holds packets while two answers wait
@@ -38,31 +84,7 @@ Sign-off of `dwb-1100mhz-rev3` (run signoff-15, `--record`, on the layout of rev
 (`make rev3-checks`, the interface cases and their comparison) passed on the same layout (DEF sha256
 `a881b0dba6690866`). The commits after `c8b87b2` change the interface bench's cases, the hand-off
 check, the make rules of `make signoff` and CI, documents and records, and none changes the layout.
-No release run of all configurations was made for release 1.5 (see below).
-
-| Target | Limit or goal | Release 1.5 | Release 1.4 | Run |
-|---|---|---|---|---|
-| Period, func, SS | <= 909 ps (goal) | 909 ps | 909 ps | signoff-15 |
-| Setup slack, func, extracted | >= 0 ps | +31.6 ps at SS (TT +152.0, FF +192.2) | +17.1 ps at SS | signoff-15 |
-| Hold slack, func and shift, every corner | >= 0 ps | +4.6 ps at FF, +27.6 at SS, +13.0 at TT, both modes | +7.2 ps at FF, func (shift held `scan_en` at 1) | signoff-15 |
-| Setup slack, shift, SS | >= 0 ps | +5,160 ps | not timed behind the clock gates | signoff-15 |
-| Power of the workload, TT | <= 180.4 mW (goal) | 180.15 mW | 180.05 mW | signoff-15 |
-| Logic cell area | <= 15,940 um2 (goal) | 15,736.8 um2, 86,749 logic cells | 15,747.3 um2, 86,860 cells | signoff-15 |
-| Hold cells | <= 5,600 (plan) | 4,479 (ports 2,431, SRAM inputs 770, scan links 882, short paths 273, other 123) | 4,604 (2,690, 447, 1,019, 387, 61) | rev3-2 |
-| Port register skew | <= 25 ps (plan), 45 ps (limit) | 22.2 ps; 22.3 ps at SS and 17.8 at FF in the flow's report | 22.0 ps | signoff-15, rev3-2 |
-| Setup of the control units' register paths, SS | >= 30 ps (plan) | 66.5 ps (drain unit 1) to 103.6 ps | 51.5 ps to 82.9 ps | rev3-2 |
-| Read-compare slack, worst bank, SS | >= 0 ps | 82.9 ps (bank 7) | 86.2 ps | rev3-2 |
-| Static IR drop, SRAMs at 3 mW | <= 3% per rail | 0.50% | 0.50% | signoff-15 |
-| Clock-pin slew, both modes | <= 60 ps | 47.6 ps at SS, 35.8 at TT, 30.8 at FF | 48.5, 35.3, 30.2 ps | rev3-2 |
-| SLVT share | <= 32% | 2.4% of the routed cells | 2.7% | rev3-2 |
-| Leakage of the standard cells, SS | (recorded) | 0.344 mW | 0.363 mW | rev3-2 |
-| Mutants, coverage | >= 85% and 70%, 90% | 26 of 30, 18 of 20; 100% lines, 99.7% branches | 28 of 30, 20 of 20; 100%, 100% | signoff-15 |
-| Interface cases | every case passes | 22 of 22; release 1.4's RTL misses the 9 listed | 5 listed misses of 12 | interface-2 |
-| Outline, pins, pin order | release 1.4's (frozen) | equal | equal to release 1.1's | signoff-15 |
-| Equivalence, scan shift | proved, every chain | the team's equivalence checker on the placed and routed netlists, 16 chains of 24,944 flops | same, 24,935 flops | rev3-2 |
-
-The own-check figures (run rev3-2) come from `make rev3-checks` on the layout that signoff-15 signed
-off. Release 1.4's column comes from release-5.
+No release run of all configurations was made for release 1.5.
 
 The hold at FF falls by 2.6 ps, at an input path of ingest port 1, where the flow's extraction gave
 10.1 ps and sign-off's gives 4.6 ps. The repair adds a two-bit count and its hold logic to port 0,
@@ -164,22 +186,35 @@ fix's on its layout. Release 1.2's own-check figures are from release-3's build.
   register skew (22.0 ps) comes mostly from placement with the power weight and from the tree's
   repair without clock changes. The port clock step's estimate of a tap's wire was 17 ps short at
   SS once in rev2-1, and moves now need 5 ps of gain.
-- Hold at FF has 4.6 ps to spare in release 1.5 (7.2 ps in the second base), less than the 4 to
-  6 ps that a top's flat timing may read worse, so a top can see a hold miss of up to 1.4 ps inside
-  the block. The flow's extraction gave the same input path 10.1 ps, and the hold trim keeps the
-  flow's 10 ps margin. No ECO was made for it, since sign-off's hold is met.
+- Hold at FF has 8.3 ps to spare in release 1.6, at a scan link of the buffer crossbar, and had
+  4.6 ps in release 1.5, at an input path of port 1. A top whose flat timing reads the block's hold
+  4 to 6 ps worse keeps 2.3 ps or more in release 1.6. The hold trim keeps the flow's 10 ps margin,
+  and sign-off's extraction reads the worst path 1.8 ps under it.
 - The hold at the head of port 0's input buffer is a backstop behind the hold for answers at the
   pins and never acted in any bench run, so no case exercises it.
-- Sign-off's mutants check on release 1.5 left four survivors of its own bench over all modules and
-  two in control logic. The bench of `design.json` is locked, so they stay survivors there, and each
+- Sign-off's mutants check on releases 1.5 and 1.6 left the same four survivors of its own bench over
+  all modules and two in control logic. The bench of `design.json` is locked, so they stay survivors there, and each
   is caught by the project's own cases: the answer queue's age (`order_answer_before_result`), the
   two faults of port 0's pin hold (`order_block_after_bad_packet`, `order_block_after_short_block`),
   the staging busy flag and a buffer SRAM's select (the internal bench), and a fingerprint bank's
   SRAM select (the internal bench's latency run, checked by hand on bank 4).
-- The bench's `backpressure` run fails with seeds 4, 6, 8, 9 and 10 on release 1.4's RTL as on
-  release 1.5's ("beat 2 of a block after a short block waited 8 to 19 cycles with a slot free",
-  where the interface allows seven). Only seeds 1 and 2 are in the bench's list. The cause was not
-  analysed.
+- The bench's `backpressure` run fails with seeds 3, 4, 5 and 7 on release 1.6's RTL ("beat 2 of a
+  block after a short block waited 8 to 33 cycles with a slot free"). In each failure every slot was
+  held from the block's first beat until the release of the slot that it took, beat 2 came four
+  cycles after that release, and a second slot released within the next four cycles counts as free
+  where the bench samples it, at beat 2 (run backpressure-1). The bench is locked, so these seeds
+  stay failing, and only seeds 1 and 2 are in its list.
+- The slot cases sweep `d` from 1 to 16 and pairs of releases 1 to 4 edges apart, with one seed, and
+  no drain runs while a new block waits. The two-ports case matches releases to blocks by the order
+  of their beat 2, since the slot that a port takes is not seen at the pins, and one of its set-up
+  checks (a beat 2 taken before the release of its slot) was never seen to fail.
+- `predict_takes` in the interface bench counts an answer from its take at t - 2 to its accept at
+  t - 1, which is looser than the interface's rule (taken by t - 1, not accepted by t - 3), so the
+  hold cases built on it are weaker than the rule. Its comment says so, and its code was not changed.
+- The leaf slew aim of 45 ps applies to release 1.6 alone. Releases 1.0 to 1.5 keep the trees that
+  they were signed off with, and were rebuilt byte for byte with the new tree stage.
+- The hold trim reroutes the nets of routing's DRC markers once. A marker that survives it is left
+  to sign-off's DRC check, and only the one marker of rev4-1 has gone through this step.
 - The hold report read the router's parasitics for the slow corner alone until run power-1, so its
   FF figures in records before power-1 are a few picoseconds low; those records were not rerun.
 - The team's equivalence check of release 1.3's fix proves it only with the spare flop named as the
@@ -251,18 +286,18 @@ equivalence check of the placed netlist against the RTL, sign-off's early run on
 the layout checks and the failing cases of the project's own checks. For the 1.1 GHz grade it runs
 the same flow through placement with the constraint, floorplan and scan checks and their failing
 cases, the equivalence check of the placed netlist, sign-off's early run on the placed layout and the
-grade's bench through sign-off (`make grade-ci`). For release 1.5 it runs the flow through placement
+grade's bench through sign-off (`make grade-ci`). For release 1.6 it runs the flow through placement
 with the spare check and its failing case, the placed checks, the equivalence check of its placed
 netlist, sign-off's early run on it, its bench through sign-off, and the internal bench and faulty
-RTL cases of its copy (`make rev3-ci`). It also runs the second base's bench through sign-off with the
+RTL cases of its copy (`make rev4-ci`). It also runs the second base's bench through sign-off with the
 internal bench and faulty RTL cases of its copy (`make rev2-bench-ci`), and the interface cases of
-release 1.5 with their comparison on release 1.4's RTL (`make interface-cases`,
+release 1.6 with their comparison on the RTL of releases 1.4 and 1.5 (`make interface-cases`,
 `make interface-cases-case`).
 
 The steps run in four lanes side by side, each on cores of its own, and a lane's steps run one
 after another. One lane holds sign-off's checks of the RTL, the four-state run, the internal bench,
 the second base's bench and the interface cases, one release 1.0's flow and its checks, one the
-grade, and one release 1.5. Each step's output is printed whole when the step ends. CI's figures
+grade, and one release 1.6. Each step's output is printed whole when the step ends. CI's figures
 are in [tools/README.rst](tools/README.rst).
 
 `make signoff` rebuilds every result of release 1.0 from a clean checkout to a routed GDS and runs the
@@ -275,20 +310,21 @@ SLVT share and cell classes of the routed layout (`make check-final`) and the ha
 (`make handoff`, `make handoff-check`), each with its failing cases. The same checks run on the grade
 of release 1.2 with the floorplan and scan checks of its placed layout (`make grade-checks`), on
 release 1.3's spare base with the spare check (`make spare-checks`), on release 1.4's second base with
-the spare check and the recovery check (`make rev2-checks`), and on release 1.5 with the same checks
-(`make rev3-checks`) and the interface cases. After release 1.0's layout, three lanes run these
+the spare check and the recovery check (`make rev2-checks`), and on release 1.6 with the same checks
+(`make rev4-checks`) and the interface cases. After release 1.0's layout, three lanes run these
 checks side by side: release 1.0's and the spare base's in one, the grade's in another, and the second
-base's and release 1.5's in the third. Each configuration's sign-off starts as soon as its own checks
+base's and release 1.6's in the third. Each configuration's sign-off starts as soon as its own checks
 have passed, on six threads, one at a time until the first lane ends and two at a time after that
 while 24 GB of memory are free, since a sign-off holds 15 to 20 GB at its peak and three at once ran
 out of the machine's 47 GB. The five configurations are `signoff/dwb.toml`,
 `signoff/dwb_1100mhz.toml`, `signoff/dwb_1100mhz_spare.toml`, `signoff/dwb_1100mhz_rev2.toml` and
-`signoff/dwb_1100mhz_rev3.toml`, and it fails if any fails. `make signoff-dwb`, `make
+`signoff/dwb_1100mhz_rev4.toml`, and it fails if any fails. `make signoff-dwb`, `make
 signoff-dwb-1100mhz`, `make signoff-dwb-1100mhz-spare`, `make signoff-dwb-1100mhz-rev2` or `make
-signoff-dwb-1100mhz-rev3` runs one alone. Release 1.1's ECO and release 1.3's metal fix are not built
-by `make signoff`, since release 1.5 needs neither: `make signoff-dwb-eco1` and `make
-signoff-dwb-1100mhz-metal1` still build, check and sign them off by hand, and at commit `abb45b6`
-`make signoff` runs them with the rest. `make model` runs the protocol models, outside CI.
+signoff-dwb-1100mhz-rev4` runs one alone. Release 1.1's ECO, release 1.3's metal fix and release
+1.5's layout are not built by `make signoff`, since release 1.6 needs none of them: `make
+signoff-dwb-eco1`, `make signoff-dwb-1100mhz-metal1` and `make signoff-dwb-1100mhz-rev3` still build,
+check and sign them off by hand. At commit `abb45b6` `make signoff` runs the ECO and the metal fix
+with the rest, and at commit `4ecf587` it runs release 1.5 with its interface cases. `make model` runs the protocol models, outside CI.
 
 The ECO leaves the RTL and scripts of release 1.0 as they are, so `make` still builds its database
 byte for byte. Every RTL, model and test change of the ECO is one patch, `eco/counters.patch`, which
@@ -322,10 +358,17 @@ plan's figures, with a failing case. Releases 1.0 to 1.3 read none of these sett
 Release 1.5 runs make in a copy of its own in `build/rev3`, with both locked patches and then
 `eco/interface_repair.patch`, which holds the RTL repair and the faulty RTL case of the answer
 queue's age run on the interface bench. It is laid out with the second base's settings (`make
-rev3-layout`) and checked by `make rev3-checks`. `make interface-cases` runs the interface bench's
-cases on its RTL, and `make interface-cases-case` runs them on release 1.4's RTL, which must miss
-exactly the cases that `tests/cases/interface_misses_release14.txt` lists, besides faulty RTL cases
-that must fail.
+rev3-layout`) and checked by `make rev3-checks`.
+
+Release 1.6 runs make in a copy of its own in `build/rev4`, with release 1.5's patches and then
+`eco/slot_offer_repair.patch`. It is laid out with the second base's settings and a slew aim of
+45 ps for the clock tree's leaves (`CLOCK_LEAF_SLEW_PS`, set in `rev4.mk`; `make rev4-layout`) and
+checked by `make rev4-checks`. The hold trim stage of the recovery builds also reroutes, once, the
+nets of any DRC marker that routing leaves. `make interface-cases` runs the interface bench's cases
+on release 1.6's RTL. `make interface-cases-case` runs them on release 1.4's RTL, which must miss
+exactly the cases that `tests/cases/interface_misses_release14.txt` lists, and the three slot cases
+on release 1.5's, which must miss as `tests/cases/interface_misses_release15.txt` lists, besides
+faulty RTL cases that must fail.
 
 `make power-breakdown` splits a signed-off layout's power at TT and its cell area by group (clock
 network, registers, logic, hold cells by cause, port buffers, spares and SRAMs), with the leakage at
