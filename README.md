@@ -179,6 +179,10 @@ fix's on its layout. Release 1.2's own-check figures are from release-3's build.
 
 ### What stays open or rests on an estimate
 
+- No release run of all configurations (`make signoff SIGNOFF_FLAGS=--release` on a clean clone) was
+  made for releases 1.5 and 1.6. Release 1.6 was signed off alone (signoff-17), and the last sign-offs
+  of the other configurations under the release bars are those of release-5, with the shift mode
+  that held `scan_en` at 1; retime-1 timed them again with it free.
 - The release run's memory reached 44 GB of the machine's 47, once with two sign-offs and no own
   checks running (release-5). `make signoff` opens its second slot at 24 GB free, and that margin
   was not changed after this run.
