@@ -215,8 +215,10 @@ fix's on its layout. Release 1.2's own-check figures are from release-3's build.
 - `predict_takes` in the interface bench counts an answer from its take at t - 2 to its accept at
   t - 1, which is looser than the interface's rule (taken by t - 1, not accepted by t - 3), so the
   hold cases built on it are weaker than the rule. Its comment says so, and its code was not changed.
-- The leaf slew aim of 45 ps applies to release 1.6 alone. Releases 1.0 to 1.5 keep the trees that
-  they were signed off with, and were rebuilt byte for byte with the new tree stage.
+- The leaf slew aim of 45 ps applies to release 1.6 alone. Releases 1.0, 1.2, 1.4 and 1.5 and
+  release 1.3's spare base were laid out again with the new tree and trim stages and gave their DEFs
+  byte for byte (rev4-3's record). Release 1.1's ECO and release 1.3's fix start from those routed
+  databases and were not rebuilt.
 - The hold trim reroutes the nets of routing's DRC markers once. A marker that survives it is left
   to sign-off's DRC check, and only the one marker of rev4-1 has gone through this step.
 - The hold report read the router's parasitics for the slow corner alone until run power-1, so its
